@@ -33,7 +33,6 @@ foreach inst [$block getInsts] {
 # outline
 lassign $keepout_size keepout_width keepout_height
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization + $keepout_area}]
 foreach lib [$db getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} {
@@ -42,21 +41,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set half_sum [expr {$aspect_ratio * $core_y + $core_x}]
-set die_height [expr {($half_sum + sqrt($half_sum ** 2 - $aspect_ratio * (4 * $core_x * $core_y - $core_area))) / $aspect_ratio}]
-set rows [expr {int(ceil(($die_height - 2 * $core_y) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_height + 2 * $core_y}]
-set core_top [expr {$core_y + $core_height}]
+lassign $die_area die_x0 die_y0 die_width die_height
+lassign $core_area core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
+set rows [expr {int(round($core_height / $row_height))}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs(round($core_width / $site_width) * $site_width - $core_width) > 0.001} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
 
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] $core_top]
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
 puts [format "floorplan: %d cells %.0f um2, %d macros %.0f um2" \

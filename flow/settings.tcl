@@ -1,7 +1,9 @@
 # floorplan
+# outline frozen with the RTL at 52% starting utilization and aspect 1.4
+set die_area {0 0 2101.92 1508.22}
+set core_area {20.16 22.68 2081.76 1485.54}
 set core_utilization 0.52
 set aspect_ratio 1.4
-set core_margin 20.0
 set keepout_size {140.0 110.0}
 set keepout_centre {0.40 0.55}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}

@@ -71,3 +71,9 @@ max = 12288
 figure = "idle_latency_margin_cycles"
 value = "bench_latency_cycles - 12288 / bench_lanes"
 max = 32
+
+# outline at 52% starting utilization and aspect 1.4, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+min = 3168000
+max = 3172000
