@@ -3,6 +3,7 @@ module mfr_mbist
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // TAP handshake
   input  logic request,
@@ -238,6 +239,7 @@ module mfr_mbist
   end
 
   always_comb begin
+    bist.test_mode = test_mode;
     bist.bist_en = bist_en;
     bist.func_en = func_en;
     bist.group = bus_group;

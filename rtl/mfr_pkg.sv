@@ -57,6 +57,7 @@ package mfr_pkg;
 
   // MBIST controller to every SRAM collar
   typedef struct packed {
+    logic test_mode;
     logic bist_en;
     logic func_en;
     logic [1:0] group;

@@ -33,6 +33,8 @@ module mfr_sram
   logic expect_data;
   logic [31:0] read_data;
   logic mismatch;
+  logic macro_men;
+  logic macro_bist_men;
 
   assign selected = bist.group == GROUP[1:0];
 
@@ -93,9 +95,14 @@ module mfr_sram
     end
   end
 
+  // scan shifts the enable registers at will, and the macro allows a BIST
+  // enable change only with both memory enables low, so test_mode holds them low
+  assign macro_men = men && bist.func_en && !bist.test_mode;
+  assign macro_bist_men = bist_men && !bist.test_mode;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(men && bist.func_en),
+    .A_MEN(macro_men),
     .A_WEN(wen),
     .A_REN(ren),
     .A_ADDR(addr),
@@ -105,7 +112,7 @@ module mfr_sram
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist.bist_en),
-    .A_BIST_MEN(bist_men),
+    .A_BIST_MEN(macro_bist_men),
     .A_BIST_WEN(bist_wen),
     .A_BIST_REN(bist_ren),
     .A_BIST_ADDR(bist_addr),

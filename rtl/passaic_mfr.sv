@@ -192,6 +192,7 @@ module passaic_mfr
   mfr_mbist u_mbist (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_mode(test_mode),
     .request(mbist_request),
     .done(mbist_done),
     .pass(mbist_pass),

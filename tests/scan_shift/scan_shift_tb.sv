@@ -72,6 +72,9 @@ module scan_shift_tb;
   initial begin
     automatic bit failed = 1'b0;
 
+    // the macros' enable rule holds at every shift edge
+    mfr_fault_pkg::checks_enabled = 1'b1;
+
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
         $fatal(1, "no length for chain %0d", chain);
