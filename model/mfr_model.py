@@ -322,9 +322,7 @@ class Ingress:
         if address == self.next_steering:
             self.next_steering += 1
 
-    # the hardware copies the pending error when the result enters the FIFO, which is
-    # later than the commit, so an error that follows a snapshot closely can be reported
-    # with that snapshot's result and not with the next one
+    # the error flag belongs to the first snapshot committed after the error
     def _commit(self, words):
         samples, tag = snapshot_samples(words)
         table = steering_coefficients(self.table)

@@ -156,6 +156,17 @@ class Stream(unittest.TestCase):
         self.assertEqual([result.tag for result in results], [0x01, 0x02])
         self.assertEqual([result.ingress_error for result in results], [True, False])
 
+    def test_error_flag_follows_stream_order(self):
+        ingress = mfr.Ingress()
+        stream = self.load()
+        for tag in range(1, 11):
+            stream += self.tiny_packet(tag)
+        stream += self.tiny_packet(11)[:12] + [mfr.Beat(0, 0, True)]
+        stream += self.tiny_packet(12)
+        results = ingress.run(stream)
+        self.assertEqual([result.tag for result in results], list(range(1, 11)) + [12])
+        self.assertEqual([result.tag for result in results if result.ingress_error], [12])
+
 
 class Schedule(unittest.TestCase):
     def test_legal_lane_counts_have_no_bank_conflict(self):

@@ -10,6 +10,7 @@ module mfr_argmax
   input  logic [POWER_W-1:0] threshold,
   input  logic [TAG_W-1:0] snapshot_tag,
   input  logic snapshot_not_loaded,
+  input  logic snapshot_error,
 
   output logic result_valid,
   output result_t result
@@ -38,6 +39,7 @@ module mfr_argmax
   logic best_below;
   logic [TAG_W-1:0] tag;
   logic not_loaded;
+  logic ingress_error;
   logic done;
 
   assign first = lane == '0 && round == '0;
@@ -101,9 +103,11 @@ module mfr_argmax
     if (!rst_n) begin
       tag <= '0;
       not_loaded <= 1'b0;
+      ingress_error <= 1'b0;
     end else if (power_valid && first && !flush) begin
       tag <= snapshot_tag;
       not_loaded <= snapshot_not_loaded;
+      ingress_error <= snapshot_error;
     end
   end
 
@@ -118,6 +122,7 @@ module mfr_argmax
   // the running registers hold the result until the next snapshot's first power
   assign result_valid = done && !flush;
   assign result.tag = tag;
+  assign result.ingress_error = ingress_error;
   assign result.not_loaded = not_loaded;
   assign result.tie = best_tie;
   assign result.below_threshold = best_below;

@@ -14,6 +14,7 @@ module mfr_engine
   output logic [4:0] snap_rd_channel,
   output logic last_read_ahead,
   input  logic [31:0] snap_rd_data,
+  input  logic drain_error,
 
   // steering table load
   input  logic steer_we,
@@ -33,6 +34,7 @@ module mfr_engine
 
   logic [TAG_W-1:0] snapshot_tag;
   logic snapshot_not_loaded;
+  logic snapshot_error;
   logic [23:0] x_broadcast;
 
   logic [LANES-1:0] lane_active;
@@ -64,8 +66,10 @@ module mfr_engine
     .last_read_ahead(last_read_ahead),
     .rd_tag(snap_rd_data[31:24]),
     .table_loaded(table_loaded),
+    .drain_error(drain_error),
     .snapshot_tag(snapshot_tag),
     .snapshot_not_loaded(snapshot_not_loaded),
+    .snapshot_error(snapshot_error),
     .lane_active(lane_active),
     .lane_start(lane_start),
     .lane_finish(lane_finish),
@@ -154,6 +158,7 @@ module mfr_engine
     .threshold(threshold),
     .snapshot_tag(snapshot_tag),
     .snapshot_not_loaded(snapshot_not_loaded),
+    .snapshot_error(snapshot_error),
     .result_valid(result_valid),
     .result(result)
   );

@@ -15,6 +15,7 @@ module mfr_ingress
   output logic [4:0] snap_channel,
   output logic [31:0] snap_wdata,
   output logic snap_commit,
+  output logic snap_error,
   output logic snap_abort,
   input  logic snap_slot_free,
   input  logic swap_due,
@@ -253,6 +254,18 @@ module mfr_ingress
       cfg_we <= write_config_next;
       steer_we <= write_steering_next;
       error_event <= error_next;
+    end
+  end
+
+  // ingress error in the stream since the last commit, handed to the next
+  // committed snapshot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_error <= 1'b0;
+    end else if (error_event) begin
+      snap_error <= 1'b1;
+    end else if (snap_commit) begin
+      snap_error <= 1'b0;
     end
   end
 

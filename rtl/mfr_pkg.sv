@@ -47,6 +47,7 @@ package mfr_pkg;
   // result of one snapshot, from argmax to the result FIFO
   typedef struct packed {
     logic [TAG_W-1:0] tag;
+    logic ingress_error;
     logic not_loaded;
     logic tie;
     logic below_threshold;

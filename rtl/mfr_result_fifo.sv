@@ -11,7 +11,6 @@ module mfr_result_fifo
   output logic outstanding_zero,
   input  logic result_valid,
   input  result_t result,
-  input  logic error_event,
   output logic results_pending,
 
   output logic [63:0] m_axis_tdata,
@@ -23,24 +22,18 @@ module mfr_result_fifo
 
   localparam int DEPTH = 4;
 
-  typedef struct packed {
-    logic ingress_error;
-    result_t result;
-  } entry_t;
-
-  entry_t entries [DEPTH];
+  result_t entries [DEPTH];
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] count;
   logic [2:0] in_flight;
   logic [5:0] outstanding;
-  logic error_seen;
 
   logic push;
   logic pop;
   logic load;
-  entry_t head;
-  entry_t out_entry;
+  result_t head;
+  result_t out_entry;
 
   // credits
   // A credit is held from seq_start until its result leaves the queue for the
@@ -70,15 +63,6 @@ module mfr_result_fifo
 
   assign outstanding_zero = outstanding == 6'd0;
 
-  // ingress error since the last result
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_seen <= 1'b0;
-    end else begin
-      error_seen <= error_event || (error_seen && !result_valid);
-    end
-  end
-
   // queue
   assign push = result_valid;
   assign head = entries[read_pointer];
@@ -90,7 +74,7 @@ module mfr_result_fifo
       end
       write_pointer <= '0;
     end else if (push) begin
-      entries[write_pointer] <= {error_seen, result};
+      entries[write_pointer] <= result;
       write_pointer <= write_pointer + 2'd1;
     end
   end
@@ -132,15 +116,15 @@ module mfr_result_fifo
     end
   end
 
-  assign m_axis_tdata[POWER_W-1:0] = out_entry.result.power;
-  assign m_axis_tdata[54:49] = out_entry.result.angle;
-  assign m_axis_tdata[57:55] = out_entry.result.velocity;
-  assign m_axis_tdata[FLAG_BELOW_THRESHOLD] = out_entry.result.below_threshold;
-  assign m_axis_tdata[FLAG_TIE] = out_entry.result.tie;
-  assign m_axis_tdata[FLAG_NOT_LOADED] = out_entry.result.not_loaded;
+  assign m_axis_tdata[POWER_W-1:0] = out_entry.power;
+  assign m_axis_tdata[54:49] = out_entry.angle;
+  assign m_axis_tdata[57:55] = out_entry.velocity;
+  assign m_axis_tdata[FLAG_BELOW_THRESHOLD] = out_entry.below_threshold;
+  assign m_axis_tdata[FLAG_TIE] = out_entry.tie;
+  assign m_axis_tdata[FLAG_NOT_LOADED] = out_entry.not_loaded;
   assign m_axis_tdata[FLAG_INGRESS_ERROR] = out_entry.ingress_error;
   assign m_axis_tdata[63:62] = 2'b00;
-  assign m_axis_tuser = out_entry.result.tag;
+  assign m_axis_tuser = out_entry.tag;
   assign m_axis_tlast = 1'b1;
 
   // status for the test access port, registered before its synchronizer

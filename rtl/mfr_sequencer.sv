@@ -16,8 +16,10 @@ module mfr_sequencer
 
   // per snapshot, to argmax
   input  logic table_loaded,
+  input  logic drain_error,
   output logic [TAG_W-1:0] snapshot_tag,
   output logic snapshot_not_loaded,
+  output logic snapshot_error,
 
   // per lane, in the cycle of its steering read
   output logic [LANES-1:0] lane_active,
@@ -79,10 +81,12 @@ module mfr_sequencer
       tag_pending <= '0;
       snapshot_tag <= '0;
       snapshot_not_loaded <= 1'b0;
+      snapshot_error <= 1'b0;
     end else begin
       tag_pending <= flush ? 2'b00 : {tag_pending[0], seq_start};
       if (seq_start) begin
         snapshot_not_loaded <= !table_loaded;
+        snapshot_error <= drain_error;
       end
       if (tag_pending[1] && !flush) begin
         snapshot_tag <= rd_tag;

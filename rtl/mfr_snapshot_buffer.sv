@@ -10,12 +10,14 @@ module mfr_snapshot_buffer
   input  logic [4:0] snap_channel,
   input  logic [31:0] snap_wdata,
   input  logic snap_commit,
+  input  logic snap_error,
   input  logic snap_abort,
   output logic snap_slot_free,
   output logic swap_due,
 
   output logic drain_ready,
   input  logic seq_start,
+  output logic drain_error,
   input  logic rd_en,
   input  logic [4:0] rd_channel,
   input  logic last_read_ahead,
@@ -32,6 +34,7 @@ module mfr_snapshot_buffer
   logic [3:0] drain_slot;
   logic busy;
   logic last_read;
+  logic [1:0][15:0] slot_error;
 
   logic drain_empty;
   logic drain_finishing;
@@ -102,6 +105,17 @@ module mfr_snapshot_buffer
       end
     end
   end
+
+  // ingress error flag of each slot, taken at commit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_error <= '0;
+    end else if (snap_commit) begin
+      slot_error[fill_bank][fill_count[3:0]] <= snap_error;
+    end
+  end
+
+  assign drain_error = slot_error[!fill_bank][drain_slot];
 
   // macro ports, the fill bank is written and the drain bank read
   always_comb begin

@@ -40,6 +40,8 @@ module passaic_mfr
   logic [4:0] snap_channel;
   logic [31:0] snap_wdata;
   logic snap_commit;
+  logic snap_error;
+  logic drain_error;
   logic snap_abort;
   logic snap_slot_free;
   logic swap_due;
@@ -99,6 +101,7 @@ module passaic_mfr
     .snap_channel(snap_channel),
     .snap_wdata(snap_wdata),
     .snap_commit(snap_commit),
+    .snap_error(snap_error),
     .snap_abort(snap_abort),
     .snap_slot_free(snap_slot_free),
     .swap_due(swap_due),
@@ -134,11 +137,13 @@ module passaic_mfr
     .snap_channel(snap_channel),
     .snap_wdata(snap_wdata),
     .snap_commit(snap_commit),
+    .snap_error(snap_error),
     .snap_abort(snap_abort),
     .snap_slot_free(snap_slot_free),
     .swap_due(swap_due),
     .drain_ready(drain_ready),
     .seq_start(seq_start),
+    .drain_error(drain_error),
     .rd_en(snap_rd_en),
     .rd_channel(snap_rd_channel),
     .last_read_ahead(last_read_ahead),
@@ -159,6 +164,7 @@ module passaic_mfr
     .snap_rd_channel(snap_rd_channel),
     .last_read_ahead(last_read_ahead),
     .snap_rd_data(snap_rd_data),
+    .drain_error(drain_error),
     .steer_we(steer_we),
     .steer_addr(steer_addr),
     .steer_wdata(steer_wdata),
@@ -180,7 +186,6 @@ module passaic_mfr
     .outstanding_zero(outstanding_zero),
     .result_valid(result_valid),
     .result(result),
-    .error_event(ingress_error),
     .results_pending(results_pending),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tuser(m_axis_tuser),
