@@ -129,7 +129,8 @@ module mfr_tap
   // MBIST request
   assign request_update = update_dr && instruction == MBIST_CTRL;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // IEEE 1149.1 loads update registers on the falling edge of tck
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request <= 1'b0;
     end else if (test_logic_reset) begin
