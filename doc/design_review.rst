@@ -111,9 +111,11 @@ run that fails if the fault comes back.
        three cycles cannot be met. ``rst_n`` drops the BIST enable together
        with the memory enables.
      - medium
-     - First functional access at most six ``clk`` cycles after the request
-       falls. A core reset drops the BIST enable two edges after the memory
-       enables, so ``rst_n`` lasts at least three ``clk`` cycles.
+     - The hold falls six ``clk`` edges after the first synchronizer stage
+       takes the fallen request, at most six cycles after the fall, and less
+       than seven when that stage resolves late. A core reset drops the BIST
+       enable two edges after the memory enables, so ``rst_n`` lasts at
+       least three ``clk`` cycles.
      - test=mbist (exit timing), test=resets (``rst_n`` during MBIST), enable
        assertion in the memory model at every macro
    * - S1
@@ -149,23 +151,38 @@ run that fails if the fault comes back.
        the release. Its recovery and removal are not timed, for that reason.
      - test=tap: ``trst_n`` released with TMS at 1, then TMS 0, 1, 1, 0, 0
        reaches Shift-IR
+   * - S5
+     - The ingress error flag is defined in time order. With the engine idle,
+       snapshots 1 to 10 back to back, a short packet 11 and a good packet
+       12, the flag lands on result 1, ten snapshots before the loss, and
+       the tracker cannot locate the missing snapshot.
+     - medium
+     - The flag is defined in stream order. It belongs to the first snapshot
+       committed after the error, each buffer slot keeps its snapshot's
+       flag, and the flag travels with the tag to the result.
+     - test=malformed: the case above exactly, and errors before queued
+       snapshots in several slots of both banks; bit 61 checked against the
+       reference on every result of every run
+   * - S6
+     - Scan shifts the flip-flops that drive the macros' BIST enable and
+       memory enables, so the BIST enable changes while a memory enable is
+       high, against the macro's rule, in all 14 macros.
+     - high
+     - Each SRAM wrapper holds both memory enables of its macro low while
+       ``test_mode`` is 1, and ``test_mode`` changes only while ``rst_n`` is
+       low.
+     - the memory model's enable-rule check on in the scan shift simulation
+       of every chain on the final netlist and in the bench's scan run
 
 Known weaknesses
 ================
 
 These were found by reasoning or by a probe of the finished RTL and are not
-fixed. None of them breaks a rule of the specification in simulation.
+fixed. None of them breaks a rule of the specification in simulation. The
+MBIST exit bound and the TAP's update edge, listed here before, were settled
+in the specification and the RTL (rows R11 and S4 to S6 and the interface
+specification, section TAP).
 
-* The MBIST exit is measured at 5.1 to 5.9 ``clk`` cycles from the request
-  falling at the TAP. The collar registers the BIST memory enable, so after a
-  run aborted in mid-March the enable falls one cycle late, and a first
-  synchronizer stage that resolves late adds up to one more cycle. The bound
-  of six cycles can then be exceeded by a fraction of a cycle. Simulation
-  does not model metastability, so no test shows it.
-* The MBIST request register of the TAP is loaded on the rising ``tck`` edge
-  that leaves Update-DR, half a ``tck`` period after the falling edge that
-  IEEE 1149.1 gives for Update-DR. The exit bound is still met from that
-  edge.
 * Until ``trst_n`` has been asserted the MBIST request is undefined, so the
   integration notes require ``trst_n`` at power-up.
 * The bank-to-lane table shows that no bank is shared at four lanes. Only

@@ -137,7 +137,7 @@ Ports
      - in
      - 1
      - static
-     - 1 during scan, 0 otherwise
+     - 1 during scan, 0 otherwise, changed only while ``rst_n`` is low
    * - ``scan_in``
      - south
      - in
@@ -271,7 +271,7 @@ Bits       Field
 58         below threshold, P less than the threshold
 59         tie, the largest power reached by two or more hypotheses
 60         steering table not loaded when the snapshot started
-61         ingress error since the last result
+61         ingress error in the stream since the previous committed snapshot
 [63:62]    0
 =========  ====================================================================
 
@@ -279,10 +279,19 @@ Bits       Field
 every beat. Results leave in snapshot order, one for every committed
 snapshot that reset or MBIST does not discard.
 
-Bit 61 is set in the first result that enters the result FIFO after an
-ingress error, and cleared then. That result can belong to a snapshot sent
-before the faulty packet. An error in the same cycle in which a result
-enters the FIFO is kept for the next result.
+Bit 61 is set in stream order. It belongs to the first snapshot committed
+after an ingress error, so an error anywhere between two committed snapshots
+(in a discarded snapshot, a configuration packet or a steering packet) is
+reported with the later snapshot, however many snapshots are queued ahead of
+it. Each slot of the snapshot buffer keeps the flag of its snapshot, and the
+flag travels with the tag to the result. Several errors between two
+snapshots set one flag. An error after the last committed snapshot stays
+pending until the next commit, across MBIST too. A snapshot discarded by
+MBIST is discarded with its flag, and a core reset clears the pending error.
+
+For example, with the engine idle, snapshots 1 to 10 sent back to back, a
+short snapshot packet 11 and a good snapshot packet 12, only the result of
+packet 12 has bit 61 set.
 
 TAP
 ===
@@ -304,8 +313,9 @@ Instruction                Code               Register     Bits
 ===================  =====  =========================================  ===============================================
 Register             Bit    Capture-DR                                 Update-DR
 ===================  =====  =========================================  ===============================================
-``MBIST_CTRL``       0      the current request                        sets the request to the shifted bit, a 1 also
-                                                                       clears the done and pass copies
+``MBIST_CTRL``       0      the current request                        sets the request to the shifted bit on the
+                                                                       falling edge of ``tck``, a 1 also clears the
+                                                                       done and pass copies on the next rising edge
 ``MBIST_STATUS``     0      done copy                                  none
 ``MBIST_STATUS``     1 + m  pass copy of macro m                       none
 ``ENGINE_STATUS``    0      sticky ingress error                       none
@@ -327,6 +337,11 @@ starts no new run, and the copies then stay clear until the request has been
 written as 0 and 1 again. A request written as 0 during a run ends the run
 without done. Test-Logic-Reset reached through TMS selects BYPASS and clears
 the request, and keeps the copies.
+
+As IEEE 1149.1 has it, the request register is loaded on the falling edge of
+``tck`` in Update-DR, and Test-Logic-Reset clears it on the falling edge of
+``tck`` too. Every other TAP register changes on the rising edge, and
+``tdo`` on the falling edge.
 
 Ordering and conflicts
 ======================
@@ -387,8 +402,10 @@ MBIST and traffic
 
 MBIST can be requested at any time, and traffic is then handled as follows:
 
-* ``s_axis_tready`` is low while the MBIST hold is high. The hold falls at
-  most six ``clk`` cycles after the request falls at the TAP.
+* ``s_axis_tready`` is low while the MBIST hold is high. The hold falls
+  less than seven ``clk`` cycles (60.9 ns) after the request falls at the
+  TAP, and at most six (52.2 ns) when the first synchronizer stage takes the
+  new request at the first ``clk`` edge (specification, section MBIST).
 * Every snapshot that is committed, being received or being scored when the
   hold rises is discarded without a result.
 * Results already in the result FIFO are still delivered on ``m_axis``. The

@@ -320,9 +320,9 @@ first ``tck`` edge after its release already follows TMS. TMS must be held
 at 1 across the release. Every TAP register then keeps its reset value at an
 edge that comes close to the release, because Test-Logic-Reset leads only to
 itself with TMS at 1. ``trst_n`` must be held low for at least 100 ns with
-``clk`` running, so that the core has left MBIST and dropped done (at most
-six ``clk`` cycles, 52 ns, after the request falls) before the TAP's done
-synchronizer leaves reset. A shorter pulse could let the TAP take the old
+``clk`` running, so that the core has dropped done (less than four ``clk``
+cycles, 34.8 ns, after the request falls) before the TAP's done synchronizer
+leaves reset. A shorter pulse could let the TAP take the old
 done for a new one.
 
 A TAP reset alone selects BYPASS, clears the MBIST request and clears the
@@ -339,7 +339,8 @@ Modes
 Mode        SDC name  Held constant
 ==========  ========  ========================================================
 functional  func      ``scan_en`` = 0, ``test_mode`` = 0
-scan shift  shift     ``test_mode`` = 1, ``scan_en`` free, ``clk`` at 25 MHz
+scan shift  shift     ``test_mode`` = 1 (every macro memory enable low),
+                      ``scan_en`` free, ``clk`` at 25 MHz
 MBIST       mbist     ``scan_en`` = 0, ``test_mode`` = 0, macros' BIST enable
                       at 1
 ==========  ========  ========================================================
@@ -360,6 +361,17 @@ flip-flop, and no chain ends on the first stage of a synchronizer. The TAP's
 scan runs. The TAP simulation covers them instead. In the RTL ``scan_in`` is
 unused and ``scan_out`` is tied to 0. The clock gates pass the clock while
 ``scan_en`` is high.
+
+The chains shift through the flip-flops that drive the macros' enables, so
+in scan the BIST enable can change on every ``clk`` edge. The macro allows
+that only with both memory enables low for a cycle either side. Each SRAM
+wrapper therefore holds both memory enables of its macro low while
+``test_mode`` is 1, and scan shift and capture never access a macro. The
+macros are tested by MBIST instead. ``test_mode`` must rise and fall only
+while ``rst_n`` is low, with ``rst_n`` held low for the three ``clk`` cycles
+of its minimum length after the fall. Every memory enable is then already
+low when the wrapper starts or stops forcing it, and the BIST enable is low
+before the core leaves reset in either mode.
 
 MBIST
 -----
@@ -395,9 +407,32 @@ enables low, raises the BIST enable a cycle later and runs the groups. At the
 end it raises done together with one pass bit per macro and keeps both stable
 until the request falls. It then takes the memory enables low, drops the BIST
 enable a cycle later, and restores the functional enables and releases the
-hold a cycle after that. The first functional access comes at most six
-``clk`` cycles after the request falls at the TAP. A request that falls
-during the run ends it the same way, without done.
+hold a cycle after that. A request that falls during the run ends it the
+same way, without done.
+
+The exit is counted in ``clk`` edges from the edge at which the first
+synchronizer stage takes the fallen request:
+
+=====  ===========================================================================
+Edge   Action
+=====  ===========================================================================
+1      first synchronizer stage takes the request low
+2      second stage, the sequencer sees the request low
+3      sequencer leaves RUN or FINISHED, the bus memory enable and done fall
+4      collar register takes the BIST memory enable low, BIST enable request falls
+5      BIST enable falls, both memory enables are low at edges 4 to 6
+6      functional enables restored, hold falls, ``s_axis_tready`` may rise
+=====  ===========================================================================
+
+The first edge comes at most one ``clk`` period after the request falls, so
+the hold falls at most six cycles (52.2 ns) after the request falls at the
+TAP. When the request falls within the first stage's setup and hold window
+and the stage resolves to the old value, the count starts one edge later.
+That edge is itself less than the window after the fall, so the worst case
+is less than seven cycles (60.9 ns). The first functional access to a macro
+comes one edge after the hold falls, and done falls less than four cycles
+(34.8 ns) after the request falls. The figure of six cycles in the plan holds
+only without late resolution, and this bound replaces it.
 
 The pass bits are cleared at core reset and at the start of a run and are set
 only together with done. The TAP copies them on the rising edge of its
@@ -438,7 +473,12 @@ die (core and a 20 to 23 um margin)            none            2,101.9 x 1,508.2
 =============================================  ==============  ==============
 
 The frozen core gives 51.99% by the definition above. The rows are 3.78 um
-tall, and the core holds 387 of them.
+tall, and the core holds 387 of them. The core starts at (20.16, 22.68) um,
+the first site and row boundary 20 um or more inside the die, so the die is
+3,170,157 um2. The flow takes the die and core from its settings at these
+figures and no longer sizes them from the netlist, so a later netlist
+changes only the utilization that the floorplan stage and the floorplan check
+report.
 
 Tiles and rows
 --------------
