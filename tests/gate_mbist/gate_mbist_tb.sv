@@ -8,8 +8,11 @@ module gate_mbist_tb;
   localparam real TCK_PHASE_NS = 3.3;
   localparam real TRST_LOW_NS = 100.0;
   localparam int CORE_RESET_CYCLES = 3;
-  localparam int RUN_CYCLES = 4 * 10 * 512;
-  localparam real WATCHDOG_NS = 3.0 * 2 * RUN_CYCLES * CLK_PERIOD_NS;
+  localparam int WORDS = 512;
+  localparam int MARCH_ACCESSES = 10 * WORDS;
+  localparam int RUN_CYCLES = 4 * MARCH_ACCESSES;
+  localparam real RUN_LIMIT_NS = 2.0 * RUN_CYCLES * CLK_PERIOD_NS;
+  localparam real WATCHDOG_NS = 8.0 * RUN_LIMIT_NS;
 
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
   localparam logic [3:0] IR_BYPASS = 4'hF;
@@ -73,6 +76,7 @@ module gate_mbist_tb;
 
   int errors = 0;
   int failed_checks = 0;
+  string failed_names = "";
 
   initial begin
     #(WATCHDOG_NS);
@@ -91,6 +95,7 @@ module gate_mbist_tb;
     end else begin
       $display("CHECK %s: FAIL", name);
       failed_checks++;
+      failed_names = failed_names == "" ? name : {failed_names, "; ", name};
     end
   endfunction
 
@@ -193,6 +198,7 @@ module gate_mbist_tb;
   task automatic mbist_run(input logic [MACROS-1:0] expected_pass);
     logic [31:0] captured;
     realtime start;
+    mfr_fault_pkg::clear_bist_counts();
     mbist_request(1'b1);
     start = $realtime;
     tap_instruction(IR_ENGINE_STATUS);
@@ -208,11 +214,21 @@ module gate_mbist_tb;
       end
       if (captured[0] === 1'b1) break;
       if (captured[MACROS:0] !== '0) fail($sformatf("MBIST status %b before done", captured[MACROS:0]));
+      if ($realtime - start > RUN_LIMIT_NS) begin
+        fail($sformatf("MBIST not done after %0.1f us", ($realtime - start) / 1000.0));
+        break;
+      end
     end
     $display("MBIST done after %0.1f us, pass bits %b (macro 13 to 0)", ($realtime - start) / 1000.0,
              captured[MACROS:1]);
     if (captured[MACROS:1] !== expected_pass) begin
       fail($sformatf("pass bits %b, expected %b", captured[MACROS:1], expected_pass));
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (mfr_fault_pkg::bist_accesses[macro] != MARCH_ACCESSES) begin
+        fail($sformatf("macro %0d had %0d BIST accesses, expected %0d", macro,
+                       mfr_fault_pkg::bist_accesses[macro], MARCH_ACCESSES));
+      end
     end
     mbist_request(1'b0);
     tap_instruction(IR_ENGINE_STATUS);
@@ -221,14 +237,48 @@ module gate_mbist_tb;
     if (captured[3] !== 1'b0) fail($sformatf("ENGINE_STATUS %b, hold still set after MBIST", captured[3:0]));
   endtask
 
-  int fault_macro = 7;
+  // one stuck bit in one macro of each BIST group, both polarities
+  typedef struct {
+    int macro;
+    int address;
+    int data_bit;
+    bit value;
+  } fault_t;
+
+  localparam fault_t GROUP_FAULTS[4] = '{
+    '{macro: 0, address: 0, data_bit: 0, value: 1'b0},
+    '{macro: 12, address: WORDS - 1, data_bit: 31, value: 1'b1},
+    '{macro: 3, address: 100, data_bit: 3, value: 1'b1},
+    '{macro: 7, address: 257, data_bit: 17, value: 1'b0}
+  };
+
+  function automatic int group_of(int macro);
+    case (macro)
+      0, 2, 8, 10: return 0;
+      1, 4, 9, 12: return 1;
+      3, 6, 11: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  fault_t faults[$];
+  string bad = "";
 
   initial begin
     int first_error;
+    int fault_macro;
     logic [31:0] captured;
     logic [MACROS-1:0] expected;
-    void'($value$plusargs("fault_macro=%d", fault_macro));
-    if (fault_macro < 0 || fault_macro >= MACROS) $fatal(1, "no macro %0d", fault_macro);
+    if ($value$plusargs("fault_macro=%d", fault_macro)) begin
+      if (fault_macro < 0 || fault_macro >= MACROS) $fatal(1, "no macro %0d", fault_macro);
+      faults.push_back('{macro: fault_macro, address: 100, data_bit: 3, value: 1'b1});
+    end else begin
+      foreach (GROUP_FAULTS[index]) faults.push_back(GROUP_FAULTS[index]);
+    end
+    void'($value$plusargs("bad=%s", bad));
+    if (bad != "" && bad != "reset" && bad != "bypass" && bad != "clean" && bad != "fault") begin
+      $fatal(1, "no check %s to make wrong", bad);
+    end
     mfr_fault_pkg::checks_enabled = 1'b1;
 
     // both resets from an unknown state, TMS high across the release of trst_n
@@ -250,7 +300,7 @@ module gate_mbist_tb;
     mbist_request(1'b0);
     tap_instruction(IR_MBIST_CTRL);
     tap_scan(1'b0, 1, 32'h0, captured);
-    if (captured[0] !== 1'b0) fail("MBIST request set after trst_n");
+    if (captured[0] !== (bad == "reset")) fail($sformatf("MBIST request %b after trst_n", captured[0]));
     tap_instruction(IR_MBIST_STATUS);
     tap_scan(1'b0, MACROS + 1, 32'h0, captured);
     if (captured[MACROS:0] !== '0) fail($sformatf("MBIST status %b after trst_n", captured[MACROS:0]));
@@ -264,30 +314,38 @@ module gate_mbist_tb;
     check_bypass(IR_BYPASS, 1'b1);
     check_bypass(4'h0, 1'b1);
     check_bypass(4'h3, 1'b1);
-    check_bypass(4'hE, 1'b1);
+    check_bypass(bad == "bypass" ? IR_MBIST_STATUS : 4'hE, 1'b1);
     result("bypass", first_error);
 
     // clean run
     first_error = errors;
-    mbist_run(ALL_PASS);
+    expected = ALL_PASS;
+    if (bad == "clean") expected[0] = 1'b0;
+    mbist_run(expected);
     result("mbist clean, all pass", first_error);
 
-    // stuck-at 1 on one bit of one word of one macro
-    first_error = errors;
-    mfr_fault_pkg::fault_macro = fault_macro;
-    mfr_fault_pkg::fault_address = 100;
-    mfr_fault_pkg::fault_bit = 3;
-    mfr_fault_pkg::fault_value = 1'b1;
-    expected = ALL_PASS;
-    expected[fault_macro] = 1'b0;
-    mbist_run(expected);
-    mfr_fault_pkg::clear_fault();
-    result($sformatf("mbist fault in macro %0d", fault_macro), first_error);
+    // stuck bit in one word of one macro, seen only in that macro's pass bit
+    foreach (faults[index]) begin
+      fault_t fault;
+      fault = faults[index];
+      first_error = errors;
+      mfr_fault_pkg::fault_macro = fault.macro;
+      mfr_fault_pkg::fault_address = fault.address;
+      mfr_fault_pkg::fault_bit = fault.data_bit;
+      mfr_fault_pkg::fault_value = fault.value;
+      expected = ALL_PASS;
+      expected[bad == "fault" ? (fault.macro + 1) % MACROS : fault.macro] = 1'b0;
+      mbist_run(expected);
+      mfr_fault_pkg::clear_fault();
+      result($sformatf("mbist fault in macro %0d (group G%0d, word %0d bit %0d stuck at %b)", fault.macro,
+                       group_of(fault.macro), fault.address, fault.data_bit, fault.value),
+             first_error);
+    end
 
     if (failed_checks == 0 && errors == 0) begin
       $display("GATE MBIST PASS");
     end else begin
-      $error("GATE MBIST FAIL: %0d checks failed", failed_checks);
+      $display("GATE MBIST FAIL: %s", failed_names);
     end
     $finish;
   end

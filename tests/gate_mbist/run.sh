@@ -2,13 +2,14 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
-usage="usage: tests/gate_mbist/run.sh [--work DIR] [--fault-macro N] rtl|NETLIST"
+usage="usage: tests/gate_mbist/run.sh [--work DIR] [--fault-macro N] [--bad reset|bypass|clean|fault] rtl|NETLIST"
 work=$root/build/tests/gate_mbist
-fault_macro=7
+plusargs=()
 while [ $# -gt 1 ]; do
     case $1 in
         --work) work=$(realpath -m -- "$2"); shift 2 ;;
-        --fault-macro) fault_macro=$2; shift 2 ;;
+        --fault-macro) plusargs+=("+fault_macro=$2"); shift 2 ;;
+        --bad) plusargs+=("+bad=$2"); shift 2 ;;
         *) echo "$usage" >&2; exit 2 ;;
     esac
 done
@@ -53,17 +54,18 @@ done
 # simulation
 log=$work/gate_mbist.log
 limit=${SIM_TIMEOUT_S:-300}
-start=$SECONDS
-timeout "$limit" tools/sim.sh gate_mbist_tb "$list" "+fault_macro=$fault_macro" > "$log" 2>&1
+start=$(date +%s.%N)
+timeout "$limit" tools/sim.sh gate_mbist_tb "$list" "${plusargs[@]}" > "$log" 2>&1
 status=$?
-seconds=$((SECONDS - start))
-grep -E ' ns: |^CHECK|^MBIST|ERROR|FATAL|FAIL|PASS' "$log" | head -30
+seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
+grep -E ' ns: |^CHECK|^MBIST|: error:|ERROR|FATAL|FAIL|PASS' "$log" | grep -v '^GATE MBIST' | head -40
 if [ $status -eq 124 ]; then
-    echo "GATE MBIST FAIL: the simulation took longer than $limit s"
+    echo "GATE MBIST FAIL on $shown: the simulation took longer than $limit s"
     exit 1
 fi
 if [ $status -ne 0 ] || ! grep -q '^GATE MBIST PASS' "$log"; then
-    echo "GATE MBIST FAIL on $shown (exit $status, $seconds s, log $log)"
+    failed=$(sed -n 's/^GATE MBIST FAIL: //p' "$log" | head -1)
+    echo "GATE MBIST FAIL on $shown: ${failed:-exit $status} (simulator $seconds s, log $log)"
     exit 1
 fi
-echo "GATE MBIST PASS on $shown ($seconds s)"
+echo "GATE MBIST PASS on $shown (simulator $seconds s)"
