@@ -162,6 +162,7 @@ check-floorplan: $(BUILD)/place.odb
 ci:
 	@failed=""; \
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed signoff"; \
+	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
 	sh tb/lanes.sh || failed="$$failed lanes"; \
 	sh tests/cases/run_bad_inputs.sh || failed="$$failed bad_inputs"; \
 	if $(MAKE) --no-print-directory place; then \
@@ -173,7 +174,7 @@ ci:
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS), lanes 4 and 8, placement, equivalence, early sign-off, floorplan"
+	echo "CI PASS: $(CI_CHECKS), model, lanes 4 and 8, placement, equivalence, early sign-off, floorplan"
 
 # the whole sign-off, on the last layout that the flow builds, recorded in
 # runs/signoff.csv, then the project's own checks on the same layout
@@ -200,15 +201,53 @@ own-checks: mbist-window
 	tests/scan_shift/run.sh --report $(BUILD)/scan_chains.txt $(BUILD)/final/$(TOP).v || failed="$$failed scan_shift"; \
 	tests/xcheck/run.sh rtl || failed="$$failed xcheck_rtl"; \
 	tests/xcheck/run.sh $(BUILD)/final/$(TOP).v || failed="$$failed xcheck"; \
+	tests/gate_mbist/run.sh rtl || failed="$$failed gate_mbist_rtl"; \
 	tests/gate_mbist/run.sh $(BUILD)/final/$(TOP).v || failed="$$failed gate_mbist"; \
+	tests/gate_tap/run.sh rtl || failed="$$failed gate_tap_rtl"; \
+	tests/gate_tap/run.sh $(BUILD)/final/$(TOP).v || failed="$$failed gate_tap"; \
 	sh tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
 	DEF_FILE=$(BUILD)/final/$(TOP).def SPEF_FILE=$(BUILD)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) || failed="$$failed ir"; \
 	python3 scripts/em_check.py $(BUILD)/final/$(TOP).def $(SIGNOFF_OUT)/ir --mbist $(MBIST_OUT)/ir || failed="$$failed em"; \
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing || failed="$$failed worst_paths"; \
 	python3 scripts/monitor_density.py $(BUILD)/final/$(TOP).def $(SIGNOFF_OUT)/power/instances.tsv || failed="$$failed monitor"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
+
+# hand-off to chip integration
+# It builds nothing of the layout. The views are written from $(BUILD)/final,
+# and the target fails unless the last whole sign-off run passed on that layout.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_LOG := $(HANDOFF)/handoff.log
+HANDOFF_TEST_MODES := shift mbist
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	python3 scripts/handoff_reports.py $(BUILD)/final $(TOP) $(SIGNOFF_OUT) $(MBIST_OUT) $(HANDOFF)/reports > $(HANDOFF_LOG) 2>&1 || { cat $(HANDOFF_LOG); exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+		$(FLOW_ENV) VIEWS_DIR=$(HANDOFF) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(HANDOFF_TEST_MODES); do \
+		$(FLOW_ENV) VIEWS_DIR=$(HANDOFF) VIEW_MODE=$$mode $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$mode.log; exit 1; }; \
+	done
+	grep -E '^views:|WARNING|ERROR' $(HANDOFF_WORK)/views_*.log | sed 's|^$(HANDOFF_WORK)/||' >> $(HANDOFF_LOG)
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	python3 scripts/pin_table.py $(BUILD)/final/$(TOP).def $(HANDOFF)/pins.rst >> $(HANDOFF_LOG) 2>&1 || { tail -1 $(HANDOFF_LOG); exit 1; }
+	tail -n +2 $(HANDOFF)/pins.rst > $(HANDOFF_WORK)/pins_layout.rst
+	tail -n +2 doc/pins.rst > $(HANDOFF_WORK)/pins_doc.rst
+	if cmp -s $(HANDOFF_WORK)/pins_layout.rst $(HANDOFF_WORK)/pins_doc.rst; then echo "pins: doc/pins.rst matches this layout"; \
+	else echo "pins: doc/pins.rst differs from this layout, write it again with scripts/pin_table.py"; fi >> $(HANDOFF_LOG)
+	python3 scripts/handoff_readback.py --pnr '$(PNR)' --work $(HANDOFF_WORK)/readback \
+		--def $(BUILD)/final/$(TOP).def --arrivals $(SIGNOFF_OUT)/report.json \
+		--lef $(HANDOFF)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v --gds $(HANDOFF)/$(TOP).gds \
+		$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(HANDOFF)/$(TOP)_$(corner).lib --spef $(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
+		$(foreach mode,func $(HANDOFF_TEST_MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) \
+		>> $(HANDOFF_LOG) 2>&1 || { tail -20 $(HANDOFF_LOG); exit 1; }
+	cat $(HANDOFF_LOG)
 
 clean:
 	rm -rf $(BUILD)

@@ -6,16 +6,15 @@ Passaic-MFR is delivered as one flat hard block, ``passaic_mfr``, placed
 between the range-Doppler stage on its west side and the tracker's DMA on its
 east side. Its functions, ports and registers are defined in the
 specification and the interface specification. These notes give what the
-chip around it must provide. Figures that only the layout gives (outline,
-pin and tap positions, clock insertion delay, chain lengths, power) are in
-the README's results table.
+chip around it must provide and what the hand-off contains. The positions of
+the pins and of the monitor keep-out are listed in section Positions, which is
+generated from the final layout.
 
 Upstream stage
 ==============
 
-The range-Doppler stage drives ``s_axis`` on ``clk``. Its outputs must be
-valid at the block's pins 3.5 ns after the clock edge, and it has 3.5 ns
-outside the block to capture ``s_axis_tready``.
+The range-Doppler stage drives ``s_axis`` on ``clk`` within the budgets of
+section Port budgets.
 
 The upstream stage must be reset together with the block, or be idle when
 ``rst_n`` is released. The first beat after the release is parsed as a
@@ -39,17 +38,103 @@ while the downstream DMA does not take results.
 Downstream DMA
 ==============
 
-The results leave from flip-flops at the pins, and the DMA has 4.3 ns outside
-the block to capture them. ``m_axis_tready`` must be valid at the block's pins
-4.3 ns after the clock edge. The block uses it without a pin register, and
-it drives the output register's load enable and the result FIFO's read
-within the remaining 4.1 ns. ``m_axis_tready`` should therefore come straight
+The results leave from flip-flops at the pins. ``m_axis_tready`` is used
+without a pin register, because it loads the output register and reads the
+result FIFO in the cycle of the transfer. It should therefore come straight
 from a flip-flop in the DMA with little wire.
 
 Every beat has ``m_axis_tlast`` at 1 and carries the snapshot's tag on
 ``m_axis_tuser``. A core reset withdraws a pending result without a transfer.
 While the DMA holds ``m_axis_tready`` low the block stops between snapshots
 and then holds the stream, and nothing is lost.
+
+Clocks
+======
+
+==========  ============  ================  ==========================================
+Clock       Mode          Period            Source
+==========  ============  ================  ==========================================
+``clk``     func, mbist   8.695 ns          the chip's core clock, the same clock as
+                                            the upstream stage's and the DMA's
+``clk``     shift         40 ns             the tester
+``tck``     every mode    50 ns             the chip's JTAG port, asynchronous to
+                                            ``clk``
+==========  ============  ================  ==========================================
+
+The block was timed with 0.26 ns of setup and 0.05 ns of hold uncertainty on
+both clocks. The specification states no duty cycle, jitter or minimum high
+and low time for either clock. The timing views carry the block's own
+pulse-width and period checks.
+
+The port budgets count from the block's mean clock arrival at its own
+registers, so the chip's clock tree must clock the neighbours' interface
+registers at that time. The Liberty views give the block's clock-tree path
+for the balance. Sign-off run r08 measured these mean arrivals:
+
+=========  =========  =========  =========
+Clock      slow       typical    fast
+=========  =========  =========  =========
+``clk``    1.528 ns   0.978 ns   0.667 ns
+``tck``    0.458 ns   0.297 ns   0.204 ns
+=========  =========  =========  =========
+
+Resets
+======
+
+Both resets are asserted asynchronously, at any time and in any overlap, and
+may be released in either order.
+
+==========  ================================================  ================================================
+Reset       Minimum low time                                  Further condition
+==========  ================================================  ================================================
+``rst_n``   three ``clk`` cycles with ``clk`` running         ``test_mode`` changes only while ``rst_n`` is
+                                                              low, and ``rst_n`` stays low for three ``clk``
+                                                              cycles after ``test_mode`` falls
+``trst_n``  100 ns with ``clk`` running                       TMS held at 1 from before the release until
+                                                              after the next rising edge of ``tck``
+==========  ================================================  ================================================
+
+``trst_n`` must be asserted at power-up, together with or before the first
+release of ``rst_n``. The MBIST request lives in the TAP, and until the TAP
+has been reset it can power up as 1, which starts an MBIST run and holds the
+stream until the TAP is reset.
+
+The release of ``rst_n`` is synchronized to ``clk`` in the functional and
+MBIST modes, so it needs no timing to ``clk`` outside the block. In ``test_mode`` the core
+reset follows ``rst_n`` directly, and ``rst_n`` must then be held steady while
+the chains shift.
+
+Port budgets
+============
+
+The SDC of each mode holds these budgets. A delay counts from the block's
+mean arrival of the port's clock at its registers (section Clocks).
+
+=================================  =====  ===============  ===============  =================
+Ports                              Dir    Outside, func    Outside, shift   Minimum outside
+=================================  =====  ===============  ===============  =================
+``s_axis_tdata``, ``_tuser``,      in     3.5 ns           16 ns            0 ns
+``_tlast``, ``_tvalid``
+``s_axis_tready``                  out    3.5 ns           16 ns            0 ns
+``m_axis_tdata``, ``_tuser``,      out    4.3 ns           16 ns            0 ns
+``_tlast``, ``_tvalid``
+``m_axis_tready``                  in     4.3 ns           16 ns            0 ns
+``scan_in``, ``scan_en``,          in     3.478 ns         16 ns            0 ns
+``test_mode``
+``scan_out``                       out    3.478 ns         16 ns            0 ns
+``tms``, ``tdi``                   in     20 ns            20 ns            0 ns
+``tdo``                            out    20 ns            20 ns            0 ns
+=================================  =====  ===============  ===============  =================
+
+Budgets that the specification does not set are 40% of the clock period, and
+the mbist mode has those of func.
+
+Outside these budgets the block assumes that every input is driven as
+strongly as by ``sg13g2_buf_2`` and that every output drives about 20 fF.
+The minimum of 0 ns means that a neighbour's data changes no earlier than its
+clock edge and that a neighbour needs no hold time after it. The inputs
+``rst_n`` and ``trst_n`` have no budget. Only their wire inside the block is
+bounded, to one ``clk`` period.
 
 Pins
 ====
@@ -58,24 +143,30 @@ Pins
 Side     Pins   Ports
 =======  =====  =============================================================
 west     43     ``s_axis_*``, at mid-height of the edge
-east     75     ``m_axis_*``
+east     75     ``m_axis_*``, at mid-height of the edge
 south    25     ``clk``, ``rst_n``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
                 ``tdo``, ``scan_en``, ``test_mode``, ``scan_in``,
                 ``scan_out``, in the pin window of the south row's second slot
 =======  =====  =============================================================
 
-The block routes its signals on Metal1 to Metal5 and its supply on
-TopMetal1 and TopMetal2. Chip wiring over the block is possible only on
-TopMetal1 and TopMetal2, between the block's straps.
+The signal pins are on Metal3 (west and east) and Metal4 (south). The block
+routes its signals on Metal1 to Metal5 and its supply on TopMetal1 and
+TopMetal2. Chip wiring over the block is possible only on TopMetal1 and
+TopMetal2, between the block's straps.
 
 Supply
 ======
 
 VDD and VSS each enter at five TopMetal2 pins, three on the north edge and
 two on the south edge. The chip grid must connect to all ten. The macros'
-VDDARRAY is joined to VDD inside the block. The block's static IR budget of
-2% per rail at 1.25 times peak power is counted from these pins, so the chip
-grid above them carries its own share.
+VDDARRAY is joined to VDD inside the block.
+
+The block's share of the static IR budget is 2% per rail at 1.25 times peak
+power, counted from these pins. Sign-off run r07 drew 49.9 mW at the typical
+corner in the workload's peak window (``runs/signoff.csv``, the same in run
+r08), and the project's drop check on that run gave 0.92% on VDD and 0.85%
+on VSS at 1.25 times that power. The chip grid above the pins carries its own
+share, which the specification does not give.
 
 Monitor keep-out
 ================
@@ -85,79 +176,124 @@ monitor, a 120 x 90 um analog macro with its 10 um halo. The area is centred
 at 40% of the block's width and 55% of its height, among the lanes, which
 are the block's hottest logic. The block places no cells there and has no
 wiring on Metal1 to TopMetal1 inside it. Its TopMetal2 supply straps cross
-the area. The chip places the monitor and routes the monitor's connections.
+the area (section Positions). The chip places the monitor and routes its
+connections.
 
-Clocks
-======
+The LEF abstract shows the area as a hole. Its OVERLAP shapes are the outline
+less the keep-out, so that a placer that reads them takes the monitor inside
+the block's outline, and its obstructions on Metal1 to Metal5 cover the same
+shapes. On TopMetal1 and TopMetal2 the obstructions are the block's straps
+alone. The monitor's connections can therefore rise inside the keep-out and
+leave over the block on TopMetal1 or TopMetal2 between the straps. A check
+that compares only the rectangular outlines reports the monitor as
+overlapping the block and must be waived for it. The keep-out's edges are
+off the 5 nm manufacturing grid, so the monitor's origin must be rounded
+inward onto the grid, which the halo allows.
 
-==========  ===========================  ========================================
-Clock       Source                       Notes
-==========  ===========================  ========================================
-``clk``     the chip's core clock        115 MHz, the same clock as the upstream
-                                         stage's and the DMA's interfaces
-``clk``     the tester, in scan shift    25 MHz
-``tck``     the chip's JTAG port         20 MHz, asynchronous to ``clk``
-==========  ===========================  ========================================
+Test modes
+==========
 
-The port budgets assume that ``clk`` arrives at the neighbours' interface
-flip-flops with the block's own insertion delay. The chip's clock tree must
-balance them to it.
+==========  ========  ========================================================
+Mode        SDC       Held
+==========  ========  ========================================================
+functional  func      ``scan_en`` = 0, ``test_mode`` = 0
+scan shift  shift     ``test_mode`` = 1, ``clk`` at 25 MHz, ``scan_en`` free
+MBIST       mbist     ``scan_en`` = 0, ``test_mode`` = 0
+==========  ========  ========================================================
 
-Resets
-======
+Scan
+----
 
-``rst_n`` is asserted asynchronously and must stay low for at least three
-``clk`` cycles with ``clk`` running. ``trst_n`` must stay low for at least
-100 ns with ``clk`` running, and TMS must be held at 1 from before its
-release until after the next rising edge of ``tck``.
+All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
+``scan_out[i]``. The final layout has chains 0 to 6 of 464 flip-flops and
+chain 7 of 463 (``build/passaic_mfr/scan_chains.txt``). The chains are
+stitched after placement, so the RTL has none: there ``scan_in`` is unused
+and ``scan_out`` is tied to 0, and scan must be simulated on the final
+netlist. The hand-off contains no test patterns.
 
-``trst_n`` must be asserted at power-up, together with or before the first
-release of ``rst_n``. The MBIST request lives in the TAP, and until the TAP
-has been reset it can power up as 1, which starts an MBIST run and holds the
-stream until the TAP is reset.
+To enter scan, ``rst_n`` is held low for at least three ``clk`` cycles,
+``test_mode`` is raised and ``rst_n`` is released. The chains shift at
+25 MHz with ``scan_en`` at 1, and the clock gates pass the clock while
+``scan_en`` is high. While ``test_mode`` is 1 the SRAM wrappers hold every
+macro's memory enables low, so neither shift nor capture accesses a macro.
+The ``tck`` flip-flops of the TAP are not on the chains and keep their state.
+The specification gives no capture procedure. The shift mode times every
+``clk`` path at 25 MHz, capture included, because ``scan_en`` is free in it.
+To leave scan, ``rst_n`` is pulled low, ``test_mode`` falls, and ``rst_n``
+stays low for three more ``clk`` cycles before its release.
 
-TAP usage
-=========
+MBIST
+-----
 
-The TAP has a 4-bit instruction register and no IDCODE. After ``trst_n`` it
-is in Test-Logic-Reset with BYPASS selected. An MBIST run goes as follows:
+MBIST is run through the TAP. The TAP has a 4-bit instruction register and no
+IDCODE. After ``trst_n`` it is in Test-Logic-Reset with BYPASS selected.
 
 #. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR.
 #. Load ``MBIST_STATUS`` (4'h9) and read it until bit 0 (done) is 1. A run
    takes about 0.18 ms.
 #. Read the pass bits, bit 1 + m for macro m. A 1 means that the macro
    passed.
-#. Load ``MBIST_CTRL`` and write 0. The core returns to function within six
-   ``clk`` cycles.
+#. Load ``MBIST_CTRL`` and write 0. The hold on the stream falls less than
+   seven ``clk`` cycles (60.9 ns) later.
 #. Load the steering table again.
 
-The request must be written as 0 before the next run is requested.
-Stream traffic does not need to stop for MBIST, but every snapshot not yet
-scored is lost.
+The request must be written as 0 before the next run is requested. Stream
+traffic does not need to stop for MBIST, but every snapshot not yet scored is
+lost.
 
-Scan
-====
+Hand-off
+========
 
-All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
-``scan_out[i]``, shifted at 25 MHz on ``clk`` with ``test_mode`` at 1 and
-``scan_en`` at 1. ``test_mode`` makes the core reset follow ``rst_n``
-directly. The ``tck`` flip-flops of the TAP are not on the chains, and the TAP
-keeps its state while scan runs. ``scan_en`` and the scan pins are timed at
-40% of the shift clock period. In functional mode and MBIST, ``scan_en`` and
-``test_mode`` must be 0.
+``make handoff`` writes the hand-off into ``build/passaic_mfr/handoff`` from
+the layout in ``build/passaic_mfr/final`` and reads every view back. It fails
+when a report of the last whole sign-off run or of the MBIST window's drop
+run is missing, when the whole run did not pass, or when either run judged
+another layout. Sources that changed after the run are listed in
+``handoff.log``.
 
-Hand-off views
-==============
+==================================  =========================================================
+File                                Contents
+==================================  =========================================================
+``passaic_mfr.gds``                 the layout, with the kit's cells and SRAMs
+``passaic_mfr.lef``                 abstract with pins, obstructions and the keep-out
+``passaic_mfr.v``                   final netlist, without fill cells and supply pins
+``passaic_mfr_slow.lib``,           timing views of the functional mode at the slow
+``_typ.lib``, ``_fast.lib``         (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners
+``passaic_mfr_slow.spef``,          parasitics, the typical corner extracted, slow and fast
+``_typ.spef``, ``_fast.spef``       with the capacitance scaled by 1.12 and 0.88
+``passaic_mfr_func.sdc``,           constraints of each mode, resolved against the slow
+``_shift.sdc``, ``_mbist.sdc``      corner's clock tree
+``pins.rst``                        the pin table of section Positions, for this layout
+``reports/``                        timing, drop, grid, DRC and LVS reports of the whole
+                                    sign-off run, and the MBIST window's power and drop
+``handoff.log``                     what was written, read back and left unread
+==================================  =========================================================
 
-The Makefile builds these views of the routed block:
+Each timing view is written in a session of its own, from constraints
+without the input driving cell, because the chip's own drivers take its
+place. The SDC files leave it out for the same reason. The timing views have
+no arcs at ``m_axis_tdata[63:62]`` and ``m_axis_tlast``, which are constant,
+nor at ``scan_en`` and ``test_mode``, which are held in the functional mode.
+The writer of the timing views leaves out exceptions given with
+``-through`` or ``-to``, so the views can be tighter than the block on the
+paths between ``clk`` and ``tck``.
 
-* GDS
-* LEF abstract
-* Liberty timing views at the slow and fast corners
-* Verilog netlist
-* SPEF
-* SDC for the modes ``func``, ``shift`` and ``mbist``
+Not checked
+===========
 
-They come with the timing, IR drop and electromigration reports at the
-specification's limits, and with the MBIST and TAP simulations run on the
-final netlist.
+- DRC density rules were not run.
+- The SRAM macros are black boxes in DRC and LVS, and their timing is the
+  kit's Liberty.
+- The slow and fast parasitics are the nominal extraction with scaled
+  capacitance, not extractions of their own.
+- Electromigration was judged without the segments that run from a rail into
+  one cell's own supply pin (README, section Targets and results).
+- The timing views cover the functional mode only. The scan and MBIST modes
+  are given by their SDC files for timing on the netlist.
+- No placer was run with the monitor in the keep-out. The read-back checks
+  that the abstract and the GDS leave the keep-out open.
+
+Positions
+=========
+
+.. include:: pins.rst

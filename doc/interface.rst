@@ -333,7 +333,8 @@ the core by up to three ``tck`` cycles.
 The TAP copies the pass bits and sets the done copy on the rising edge of its
 synchronized done. Only ``trst_n`` and a request written as 1 clear the
 copies. A request written as 1 while it is already 1 clears the copies but
-starts no new run, and the copies then stay clear until the request has been
+starts no new run. If that run is still going, the copies are set when it
+finishes. If it has finished, they stay clear until the request has been
 written as 0 and 1 again. A request written as 0 during a run ends the run
 without done. Test-Logic-Reset reached through TMS selects BYPASS and clears
 the request, and keeps the copies.

@@ -1,0 +1,1 @@
+DESIGN passaic_mfr ;
