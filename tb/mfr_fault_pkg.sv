@@ -15,6 +15,9 @@ package mfr_fault_pkg;
   bit [13:0] bist_active = '0;
   realtime last_bist_access = 0.0;
 
+  // clk edges at which a macro saw either memory enable high or unknown
+  int enabled_edges[14] = '{default: 0};
+
   function automatic void clear_fault();
     fault_macro = -1;
     fault_all = 1'b0;
@@ -23,6 +26,12 @@ package mfr_fault_pkg;
   function automatic void clear_bist_counts();
     for (int macro = 0; macro < 14; macro++) begin
       bist_accesses[macro] = 0;
+    end
+  endfunction
+
+  function automatic void clear_enabled_edges();
+    for (int macro = 0; macro < 14; macro++) begin
+      enabled_edges[macro] = 0;
     end
   endfunction
 

@@ -35,7 +35,6 @@ module tb_passaic_mfr;
   localparam int RESET_READY_CYCLES = 4;
   localparam int MBIST_ACCESSES = 10 * BANK_WORDS;
   localparam int MAX_PACKETS = 4096;
-  localparam int INPUT_BEATS_HELD = 8;
   localparam logic [63:0] SCORE_BITS = 64'h0FFF_FFFF_FFFF_FFFF;
 
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
@@ -89,7 +88,6 @@ module tb_passaic_mfr;
     logic [7:0] tag;
     logic [63:0] beat;
     logic check_score;
-    logic check_error;
     logic optional_result;
   } expectation_t;
 
@@ -166,7 +164,6 @@ module tb_passaic_mfr;
     logic [31:0] threshold_low_model = '0;
     logic [31:0] threshold_high_model = '0;
     bit error_pending = 1'b0;
-    bit error_unknown = 1'b0;
     bit sticky_model = 1'b0;
     logic [31:0] steer_source [STEER_WORDS];
 
@@ -180,6 +177,9 @@ module tb_passaic_mfr;
     realtime result_time [MAX_PACKETS];
     logic [23:0] packet_samples [MAX_PACKETS][CHANNELS];
     logic [7:0] packet_tag [MAX_PACKETS];
+    int packet_error_beat [MAX_PACKETS];
+    bit packet_cut [MAX_PACKETS];
+    logic [63:0] result_beat [MAX_PACKETS];
 
     // samples of the next snapshot
     int sample_i [CHANNELS];
@@ -226,9 +226,27 @@ module tb_passaic_mfr;
       known_words = 0;
     endfunction
 
+    // the sticky error follows the stream as queued, the result flag follows the beats
+    // as the parser takes them
     function void error_event_model();
-      error_pending = 1'b1;
       sticky_model = 1'b1;
+    endfunction
+
+    function void mark_error(int id, int beat);
+      if (packet_error_beat[id] < 0) packet_error_beat[id] = beat;
+      error_event_model();
+    endfunction
+
+    // the flag goes to the next snapshot committed after an error, and a commit clears it
+    function void beat_taken(int id);
+      packet_accepted[id]++;
+      if (packet_accepted[id] == packet_error_beat[id] + 1) error_pending = 1'b1;
+      if (packet_kind[id] == KIND_SNAPSHOT && !packet_cut[id] && packet_accepted[id] == packet_beats[id]) begin
+        foreach (expect_queue[index]) begin
+          if (expect_queue[index].packet == 16'(id)) expect_queue[index].beat[FLAG_INGRESS_ERROR] = error_pending;
+        end
+        error_pending = 1'b0;
+      end
     endfunction
 
     // matched-filter scoring over all hypotheses
@@ -267,12 +285,9 @@ module tb_passaic_mfr;
       expectation_t entry;
       entry.packet = 16'(id);
       entry.tag = packet_tag[id];
-      entry.beat = reference_beat(id, threshold_value(), !table_loaded_model(), error_pending);
+      entry.beat = reference_beat(id, threshold_value(), !table_loaded_model(), 1'b0);
       entry.check_score = known_words == STEER_WORDS;
-      entry.check_error = !error_unknown;
       entry.optional_result = 1'b0;
-      error_pending = 1'b0;
-      error_unknown = 1'b0;
       expect_queue.push_back(entry);
     endfunction
 
@@ -296,9 +311,8 @@ module tb_passaic_mfr;
         return;
       end
       entry = expect_queue.pop_front();
-      mask = 64'hC000_0000_0000_0000 | (64'd1 << FLAG_NOT_LOADED);
+      mask = 64'hC000_0000_0000_0000 | (64'd1 << FLAG_INGRESS_ERROR) | (64'd1 << FLAG_NOT_LOADED);
       if (entry.check_score) mask |= SCORE_BITS;
-      if (entry.check_error) mask |= 64'd1 << FLAG_INGRESS_ERROR;
       if (user !== entry.tag || (data & mask) !== (entry.beat & mask)) begin
         fail($sformatf("result of packet %0d: got %h tag %h, expected %h tag %h (mask %h)",
                        entry.packet, data, user, entry.beat, entry.tag, mask));
@@ -308,6 +322,7 @@ module tb_passaic_mfr;
       end
       result_cycle[entry.packet] = at_cycle;
       result_time[entry.packet] = $realtime;
+      result_beat[entry.packet] = data;
       results_seen++;
       note($sformatf("result of packet %0d: %h", entry.packet, data));
     endfunction
@@ -323,7 +338,10 @@ module tb_passaic_mfr;
       packet_beats[id] = 0;
       packet_accepted[id] = 0;
       packet_last_cycle[id] = -1;
+      packet_error_beat[id] = -1;
+      packet_cut[id] = 1'b0;
       result_cycle[id] = -1;
+      result_beat[id] = 'x;
       return id;
     endfunction
 
@@ -368,7 +386,7 @@ module tb_passaic_mfr;
         queue_beat(id, values[index], 8'($urandom()), index == values.size() - 1);
         if (discarding) continue;
         if (address >= CFG_REGISTERS) begin
-          error_event_model();
+          mark_error(id, index + 1);
           discarding = 1'b1;
         end else if (address == CFG_THRESHOLD_LOW) begin
           threshold_low_model = values[index];
@@ -398,7 +416,7 @@ module tb_passaic_mfr;
         queue_beat(id, value, 8'($urandom()), index == count - 1);
         if (discarding) continue;
         if (address >= STEER_WORDS) begin
-          error_event_model();
+          mark_error(id, index + 1);
           discarding = 1'b1;
         end else begin
           steer_write_model(address, value);
@@ -414,7 +432,7 @@ module tb_passaic_mfr;
       for (int index = 1; index < beats; index++) begin
         queue_beat(id, $urandom(), 8'($urandom()), index == beats - 1);
       end
-      error_event_model();
+      mark_error(id, 0);
       return id;
     endfunction
 
@@ -427,14 +445,12 @@ module tb_passaic_mfr;
       next_steer = 0;
       sticky_model = 1'b0;
       error_pending = 1'b0;
-      error_unknown = 1'b0;
       rebuild_stream(1'b1);
     endfunction
 
     // packets still in the stream queue: a started one is skipped by the parser, with an
-    // error after a reset and without one after MBIST, and the others are parsed again from
-    // the new state. a header still in the input buffer at MBIST may be parsed after it, so
-    // the next error flag is then not judged.
+    // error at its next beat after a reset and without one after MBIST, and the others are
+    // parsed again from the new state
     function void rebuild_stream(bit after_reset);
       int previous = -1;
       int start_address;
@@ -443,10 +459,12 @@ module tb_passaic_mfr;
         if (id == previous) continue;
         previous = id;
         if (packet_accepted[id] > 0) begin
+          packet_cut[id] = 1'b1;
           if (after_reset) begin
+            packet_error_beat[id] = packet_accepted[id];
             error_event_model();
-          end else if (packet_accepted[id] < INPUT_BEATS_HELD) begin
-            error_unknown = 1'b1;
+          end else if (packet_error_beat[id] >= packet_accepted[id]) begin
+            packet_error_beat[id] = -1;
           end
           continue;
         end
@@ -546,7 +564,7 @@ module tb_passaic_mfr;
       for (int index = 1; index < beats; index++) begin
         queue_beat(id, {4'h0, 12'($urandom()), 4'h0, 12'($urandom())}, 8'($urandom()), index == beats - 1);
       end
-      error_event_model();
+      mark_error(id, beats == 1 ? 0 : beats - 1 < CHANNELS ? beats - 1 : CHANNELS);
       return id;
     endfunction
 
@@ -556,23 +574,21 @@ module tb_passaic_mfr;
 
   // clocks
   // high and low times rounded so that the period itself is exact at 1 ps
+  realtime clk_first_rise = 0.0;
+
   initial begin : clk_source
     realtime high_time;
     realtime low_time;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     high_time = $floor(clk_period_ns * 500.0) / 1000.0;
     low_time = clk_period_ns - high_time;
+    clk_first_rise = low_time;
     forever begin
       #(low_time);
       clk = 1'b1;
       #(high_time);
       clk = 1'b0;
     end
-  end
-
-  initial begin : tck_source
-    #(TCK_PHASE_NS);
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -609,7 +625,7 @@ module tb_passaic_mfr;
       if (stream_driver_off) continue;
       if (stream_accept_pending) begin
         automatic beat_t beat = traffic.stream_queue.pop_front();
-        traffic.packet_accepted[beat.packet]++;
+        traffic.beat_taken(beat.packet);
         if (beat.last) traffic.packet_last_cycle[beat.packet] = cycle - 1;
         stream_presenting = 1'b0;
         stream_accept_pending = 1'b0;
@@ -770,6 +786,34 @@ module tb_passaic_mfr;
   realtime tap_negedge_time = 0.0;
   realtime update_fall_time = 0.0;
   realtime request_time = 0.0;
+
+  // tck can stop low after its falling edge in one TAP state, and the falling edge in
+  // Update-DR can be moved to a chosen time after a clk rise
+  bit tck_stop_armed = 1'b0;
+  tap_state_t tck_stop_state = UPDATE_DR;
+  realtime update_phase_ns = -1.0;
+  longint tck_edges = 0;
+
+  function automatic realtime delay_to_phase(realtime phase);
+    realtime since_rise = $realtime - clk_first_rise;
+    since_rise = since_rise - clk_period_ns * $floor(since_rise / clk_period_ns);
+    return phase >= since_rise ? phase - since_rise : clk_period_ns - since_rise + phase;
+  endfunction
+
+  initial begin : tck_source
+    #(TCK_PHASE_NS);
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      if (tck && tap_state == UPDATE_DR && update_phase_ns >= 0.0) begin
+        #(delay_to_phase(update_phase_ns));
+        update_phase_ns = -1.0;
+      end
+      tck = ~tck;
+      if (!tck && tck_stop_armed && tap_state == tck_stop_state) wait (!tck_stop_armed);
+    end
+  end
+
+  always @(tck) tck_edges++;
 
   function automatic tap_state_t tap_next(tap_state_t state, logic mode);
     case (state)
@@ -1278,6 +1322,62 @@ module tb_passaic_mfr;
     wait_quiet();
   endtask
 
+  function automatic void check_error_flag(int id, logic expected, string what);
+    if (traffic.result_beat[id][FLAG_INGRESS_ERROR] !== expected) begin
+      fail($sformatf("result of packet %0d has bit 61 at %b, expected %b: %s", id,
+                     traffic.result_beat[id][FLAG_INGRESS_ERROR], expected, what));
+    end
+  endfunction
+
+  // one error packet of several kinds, none of which waits for results
+  function automatic void queue_error_packet(int kind);
+    case (kind)
+      0: void'(traffic.queue_junk({TYPE_SNAPSHOT, 4'h5, 24'h0}, 5));
+      1: void'(traffic.queue_junk({4'h6, HEADER_SIGNATURE, 24'h0}, 2));
+      2: void'(traffic.queue_snapshot_beats($urandom_range(SNAPSHOT_BEATS - 1, 2)));
+      3: void'(traffic.queue_snapshot_beats(SNAPSHOT_BEATS + 2));
+      default: void'(traffic.queue_snapshot_beats(1));
+    endcase
+  endfunction
+
+  // the error flag in stream order, with snapshots queued ahead of the error
+  task automatic stream_order_flags();
+    int ids[$];
+    bit flagged[$];
+    int last;
+    wait_quiet();
+    for (int index = 0; index < 10; index++) ids.push_back(traffic.queue_random_snapshot());
+    void'(traffic.queue_snapshot_beats(21));
+    last = traffic.queue_random_snapshot();
+    wait_results();
+    foreach (ids[index]) check_error_flag(ids[index], 1'b0, "snapshot queued ahead of a short snapshot packet");
+    check_error_flag(last, 1'b1, "first snapshot after a short snapshot packet");
+
+    // errors ahead of some of 40 queued snapshots, which fill both banks more than once. the
+    // configuration and steering errors wait for the results ahead of them.
+    ids.delete();
+    for (int index = 0; index < 40; index++) begin
+      bit error = index == 0 || index == 15 || index == 16 || index == 25 || index == 33 || $urandom_range(99) < 40;
+      logic [31:0] values[$];
+      if (index == 25) begin
+        values = '{32'h0, 32'h0};
+        void'(traffic.queue_config(CFG_CONTROL, values));
+      end else if (index == 33) begin
+        void'(traffic.queue_steering(STEER_WORDS, 1));
+      end else if (error) begin
+        queue_error_packet($urandom_range(4));
+        if ($urandom_range(3) == 0) queue_error_packet($urandom_range(4));
+      end
+      ids.push_back(traffic.queue_random_snapshot());
+      flagged.push_back(error);
+    end
+    wait_results();
+    foreach (ids[index]) begin
+      check_error_flag(ids[index], flagged[index], $sformatf("queued snapshot %0d", index));
+    end
+    wait_quiet();
+  endtask
+
   // one good snapshot after each malformed packet carries the error flag
   task automatic malformed_probe();
     traffic.random_samples();
@@ -1357,7 +1457,7 @@ module tb_passaic_mfr;
     void'(traffic.queue_config(CFG_THRESHOLD_LOW, values));
     malformed_probe();
     check_engine_status(STATUS_ERROR, 1'b1, "sticky error after the address errors");
-    wait_quiet();
+    stream_order_flags();
   endtask
 
   // reset model helpers
@@ -1456,6 +1556,117 @@ module tb_passaic_mfr;
     end
   endtask
 
+  // scan shift in test_mode, entered and left under rst_n. no macro may see a memory enable
+  // while traffic and an MBIST request try to reach them. the scan chains exist only in the
+  // netlist, so with BENCH_PROBES the flip-flops that feed the macros' enables are forced to
+  // random values at every clk edge instead.
+  localparam int SCAN_CYCLES = 600;
+
+`ifdef BENCH_PROBES
+  bit scan_forcing = 1'b0;
+  logic [MACROS-1:0] scan_men = '0;
+  logic [MACROS-1:0] scan_bist_men = '0;
+  logic scan_bist_en = 1'b0;
+  logic scan_func_en = 1'b1;
+
+  always @(scan_forcing) begin
+    if (scan_forcing) begin
+      force dut.u_mbist.bist_en = scan_bist_en;
+      force dut.u_mbist.func_en = scan_func_en;
+      force dut.u_snapshot_buffer.u_sram_0.men = scan_men[0];
+      force dut.u_snapshot_buffer.u_sram_0.bist_men = scan_bist_men[0];
+      force dut.u_snapshot_buffer.u_sram_1.men = scan_men[1];
+      force dut.u_snapshot_buffer.u_sram_1.bist_men = scan_bist_men[1];
+    end else begin
+      release dut.u_mbist.bist_en;
+      release dut.u_mbist.func_en;
+      release dut.u_snapshot_buffer.u_sram_0.men;
+      release dut.u_snapshot_buffer.u_sram_0.bist_men;
+      release dut.u_snapshot_buffer.u_sram_1.men;
+      release dut.u_snapshot_buffer.u_sram_1.bist_men;
+    end
+  end
+
+  for (genvar bank = 0; bank < STEER_BANKS; bank++) begin : gen_scan_force
+    always @(scan_forcing) begin
+      if (scan_forcing) begin
+        force dut.u_engine.gen_bank[bank].u_bank.u_sram.men = scan_men[2 + bank];
+        force dut.u_engine.gen_bank[bank].u_bank.u_sram.bist_men = scan_bist_men[2 + bank];
+      end else begin
+        release dut.u_engine.gen_bank[bank].u_bank.u_sram.men;
+        release dut.u_engine.gen_bank[bank].u_bank.u_sram.bist_men;
+      end
+    end
+  end
+`endif
+
+  task automatic scan_window();
+    int enabled = 0;
+
+    // test_mode rises under reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    ports_armed = 1'b0;
+    upstream_reset();
+    traffic.core_reset_model();
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    test_mode = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    scan_en = 1'b1;
+    mfr_fault_pkg::clear_enabled_edges();
+
+    // shift with traffic and an MBIST request
+    fork
+      repeat (SCAN_CYCLES) begin
+        @(negedge clk);
+        scan_in = 8'($urandom());
+      end
+      begin
+        traffic.random_samples();
+        void'(traffic.queue_steering(0, 200));
+        repeat (3) void'(traffic.queue_random_snapshot());
+        idle(SCAN_CYCLES / 3);
+        mbist_request(1'b1);
+      end
+    join
+    mbist_request(1'b0);
+    upstream_reset();
+
+`ifdef BENCH_PROBES
+    scan_forcing = 1'b1;
+    repeat (SCAN_CYCLES) begin
+      @(negedge clk);
+      scan_in = 8'($urandom());
+      scan_men = MACROS'($urandom());
+      scan_bist_men = MACROS'($urandom());
+      scan_bist_en = 1'($urandom());
+      scan_func_en = 1'($urandom());
+    end
+    scan_forcing = 1'b0;
+`endif
+
+    for (int macro = 0; macro < MACROS; macro++) enabled += mfr_fault_pkg::enabled_edges[macro];
+    if (enabled != 0) fail($sformatf("macros saw a memory enable at %0d clk edges in test_mode", enabled));
+
+    // test_mode falls under reset, and the block works again
+    @(negedge clk);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    upstream_reset();
+    traffic.core_reset_model();
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    test_mode = 1'b0;
+    ports_armed = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    check_ready_after_reset();
+    load_table();
+    traffic.random_samples();
+    void'(traffic.queue_snapshot(8'(traffic.packet_count)));
+    wait_quiet();
+  endtask
+
   task automatic test_resets();
     logic [31:0] captured;
     logic [3:0] status;
@@ -1529,6 +1740,19 @@ module tb_passaic_mfr;
       traffic.random_samples();
       void'(traffic.queue_snapshot(8'(traffic.packet_count)));
       wait_results();
+    end
+    scan_window();
+
+    // a core reset clears an error that no snapshot has taken yet
+    begin
+      int probe;
+      void'(traffic.queue_junk({4'hC, HEADER_SIGNATURE, 24'h0}, 4));
+      wait_stream_idle();
+      idle(10);
+      core_reset_now();
+      probe = traffic.queue_random_snapshot();
+      wait_results();
+      check_error_flag(probe, 1'b0, "error before a core reset");
     end
 
     // rst_n alone in mid-traffic: the TAP keeps its instruction
@@ -1610,6 +1834,157 @@ module tb_passaic_mfr;
     wait_mbist_done(ALL_PASS);
     mbist_finish();
     wait_quiet();
+  endtask
+
+  // the request written as 0 with its falling edge at a chosen phase after a clk rise.
+  // edge 1 takes the fallen request into the first synchronizer stage, which is either the
+  // first clk edge after the fall or, with late resolution, the one after it. the hold falls
+  // at edge 6, and s_axis_tready may rise there or, being registered, one edge later.
+  localparam int EXIT_HOLD_EDGE = 6;
+  localparam int EXIT_READY_EDGE = EXIT_HOLD_EDGE + 1;
+  localparam real EXIT_BOUND_NS = 52.2;
+  localparam real EXIT_LATE_BOUND_NS = 60.9;
+
+  int exits_timed = 0;
+  realtime longest_exit_ns = 0.0;
+  realtime longest_late_exit_ns = 0.0;
+
+  task automatic timed_exit(input realtime phase, input bit late, input bit after_done);
+    realtime fall = 0.0;
+    realtime ready_time = 0.0;
+    realtime edge_time = 0.0;
+    int counted = 0;
+    int ready_edge = 0;
+    bit forced = 1'b0;
+`ifdef BENCH_PROBES
+    realtime hold_time = 0.0;
+    int hold_edge = 0;
+    int done_edge = 0;
+    forced = late;
+`endif
+    tready_high_cycle = -1;
+    tready_forbidden = 1'b0;
+    update_phase_ns = phase;
+    fork
+      mbist_request(1'b0);
+      begin
+        do @(negedge tck); while (tap_state != UPDATE_DR);
+        fall = $realtime;
+`ifdef BENCH_PROBES
+        if (forced) force dut.u_mbist.u_request_sync.stage1 = 1'b1;
+`endif
+        while (ready_edge == 0 && counted < EXIT_READY_EDGE + 4) begin
+          @(posedge clk);
+          edge_time = $realtime;
+          counted++;
+          @(negedge clk);
+`ifdef BENCH_PROBES
+          // the stage keeps its old value through one edge and takes the request at the next
+          if (forced && counted == 1) begin
+            release dut.u_mbist.u_request_sync.stage1;
+            dut.u_mbist.u_request_sync.stage1 = 1'b1;
+          end
+          if (hold_edge == 0 && dut.u_mbist.hold === 1'b0) begin
+            hold_edge = counted - int'(forced);
+            hold_time = edge_time - fall;
+          end
+          if (done_edge == 0 && dut.u_mbist.done === 1'b0) done_edge = counted - int'(forced);
+`endif
+          if (s_axis_tready === 1'b1) begin
+            ready_edge = counted - int'(forced);
+            ready_time = edge_time - fall;
+          end
+        end
+      end
+    join
+    exits_timed++;
+    note($sformatf("request fell %0.3f ns after a clk rise%s, s_axis_tready high at edge %0d, %0.3f ns",
+                   fall - clk_first_rise - clk_period_ns * $floor((fall - clk_first_rise) / clk_period_ns),
+                   forced ? " (late)" : "", ready_edge, ready_time));
+    if (ready_edge != EXIT_HOLD_EDGE && ready_edge != EXIT_READY_EDGE) begin
+      fail($sformatf("s_axis_tready high at edge %0d after the request fell %0.3f ns after a clk rise, expected edge %0d or %0d",
+                     ready_edge, phase, EXIT_HOLD_EDGE, EXIT_READY_EDGE));
+    end
+    if (!forced && ready_time > EXIT_BOUND_NS + clk_period_ns) begin
+      fail($sformatf("s_axis_tready high %0.3f ns after the request fell", ready_time));
+    end
+`ifdef BENCH_PROBES
+    if (hold_edge != EXIT_HOLD_EDGE) fail($sformatf("MBIST hold fell at edge %0d, phase %0.3f ns%s", hold_edge, phase, forced ? " (late)" : ""));
+    if (after_done && done_edge != 3) fail($sformatf("MBIST done fell at edge %0d, phase %0.3f ns", done_edge, phase));
+    if (!forced && hold_time > EXIT_BOUND_NS) fail($sformatf("MBIST hold fell %0.3f ns after the request, bound %0.1f ns", hold_time, EXIT_BOUND_NS));
+    if (forced && hold_time >= EXIT_LATE_BOUND_NS) fail($sformatf("MBIST hold fell %0.3f ns after the request with late resolution, bound %0.1f ns", hold_time, EXIT_LATE_BOUND_NS));
+    if (!forced && hold_time > longest_exit_ns) longest_exit_ns = hold_time;
+    if (forced && hold_time > longest_late_exit_ns) longest_late_exit_ns = hold_time;
+`endif
+  endtask
+
+  // request falls at random phases against clk, after done and during the run
+  task automatic exit_timing();
+    for (int run = 0; run < 48; run++) begin
+      bit after_done = run < 16;
+      bit late = run % 4 == 3;
+      realtime phase;
+      if (late) begin
+        phase = clk_period_ns - 0.005 - 0.3 * $urandom_range(1000) / 1000.0;
+      end else begin
+        phase = 0.005 + (clk_period_ns - 0.01) * $urandom_range(1000) / 1000.0;
+      end
+      mbist_start();
+      wait_mbist_hold();
+      if (after_done) begin
+        wait_mbist_done(ALL_PASS);
+      end else begin
+        idle($urandom_range(MBIST_GROUPS * MBIST_ACCESSES - 3000, 100));
+      end
+      timed_exit(phase, late, after_done);
+    end
+`ifdef BENCH_PROBES
+    $display("MBIST exit: %0d request falls, hold at most %0.3f ns after the fall, %0.3f ns with late resolution",
+             exits_timed, longest_exit_ns, longest_late_exit_ns);
+`endif
+  endtask
+
+  // the error flag across MBIST: kept while pending, lost with a committed snapshot, kept
+  // past a snapshot that MBIST cuts before its commit
+  task automatic mbist_error_flags();
+    int first;
+    int second;
+    int probe;
+
+    void'(traffic.queue_junk({4'h9, HEADER_SIGNATURE, 24'h0}, 3));
+    wait_stream_idle();
+    mbist_run(-1);
+    load_table();
+    traffic.random_samples();
+    probe = traffic.queue_snapshot(8'(traffic.packet_count));
+    wait_quiet();
+    check_error_flag(probe, 1'b1, "error pending across MBIST");
+
+    first = traffic.queue_random_snapshot();
+    queue_error_packet(0);
+    second = traffic.queue_random_snapshot();
+    wait_beat(second, SNAPSHOT_BEATS);
+    idle(100);
+    mbist_run(-1);
+    load_table();
+    probe = traffic.queue_random_snapshot();
+    wait_quiet();
+    check_error_flag(probe, 1'b0, "error taken by a snapshot that MBIST discarded");
+
+    queue_error_packet(2);
+    gap_percent = 90;
+    traffic.random_samples();
+    first = traffic.queue_snapshot(8'(traffic.packet_count));
+    wait_beat(first, 12);
+    mbist_start();
+    wait_mbist_hold();
+    gap_percent = 0;
+    load_table();
+    probe = traffic.queue_random_snapshot();
+    wait_mbist_done(ALL_PASS);
+    mbist_finish();
+    wait_quiet();
+    check_error_flag(probe, 1'b1, "error ahead of a snapshot that MBIST cut");
   endtask
 
   task automatic test_mbist();
@@ -1795,6 +2170,10 @@ module tb_passaic_mfr;
     end
     reload_and_probe();
 
+    mbist_error_flags();
+    exit_timing();
+    reload_and_probe();
+
     // runs in a row, then the engine resumes
     mbist_run(-1);
     mbist_run(-1);
@@ -1901,6 +2280,36 @@ module tb_passaic_mfr;
     end
   endtask
 
+  // tck stops low after its falling edge in the given state, and the core must still follow
+  // the request. s_axis_tready falls when the hold rises and rises when it falls.
+  task automatic request_with_tck_stopped(input tap_state_t state, input logic value, input string what);
+    logic [31:0] captured;
+    longint edges;
+    bit followed = 1'b0;
+    tck_stop_state = state;
+    tck_stop_armed = 1'b1;
+    fork
+      if (state == UPDATE_DR) begin
+        tap_data(1, {31'b0, value}, captured);
+      end else begin
+        tap_steps(1'b1, 4);
+      end
+      begin
+        do @(negedge tck); while (tap_state != state);
+        #1;
+        edges = tck_edges;
+        for (int edge_number = 0; edge_number < 4 * MBIST_EXIT_CYCLES && !followed; edge_number++) begin
+          @(negedge clk);
+          followed = s_axis_tready === !value;
+        end
+        if (tck_edges != edges || tck !== 1'b0) fail($sformatf("tck moved while stopped: %s", what));
+        if (!followed) fail($sformatf("s_axis_tready still %b with tck stopped after the falling edge: %s", value, what));
+        tck_stop_armed = 1'b0;
+      end
+    join
+    request_model = value;
+  endtask
+
   task automatic test_tap();
     logic [31:0] captured;
     logic [14:0] status;
@@ -1998,6 +2407,25 @@ module tb_passaic_mfr;
     if (captured[0] !== 1'b0) fail("MBIST request kept through Test-Logic-Reset");
     read_engine_status(engine);
     if (engine[STATUS_HOLD] !== 1'b0 || engine[STATUS_LOADED] !== 1'b0) fail($sformatf("ENGINE_STATUS %b after MBIST", engine));
+
+    // Update-DR and Test-Logic-Reset act on the falling edge of tck, with no edge after it
+    tap_instruction(IR_MBIST_CTRL);
+    request_with_tck_stopped(UPDATE_DR, 1'b1, "request written as 1");
+    traffic.mbist_model(0, 0);
+    wait_mbist_hold();
+    idle(500);
+    tready_forbidden = 1'b0;
+    tap_instruction(IR_MBIST_CTRL);
+    request_with_tck_stopped(UPDATE_DR, 1'b0, "request written as 0 during the run");
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 32'h0, captured);
+    if (captured[0] !== 1'b0) fail("MBIST_CTRL does not capture the request written as 0");
+    mbist_start();
+    wait_mbist_hold();
+    idle(500);
+    tready_forbidden = 1'b0;
+    request_with_tck_stopped(TLR, 1'b0, "Test-Logic-Reset reached through TMS during the run");
+    tap_idle_from_reset();
     wait_quiet();
   endtask
 
@@ -2122,7 +2550,6 @@ module tb_passaic_mfr;
           entry.tag = case_tags[result_index];
           entry.beat = case_results[result_index];
           entry.check_score = 1'b1;
-          entry.check_error = 1'b1;
           entry.optional_result = 1'b0;
           traffic.expect_queue.push_back(entry);
           result_index++;
@@ -2142,9 +2569,9 @@ module tb_passaic_mfr;
       "latency": return 50 * SNAPSHOT_CYCLES + 60000;
       "ordering": return 60 * SNAPSHOT_CYCLES + 80000;
       "backpressure": return 70 * SNAPSHOT_CYCLES + 80000;
-      "malformed": return 30 * SNAPSHOT_CYCLES + 60000;
+      "malformed": return 85 * SNAPSHOT_CYCLES + 60000;
       "resets": return 75 * SNAPSHOT_CYCLES + 120000;
-      "mbist": return 40 * SNAPSHOT_CYCLES + 64 * MBIST_GROUPS * MBIST_ACCESSES + 200000;
+      "mbist": return 45 * SNAPSHOT_CYCLES + 110 * MBIST_GROUPS * MBIST_ACCESSES + 200000;
       "tap": return 10 * SNAPSHOT_CYCLES + 3 * MBIST_GROUPS * MBIST_ACCESSES + 60000;
       "cases": return 35 * SNAPSHOT_CYCLES + 60000;
       "table": return 20 * SNAPSHOT_CYCLES + 3 * MBIST_GROUPS * MBIST_ACCESSES + 100000;

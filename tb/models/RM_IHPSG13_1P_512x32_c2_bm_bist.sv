@@ -88,6 +88,12 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     end
   end
 
+  always @(posedge A_CLK) begin
+    if ((A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0) && macro_index >= 0) begin
+      mfr_fault_pkg::enabled_edges[macro_index]++;
+    end
+  end
+
   // A_BIST_EN may change only with both memory enables low at the edge before and after
   logic bist_enable_before = 1'b0;
   logic quiet_before = 1'b0;
