@@ -164,6 +164,7 @@ ci:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed signoff"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
 	sh tb/lanes.sh || failed="$$failed lanes"; \
+	sh tb/probes.sh || failed="$$failed probes"; \
 	sh tests/cases/run_bad_inputs.sh || failed="$$failed bad_inputs"; \
 	if $(MAKE) --no-print-directory place; then \
 		$(MAKE) --no-print-directory equiv || failed="$$failed equivalence"; \
@@ -174,7 +175,7 @@ ci:
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS), model, lanes 4 and 8, placement, equivalence, early sign-off, floorplan"
+	echo "CI PASS: $(CI_CHECKS), model, lanes 4 and 8, bench probes, placement, equivalence, early sign-off, floorplan"
 
 # the whole sign-off, on the last layout that the flow builds, recorded in
 # runs/signoff.csv, then the project's own checks on the same layout

@@ -113,7 +113,8 @@ run that fails if the fault comes back.
      - medium
      - The hold falls six ``clk`` edges after the first synchronizer stage
        takes the fallen request, at most six cycles after the fall, and less
-       than seven when that stage resolves late. A core reset drops the BIST
+       than seven when that stage resolves late. ``s_axis_tready`` follows
+       a cycle later. A core reset drops the BIST
        enable two edges after the memory enables, so ``rst_n`` lasts at
        least three ``clk`` cycles.
      - test=mbist (exit timing), test=resets (``rst_n`` during MBIST), enable

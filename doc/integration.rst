@@ -233,8 +233,9 @@ IDCODE. After ``trst_n`` it is in Test-Logic-Reset with BYPASS selected.
    takes about 0.18 ms.
 #. Read the pass bits, bit 1 + m for macro m. A 1 means that the macro
    passed.
-#. Load ``MBIST_CTRL`` and write 0. The hold on the stream falls less than
-   seven ``clk`` cycles (60.9 ns) later.
+#. Load ``MBIST_CTRL`` and write 0. ``s_axis_tready`` rises again less
+   than eight ``clk`` cycles (69.6 ns) after the falling edge of ``tck`` in
+   Update-DR.
 #. Load the steering table again.
 
 The request must be written as 0 before the next run is requested. Stream

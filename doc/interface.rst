@@ -403,10 +403,11 @@ MBIST and traffic
 
 MBIST can be requested at any time, and traffic is then handled as follows:
 
-* ``s_axis_tready`` is low while the MBIST hold is high. The hold falls
-  less than seven ``clk`` cycles (60.9 ns) after the request falls at the
-  TAP, and at most six (52.2 ns) when the first synchronizer stage takes the
-  new request at the first ``clk`` edge (specification, section MBIST).
+* ``s_axis_tready`` is low while the MBIST hold is high and rises one
+  ``clk`` cycle after the hold falls. It rises at most seven ``clk`` cycles
+  (60.9 ns) after the request falls at the TAP when the first synchronizer
+  stage takes the new request at the first ``clk`` edge, and less than eight
+  (69.6 ns) in the worst case (specification, section MBIST).
 * Every snapshot that is committed, being received or being scored when the
   hold rises is discarded without a result.
 * Results already in the result FIFO are still delivered on ``m_axis``. The

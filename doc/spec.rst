@@ -421,18 +421,22 @@ Edge   Action
 3      sequencer leaves RUN or FINISHED, the bus memory enable and done fall
 4      collar register takes the BIST memory enable low, BIST enable request falls
 5      BIST enable falls, both memory enables are low at edges 4 to 6
-6      functional enables restored, hold falls, ``s_axis_tready`` may rise
+6      functional enables restored, hold falls
+7      ``s_axis_tready`` rises
 =====  ===========================================================================
 
 The first edge comes at most one ``clk`` period after the request falls, so
 the hold falls at most six cycles (52.2 ns) after the request falls at the
-TAP. When the request falls within the first stage's setup and hold window
-and the stage resolves to the old value, the count starts one edge later.
-That edge is itself less than the window after the fall, so the worst case
-is less than seven cycles (60.9 ns). The first functional access to a macro
-comes one edge after the hold falls, and done falls less than four cycles
-(34.8 ns) after the request falls. The figure of six cycles in the plan holds
-only without late resolution, and this bound replaces it.
+TAP, and ``s_axis_tready`` rises at most seven cycles (60.9 ns) after it.
+When the request falls within the first stage's setup and hold window and
+the stage resolves to the old value, the count starts one edge later. That
+edge is itself less than the window after the fall, so in the worst case the
+hold falls less than seven cycles (60.9 ns) and ``s_axis_tready`` rises less
+than eight cycles (69.6 ns) after the request falls. No macro is accessed
+functionally before ``s_axis_tready`` rises, and done falls less than four
+cycles (34.8 ns) after the request falls. The plan's figure of six cycles
+to the first functional access holds for the hold alone and without late
+resolution, and these bounds replace it.
 
 The pass bits are cleared at core reset and at the start of a run and are set
 only together with done. The TAP copies them on the rising edge of its
