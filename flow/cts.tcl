@@ -62,10 +62,69 @@ detailed_placement
 # late.
 set fanout_limit 8
 set cluster_size 6
+
+# lane trees inside the lane region
+# The legalizer keeps every cell that is not a member out of a region, and the
+# cells of a new tree are not. The lane trees' leaves therefore stood in rows
+# along the region's edge, up to 200 um from their registers, and their long
+# wires drew sixteen-fold drivers, whose clusters overloaded the Metal1 supply
+# pins and rails there. The region is lifted while the lane trees are built,
+# and their cells join it afterwards.
+set lanes [$block findRegion lanes]
+set lane_box [lindex [$lanes getBoundaries] 0]
+set lane_box [list [$lane_box xMin] [$lane_box yMin] [$lane_box xMax] [$lane_box yMax]]
+set lane_members [$lanes getRegionInsts]
+odb::dbRegion_destroy $lanes
+
+# Sixteen-fold cells are kept out of the trees alone. An inv_16 at a leaf loads
+# the level above with 44 fF, and a few side by side draw more current than a
+# Metal1 supply pin carries.
+set_dont_use $clock_dont_use
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -clk_nets $gated_nets
+
+proc is_repeater {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+
+set lanes [odb::dbRegion_create $block lanes]
+odb::dbBox_create $lanes {*}$lane_box
+foreach inst $lane_members {
+  $lanes addInst $inst
+}
+set nets [lmap name $gated_nets {$block findNet $name}]
+set joined 0
+while {[llength $nets] > 0} {
+  set below {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+        continue
+      }
+      $lanes addInst $inst
+      incr joined
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend below [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $below
+}
+puts "cts: $joined cells of the lane trees join the lane region"
+detailed_placement
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -clk_nets {clk tck}
+unset_dont_use $clock_dont_use
 
 # macros onto leaf nets of their capture registers
 proc sink_count {net} {
@@ -132,16 +191,6 @@ dict for {inst pins} $macro_clock {
 
 # double width and spacing on the root and the two levels below it
 # Nets that reach a register or a macro keep the default rule.
-proc is_repeater {inst} {
-  set inputs 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    }
-  }
-  return [expr {$inputs == 1 && ![[$inst getMaster] isBlock]}]
-}
-
 set clock_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set clock_sinks [sta::sta_to_db_pin $pin] 1

@@ -18,6 +18,9 @@ set south_pins {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in* scan
 # placement
 set place_density 0.6
 
+# clock tree
+set clock_dont_use {sg13g2_buf_16 sg13g2_inv_16}
+
 # routing
 set signal_layers Metal1-Metal5
 

@@ -12,10 +12,11 @@ from pathlib import Path
 
 PEAK_SCALE = 1.25
 DERATE = 0.60
-WORST_LISTED = 20
+WORST_LISTED = 10
 BUCKET_UM = 20.0
 VIA_REACH_UM = 5.0
 VIA_JOIN_UM = 0.5
+CLASSES = ["rail", "strap", "rect", "pin", "via enclosure", "via", "macro pin", "cell pin"]
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -184,11 +185,12 @@ def place_rect(rect, orient, size, at):
 
 
 class Shape:
-    __slots__ = ("rect", "kind")
+    __slots__ = ("rect", "kind", "owner")
 
-    def __init__(self, rect, kind):
+    def __init__(self, rect, kind, owner=None):
         self.rect = rect
         self.kind = kind
+        self.owner = owner
 
 
 class ViaInstance:
@@ -273,14 +275,14 @@ class SupplyNet:
         self.via_list = []
         self.connections = []
 
-    def add_shape(self, layer, rect, kind):
+    def add_shape(self, layer, rect, kind, owner=None):
         shapes = self.cell_shapes if kind == "cell pin" else self.shapes
-        shapes[layer].add(rect, Shape(rect, kind))
+        shapes[layer].add(rect, Shape(rect, kind, owner))
 
     def add_via(self, instance, rects):
         for layer, rect in rects:
             if layer != instance.cut_layer:
-                self.add_shape(layer, rect, "via")
+                self.add_shape(layer, rect, "via enclosure")
         self.placed_vias[instance.cut_layer].append(instance)
 
     def join_vias(self, gap):
@@ -647,18 +649,20 @@ class Design:
                         kind = "macro pin" if macro.block else "cell pin"
                         for layer, rect in macro.supply_pins[pin]:
                             local = tuple(self.units * (value - macro.origin[axis % 2]) for axis, value in enumerate(rect))
-                            net.add_shape(layer, place_rect(local, orient, size, at), kind)
+                            net.add_shape(layer, place_rect(local, orient, size, at), kind, (name, master))
             for layer, rect in self.pin_shapes.get(net.name, []):
                 net.add_shape(layer, rect, "pin")
 
 
 class Finding:
-    __slots__ = ("net", "layer", "kind", "x", "y", "current_ma", "limit_ma", "ratio")
+    __slots__ = ("net", "layer", "kind", "x", "y", "current_ma", "limit_ma", "ratio", "owner", "detail")
 
-    def __init__(self, net, layer, kind, x, y, current_ma, limit_ma):
+    def __init__(self, net, layer, kind, x, y, current_ma, limit_ma, owner=None, detail=""):
         self.net = net
         self.layer = layer
         self.kind = kind
+        self.owner = owner
+        self.detail = detail
         self.x = x
         self.y = y
         self.current_ma = current_ma
@@ -667,7 +671,7 @@ class Finding:
 
 
 def wire_width(grids, start, end, tolerance):
-    """Narrowest width that the shapes give along the segment, with the kind of the shape there."""
+    """Narrowest width that the shapes give along the segment, with the shape there."""
     box = (min(start[0], end[0]) - tolerance, min(start[1], end[1]) - tolerance,
            max(start[0], end[0]) + tolerance, max(start[1], end[1]) + tolerance)
     near = [shape for grid in grids if grid is not None for shape in grid.near(box) if overlaps(shape.rect, box)]
@@ -678,7 +682,7 @@ def wire_width(grids, start, end, tolerance):
         if not found:
             return None, None
         best = max(found, key=lambda shape: min(shape.rect[2] - shape.rect[0], shape.rect[3] - shape.rect[1]))
-        return min(best.rect[2] - best.rect[0], best.rect[3] - best.rect[1]), best.kind
+        return min(best.rect[2] - best.rect[0], best.rect[3] - best.rect[1]), best
 
     # the width is taken across the segment's main direction, as the solver chains nodes along a shape
     along = 0 if abs(end[0] - start[0]) >= abs(end[1] - start[1]) else 1
@@ -710,7 +714,7 @@ def wire_width(grids, start, end, tolerance):
         widest = max(here, key=lambda shape: shape.rect[across + 2] - shape.rect[across])
         width = widest.rect[across + 2] - widest.rect[across]
         if narrowest is None or width < narrowest[0]:
-            narrowest = (width, widest.kind)
+            narrowest = (width, widest)
     return narrowest
 
 
@@ -758,17 +762,27 @@ def judge_net(design, net, current_file, findings, problems):
                 if layer not in tech.limit_ma:
                     raise InputError(f"{current_file} line {number}: the LEF gives {layer} no DCCURRENTDENSITY")
                 grid = net.shapes.get(layer)
-                width, kind = wire_width([grid], first[1:], second[1:], tolerance)
+                cells = net.cell_shapes.get(layer)
+                width, shape = wire_width([grid], first[1:], second[1:], tolerance)
+                kind = shape.kind if shape is not None else None
+                owner = None
                 if width is None:
-                    width, kind = wire_width([grid, net.cell_shapes.get(layer)], first[1:], second[1:], tolerance)
-                    kind = "cell pin" if width is not None else None
+                    # A segment that leaves the special wiring runs into a cell's own supply pin, and is judged
+                    # at the pin's narrowest shape. The solver joins a cell's pin shapes at one node, so such a
+                    # segment can carry rail current past the cell as well as the cell's own.
+                    width, shape = wire_width([grid, cells], first[1:], second[1:], tolerance)
+                    kind = "cell pin"
+                    owner = shape.owner if shape is not None else None
+                    if owner is None and cells is not None:
+                        owner = next((pin.owner for end in (second[1:], first[1:]) for pin in cells.near(end * 2)
+                                      if contains(pin.rect, end, tolerance)), None)
                 if width is None or width <= 0:
                     problems.append(f"{net.name} {layer} segment ({row[1]}, {row[2]}) to ({row[4]}, {row[5]}) "
                                     "lies on no shape of the DEF")
                     continue
                 limit = tech.limit_ma[layer] * width / units
                 findings.append(Finding(net.name, layer, kind, (first[1] + second[1]) / 2 / units,
-                                        (first[2] + second[2]) / 2 / units, 1000 * amperes, limit))
+                                        (first[2] + second[2]) / 2 / units, 1000 * amperes, limit, owner))
                 continue
 
             # the solver may tie a via to the nearest node of each layer, outside the via's own metal
@@ -796,12 +810,25 @@ def judge_net(design, net, current_file, findings, problems):
             raise InputError(f"the LEF gives {via.cut_layer} no DCCURRENTDENSITY")
         # IHP states the cut layers' DC limits per cut, not per square micron
         limit = tech.limit_ma[via.cut_layer] * via.cuts
-        findings.append(Finding(net.name, via.cut_layer, f"{via.cuts} cuts", via.centre[0] / units,
-                                via.centre[1] / units, 1000 * via.current, limit))
+        findings.append(Finding(net.name, via.cut_layer, "via", via.centre[0] / units, via.centre[1] / units,
+                                1000 * via.current, limit, detail=f"{via.cuts} cuts"))
     return counted
 
 
-def judge(design, folder, label):
+def summary(findings, title, key, rank):
+    print(f"{title:<13} {'judged':>8} {'over':>6} {'worst':>8}  at")
+    groups = defaultdict(list)
+    for finding in findings:
+        groups[key(finding)].append(finding)
+    for name, group in sorted(groups.items(), key=lambda entry: rank(entry[0])):
+        worst = max(group, key=lambda finding: finding.ratio)
+        over = sum(finding.ratio > 1 for finding in group)
+        place = worst.owner[0] if worst.owner else worst.detail
+        print(f"{name:<13} {len(group):>8} {over:>6} {worst.ratio:>8.3f}  {worst.net} {worst.layer} {worst.kind} "
+              f"({worst.x:.2f}, {worst.y:.2f}) {place}".rstrip())
+
+
+def judge(design, folder, label, worst_listed=WORST_LISTED):
     folder = Path(folder)
     if not folder.is_dir():
         raise InputError(f"current folder {folder} is missing")
@@ -823,36 +850,18 @@ def judge(design, folder, label):
     if problems:
         print(f"{label}: {len(problems)} segments could not be matched to the layout")
 
-    # Segments that leave the special wiring run from a rail into one cell's own
-    # supply pin and carry that cell's current alone (the worst is a clock-tree
-    # inverter). They are no strap, rail or via of the grid, and the library's
-    # rating of the cell covers them, so they are listed apart and not judged.
-    cells = [finding for finding in findings if finding.kind == "cell pin"]
-    findings = [finding for finding in findings if finding.kind != "cell pin"]
-
-    print(f"\n{label}: ratio = {PEAK_SCALE} x current / ({DERATE} x LEF DC limit), at most 1")
-    print(f"{'layer':<10} {'judged':>8} {'over':>6} {'worst':>8}  at")
-    by_layer = defaultdict(list)
-    for finding in findings:
-        by_layer[finding.layer].append(finding)
     order = {layer: index for index, layer in enumerate(design.tech.order)}
-    for layer, group in sorted(by_layer.items(), key=lambda entry: order.get(entry[0], 0)):
-        worst = max(group, key=lambda finding: finding.ratio)
-        over = sum(finding.ratio > 1 for finding in group)
-        print(f"{layer:<10} {len(group):>8} {over:>6} {worst.ratio:>8.3f}  {worst.net} {worst.kind} "
-              f"({worst.x:.2f}, {worst.y:.2f})")
+    print(f"\n{label}: ratio = {PEAK_SCALE} x current / ({DERATE} x LEF DC limit), at most 1")
+    summary(findings, "layer", lambda finding: finding.layer, lambda layer: order.get(layer, 0))
+    print()
+    summary(findings, "class", lambda finding: finding.kind, lambda kind: CLASSES.index(kind))
 
-    print(f"\n{label}: worst {WORST_LISTED} segments")
-    print(f"{'x um':>10} {'y um':>10}  {'net':<5} {'layer':<10} {'kind':<10} {'mA':>9} {'limit mA':>9} {'ratio':>7}")
-    for finding in sorted(findings, key=lambda finding: -finding.ratio)[:WORST_LISTED]:
-        print(f"{finding.x:>10.2f} {finding.y:>10.2f}  {finding.net:<5} {finding.layer:<10} {finding.kind:<10} "
-              f"{finding.current_ma:>9.4f} {finding.limit_ma:>9.3f} {finding.ratio:>7.3f}")
-
-    if cells:
-        worst = max(cells, key=lambda finding: finding.ratio)
-        print(f"\n{label}: {len(cells)} segments in standard-cell supply pins, not judged: worst ratio "
-              f"{worst.ratio:.3f} ({worst.net} {worst.layer} at {worst.x:.2f}, {worst.y:.2f}), "
-              f"{sum(finding.ratio > 1 for finding in cells)} over 1")
+    print(f"\n{label}: worst {worst_listed} segments")
+    print(f"{'x um':>10} {'y um':>10}  {'net':<5} {'layer':<10} {'class':<13} {'mA':>9} {'limit mA':>9} {'ratio':>7}  cell")
+    for finding in sorted(findings, key=lambda finding: -finding.ratio)[:worst_listed]:
+        cell = f"{finding.owner[0]} ({finding.owner[1]})" if finding.owner else finding.detail
+        print(f"{finding.x:>10.2f} {finding.y:>10.2f}  {finding.net:<5} {finding.layer:<10} {finding.kind:<13} "
+              f"{finding.current_ma:>9.4f} {finding.limit_ma:>9.3f} {finding.ratio:>7.3f}  {cell}")
 
     over = sum(finding.ratio > 1 for finding in findings)
     worst = max((finding.ratio for finding in findings), default=float("nan"))
@@ -868,6 +877,7 @@ def main():
     parser.add_argument("--tech-lef", help="technology LEF with DCCURRENTDENSITY (default: the PDK's, else the platform's)")
     parser.add_argument("--lef", action="append", default=[],
                         help="cell or macro LEF with supply pins (default: the standard cells' and the SRAM's)")
+    parser.add_argument("--worst", type=int, default=WORST_LISTED, help="segments listed per window")
     args = parser.parse_args()
 
     try:
@@ -885,7 +895,7 @@ def main():
         runs = [("workload", args.currents)] + ([("mbist", args.mbist)] if args.mbist else [])
         passed = True
         for label, folder in runs:
-            passed = judge(design, folder, label) and passed
+            passed = judge(design, folder, label, args.worst) and passed
     except InputError as error:
         print(f"em check cannot run: {error}")
         return 2

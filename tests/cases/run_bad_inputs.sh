@@ -25,6 +25,7 @@ expect() {
 em="python3 scripts/em_check.py $cases/em_check.def"
 expect 0 "em_check good" $em $cases/em_check_good
 expect 1 "em_check rail over the limit" $em $cases/em_check_over
+expect 1 "em_check cell supply pin over the limit" $em $cases/em_check_cell_over
 expect 1 "em_check via over the limit in the MBIST window" $em $cases/em_check_good --mbist $cases/em_check_mbist_over
 expect 2 "em_check current that is not a number" $em $cases/em_check_garbled
 expect 2 "em_check VSS currents missing" $em $cases/em_check_missing
@@ -49,6 +50,55 @@ expect 0 "monitor_density hot ring" $density $cases/monitor_density.def $cases/m
 expect 1 "monitor_density cold ring" $density $cases/monitor_density.def $cases/monitor_density_cold.tsv
 expect 2 "monitor_density power that is not a number" $density $cases/monitor_density.def $cases/monitor_density_garbled.tsv
 expect 2 "monitor_density keep-out missing" $density $cases/monitor_density_noblockage.def $cases/monitor_density_hot.tsv
+
+# gate-level MBIST and TAP simulations on the RTL, then with one wrong expectation each
+mbist="tests/gate_mbist/run.sh --work build/tests/gate_mbist/cases"
+tap="tests/gate_tap/run.sh --work build/tests/gate_tap/cases"
+expect 0 "gate_mbist good" $mbist rtl
+for check in reset bypass clean fault; do
+  expect 1 "gate_mbist expecting a wrong $check" $mbist --bad $check rtl
+done
+expect 0 "gate_tap good" $tap rtl
+for check in release ir length engine update running done tlr tdo; do
+  expect 1 "gate_tap expecting a wrong $check" $tap --bad $check rtl
+done
+
+# hand-off read-back
+readback_work=$(mktemp -d)
+readback="python3 scripts/handoff_readback.py --design $cases/handoff_readback.json --work $readback_work"
+expect 0 "handoff_readback good abstract" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_good.lef
+expect 1 "handoff_readback abstract without m_axis_tready" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_missing_pin.lef
+expect 2 "handoff_readback abstract missing" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_none.lef
+expect 2 "handoff_readback abstract with a misspelt keyword" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_garbled.lef
+expect 0 "handoff_readback good keep-out" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_good.lef --def $cases/handoff_readback.def --gds $cases/handoff_readback_clean.gds
+expect 1 "handoff_readback abstract without the keep-out hole" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_no_hole.lef --def $cases/handoff_readback.def
+expect 1 "handoff_readback layout with Metal1 in the keep-out" $readback --pnr "$openroad -exit -no_init -no_splash" \
+  --lef $cases/handoff_readback_good.lef --def $cases/handoff_readback.def --gds $cases/handoff_readback_wired_keepout.gds
+reports=$cases/handoff_reports
+expect 0 "handoff_reports good" python3 scripts/handoff_reports.py $reports/final passaic_mfr \
+  $reports/whole $reports/window $readback_work/reports
+expect 1 "handoff_reports whole run of another layout" python3 scripts/handoff_reports.py $reports/final passaic_mfr \
+  $reports/other $reports/window $readback_work/other
+expect 1 "handoff_reports window run given as the whole run" python3 scripts/handoff_reports.py $reports/final passaic_mfr \
+  $reports/window $reports/window $readback_work/partial
+rm -rf "$readback_work"
+
+# bench checks that force registers inside the RTL
+probes_build=$(mktemp -d)
+expect 1 "bench probes with the SRAM wrapper's test_mode gating removed" \
+  env PROBES_BUILD=$probes_build sh tb/probes.sh --patch $cases/bench_sram_ungated.patch
+expect 1 "bench probes with the TAP's request loaded on the rising edge" \
+  env PROBES_BUILD=$probes_build sh tb/probes.sh --patch $cases/bench_tap_posedge.patch
+rm -rf "$probes_build"
+
+# worst paths from sign-off's timing reports
+expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
 
 rm -f "$log"
 if [ "$wrong" -ne 0 ]; then
