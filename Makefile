@@ -13,7 +13,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-SIGNOFF := signoff run $(CONFIG) -j 2
+SIGNOFF := signoff run $(CONFIG) -j 4
 
 # checks that CI runs through sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
