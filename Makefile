@@ -250,5 +250,21 @@ handoff:
 		>> $(HANDOFF_LOG) 2>&1 || { tail -20 $(HANDOFF_LOG); exit 1; }
 	cat $(HANDOFF_LOG)
 
+# pictures of the layout for the documents, reduced to a 48-colour palette
+# so that each stays under 200 kB
+PICTURE_WIDTH := 600
+PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(BUILD)/final/$(TOP).def
+
+.PHONY: pictures
+pictures: gds
+	mkdir -p $(BUILD)/pictures
+	for item in $(PICTURES); do \
+		name=$${item%%:*}; def=$${item#*:}; \
+		QT_QPA_PLATFORM=offscreen DEF_FILE=$$def IMAGE_FILE=$(BUILD)/pictures/$$name.png IMAGE_WIDTH=$(PICTURE_WIDTH) \
+			openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$$name.log 2>&1 || { tail -5 $(LOGS)/picture_$$name.log; exit 1; }; \
+		convert $(BUILD)/pictures/$$name.png -colors 48 PNG8:doc/images/$$name.png || exit 1; \
+	done
+	ls -l doc/images
+
 clean:
 	rm -rf $(BUILD)

@@ -205,8 +205,8 @@ Scan
 ----
 
 All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
-``scan_out[i]``. The final layout has chains 0 to 6 of 464 flip-flops and
-chain 7 of 463 (``build/passaic_mfr/scan_chains.txt``). The chains are
+``scan_out[i]``. The final layout has chain 0 of 469 flip-flops and chains
+1 to 7 of 468 (``build/passaic_mfr/scan_chains.txt``). The chains are
 stitched after placement, so the RTL has none: there ``scan_in`` is unused
 and ``scan_out`` is tied to 0, and scan must be simulated on the final
 netlist. The hand-off contains no test patterns.

@@ -80,12 +80,19 @@ def main():
     parser.add_argument("--modes", default="func,shift,mbist")
     parser.add_argument("--slow", default="slow_1p08V_125C")
     parser.add_argument("--fast", default="fast_1p32V_m40C")
+    parser.add_argument("--every-corner", action="store_true", help="setup and hold at every corner of each mode")
     args = parser.parse_args()
 
     rows = []
     try:
         for mode in args.modes.split(","):
-            for check, corner in (("setup", args.slow), ("hold", args.fast)):
+            pairs = (("setup", args.slow), ("hold", args.fast))
+            if args.every_corner:
+                corners = sorted(path.name for path in (args.timing / mode).iterdir() if path.is_dir())
+                if not corners:
+                    raise ReportError(f"{args.timing / mode}: no corner")
+                pairs = [(check, corner) for corner in corners for check in ("setup", "hold")]
+            for check, corner in pairs:
                 report = args.timing / mode / corner / f"{check}.rpt"
                 if not report.is_file():
                     raise ReportError(f"{report}: missing")
@@ -98,12 +105,12 @@ def main():
         print(f"WORST PATHS FAIL: {error}")
         return 1
 
-    print(f"{'mode':6} {'check':5} {'slack ns':>8} {'cells':>5} {'path ns':>7} {'loaded ns':>9}  limit         start -> end")
+    print(f"{'mode':6} {'corner':6} {'check':5} {'slack ns':>8} {'cells':>5} {'path ns':>7} {'loaded ns':>9}  limit         start -> end")
     for mode, check, corner, item in rows:
         heaviest = item["heaviest"]
         load = f"; heaviest load {heaviest[4]:.0f} fF on {heaviest[2]} ({heaviest[3]})" if heaviest else ""
-        print(f"{mode:6} {check:5} {item['slack']:8.3f} {item['cells']:5d} {item['cell_ns']:7.3f} {item['loaded_ns']:9.3f}  "
-              f"{limit_of(item, check):13} {item['start']} -> {item['end']} ({item['group']}, {corner}{load})")
+        print(f"{mode:6} {corner.split('_')[0]:6} {check:5} {item['slack']:8.3f} {item['cells']:5d} {item['cell_ns']:7.3f} {item['loaded_ns']:9.3f}  "
+              f"{limit_of(item, check):13} {item['start']} -> {item['end']} ({item['group']}{load})")
     return 0
 
 
