@@ -188,4 +188,12 @@ specification, section TAP).
   integration notes require ``trst_n`` at power-up.
 * The bank-to-lane table shows that no bank is shared at four lanes. Only
   eight lanes share banks (1, 4, 7 and 10).
+* The bench's reference takes a packet that the MBIST hold cuts as one whose
+  header was parsed. No run reaches a cut while the header beat still waits
+  in the input buffer, so that case is not judged.
+* The TAP simulation on the netlist does not pass through Pause-DR or
+  Pause-IR and does not assert ``trst_n`` during scan.
+* The placer assigns the pins on each run, so an RTL change can move them. The
+  pin table of the integration notes holds for the layout that it was
+  written from.
 
