@@ -69,13 +69,13 @@ pulse-width and period checks.
 The port budgets count from the block's mean clock arrival at its own
 registers, so the chip's clock tree must clock the neighbours' interface
 registers at that time. The Liberty views give the block's clock-tree path
-for the balance. Sign-off run r08 measured these mean arrivals:
+for the balance. Sign-off run r10 measured these mean arrivals:
 
 =========  =========  =========  =========
 Clock      slow       typical    fast
 =========  =========  =========  =========
-``clk``    1.528 ns   0.978 ns   0.667 ns
-``tck``    0.458 ns   0.297 ns   0.204 ns
+``clk``    1.593 ns   0.987 ns   0.640 ns
+``tck``    0.563 ns   0.353 ns   0.238 ns
 =========  =========  =========  =========
 
 Resets
@@ -162,10 +162,10 @@ two on the south edge. The chip grid must connect to all ten. The macros'
 VDDARRAY is joined to VDD inside the block.
 
 The block's share of the static IR budget is 2% per rail at 1.25 times peak
-power, counted from these pins. Sign-off run r07 drew 49.9 mW at the typical
-corner in the workload's peak window (``runs/signoff.csv``, the same in run
-r08), and the project's drop check on that run gave 0.92% on VDD and 0.85%
-on VSS at 1.25 times that power. The chip grid above the pins carries its own
+power, counted from these pins. Sign-off run r10 drew 47.8 mW at the typical
+corner in the workload's peak window (``runs/signoff.csv``), and the
+project's drop check on that run gave 0.65% on VDD and 0.70% on VSS at 1.25
+times that power. The chip grid above the pins carries its own
 share, which the specification does not give.
 
 Monitor keep-out
@@ -287,8 +287,11 @@ Not checked
   kit's Liberty.
 - The slow and fast parasitics are the nominal extraction with scaled
   capacitance, not extractions of their own.
-- Electromigration was judged without the segments that run from a rail into
-  one cell's own supply pin (README, section Targets and results).
+- Electromigration was judged on every segment of the static drop run, the
+  segments into the cells' own supply pins included, at the workload's peak
+  and in the MBIST window. It was not judged on a chip-level grid.
+- The pins are placed on every run of the flow, so this table holds for the
+  layout that it was written from.
 - The timing views cover the functional mode only. The scan and MBIST modes
   are given by their SDC files for timing on the netlist.
 - No placer was run with the monitor in the keep-out. The read-back checks
