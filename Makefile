@@ -55,7 +55,7 @@ FLOW_COMMON := $(SDC) flow/setup.tcl flow/settings.tcl
 FLOW_ENV := RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(FLOW_ENV) NETLIST=$(SYNTH_NETLIST) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
@@ -171,6 +171,7 @@ ci:
 		$(MAKE) --no-print-directory early || failed="$$failed early"; \
 		$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
 		sh tests/cases/floorplan_bad.sh || failed="$$failed floorplan_bad_input"; \
+		sh tests/cases/pins_bad.sh $(BUILD)/place.def || failed="$$failed pins_bad_input"; \
 	else \
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \

@@ -243,16 +243,19 @@ puts [format "floorplan: lane region (%.2f, %.2f) to (%.2f, %.2f), %d cells %.0f
   {*}$lane_box [dict size $lane_cells] $lane_area]
 
 # pins
-set pin_window 200.0
-set middle [expr {$die_height / 2}]
-set south_x1 [expr {$core_x + $tile_edge + $macro_width + $tile_gap}]
-set south_x2 [expr {$south_x1 + $macro_width}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] \
-  -region left:[expr {$middle - $pin_window / 2}]-[expr {$middle + $pin_window / 2}]
-set_io_pin_constraint -pin_names [get_ports $east_pins] \
-  -region right:[expr {$middle - $pin_window / 2}]-[expr {$middle + $pin_window / 2}]
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$south_x1-$south_x2
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+# Every signal pin stands where release 1.0 has it: flow/pins.tcl, generated
+# from that layout by scripts/pin_placement.py, places each one by position.
+# The side of each pin group (settings) stays as a check of the floorplan.
+source [file dirname [info script]]/pins.tcl
+set unplaced {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "POWER" && [$port getSigType] ne "GROUND" && [$port getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$port getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: [llength $unplaced] pins have no place in flow/pins.tcl: [lrange $unplaced 0 4]"
+}
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

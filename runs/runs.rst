@@ -20,6 +20,7 @@ r08  2358ff7  whole sign-off, PASS  +0.892   0    +0.104  n/a       0    497,703
 r09  ab6b0d7  sign-off timing, EM   +0.854   0    +0.106  n/a       0    499,424  r09_supply_em.rst
 r10  631c078  whole sign-off, PASS  +0.854   0    +0.106  177       0    499,424  r10_closing.rst
 r11  697f27b  release, clean, PASS  +0.854   0    +0.106  177       0    499,424  r11_release_1_0.rst
+r12  (pins)   GDS, equal to r11      n/a      n/a  n/a     n/a       n/a  499,424  r12_fixed_pins.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks

@@ -86,6 +86,7 @@ class Def:
         self.rows = []
         self.components = {}
         self.pins = {}
+        self.pin_shapes = {}
         self.blockages = []
         self.nets = {}
         self.routed_layers = {}
@@ -143,6 +144,11 @@ class Def:
                 if layer and place:
                     reach = max(abs(float(value)) for value in layer.groups()[1:])
                     ports.append((layer.group(1), float(place.group(1)), float(place.group(2)), reach))
+                    x1, y1, x2, y2 = (float(value) for value in layer.groups()[1:])
+                    x, y = float(place.group(1)), float(place.group(2))
+                    self.pin_shapes.setdefault(name, []).append(
+                        (layer.group(1), (x + (x1 + x2) / 2) / self.units, (y + (y1 + y2) / 2) / self.units,
+                         (x2 - x1) / self.units, (y2 - y1) / self.units))
             self.pins[name] = ports
         elif section == "BLOCKAGES":
             rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -267,6 +273,53 @@ def check_pins(report, design, settings):
                       names and not wrong, f"all on the {side} edge")
         for name in wrong[:5]:
             print(f"  {name} is not on the {side} edge")
+
+
+PIN_LINE = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                      r"-pin_size \{(\S+) (\S+)\} -placed_status$")
+
+
+def read_pin_file(path):
+    """The pin placement file: name -> (layer, x, y, width, height) in microns."""
+    pins = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = PIN_LINE.match(line)
+        if not match:
+            raise ValueError(f"{path}:{number}: line not read: {line[:80]}")
+        name, layer, *numbers = match.groups()
+        pins[name] = (layer, *(float(value) for value in numbers))
+    if not pins:
+        raise ValueError(f"{path}: no pins")
+    return pins
+
+
+def check_pin_file(report, design, path):
+    """Every signal pin at its place in the pin placement file, and no other signal pin."""
+    try:
+        wanted = read_pin_file(path)
+    except (OSError, ValueError) as error:
+        print(f"  {error}")
+        report.figure("pins_fixed", "file not read", False, "every pin as in the pin placement file")
+        return
+    supplies = {"VDD", "VSS"}
+    wrong = []
+    for name, (layer, x, y, width, height) in sorted(wanted.items()):
+        shapes = design.pin_shapes.get(name, [])
+        if len(shapes) != 1:
+            wrong.append(f"{name} has {len(shapes)} shapes in the layout")
+            continue
+        got = shapes[0]
+        if got[0] != layer or any(abs(a - b) > 0.0005 for a, b in zip(got[1:], (x, y, width, height))):
+            wrong.append(f"{name} is {got[0]} ({got[1]:.3f}, {got[2]:.3f}) {got[3]:.3f} x {got[4]:.3f}, "
+                         f"the file has {layer} ({x:.3f}, {y:.3f}) {width:.3f} x {height:.3f}")
+    extra = sorted(name for name in design.pins if name not in wanted and name not in supplies)
+    wrong.extend(f"{name} is not in the pin placement file" for name in extra)
+    report.figure("pins_fixed", f"{len(wanted) - len(wrong)} of {len(wanted)}" if not extra else
+                  f"{len(extra)} pins not in the file", not wrong, "every pin as in the pin placement file")
+    for text in wrong[:5]:
+        print(f"  {text}")
 
 
 def check_supply_pins(report, design):
@@ -412,6 +465,7 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--floorplan-def", help="floorplan with the scan netlist (default: scan.def beside the placed DEF)")
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
+    parser.add_argument("--pins", default=str(ROOT / "flow/pins.tcl"), help="the pin placement file")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
@@ -435,6 +489,7 @@ def main():
     check_utilization(report, floorplan, macros, sites, settings)
     check_keepout(report, placed, macros, settings)
     check_pins(report, placed, settings)
+    check_pin_file(report, placed, args.pins)
     check_supply_pins(report, placed)
     check_macros(report, placed, macros)
     check_chains(report, placed, macros, settings)
