@@ -5,6 +5,7 @@ BUILD := build/$(TOP)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 CONFIG := signoff/$(TOP).toml
+CONFIG_125 := signoff/$(TOP)_125.toml
 SDC := constraints/$(TOP).sdc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -14,15 +15,22 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 SIGNOFF := signoff run $(CONFIG) -j 4
+SIGNOFF_125 := signoff run $(CONFIG_125) -j 4
 
 # checks that CI runs through sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
+CI_CHECKS_125 := lock,design,bench
 
 .DELETE_ON_ERROR:
 PHONY_EXTRA := mbist-window own-checks record
 .PHONY: $(PHONY_EXTRA) all synth floorplan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
+
+# the functional period of clk that the constraints give; the layout is built
+# at the 125 MHz grade and signed off at both grades
+CORE_PERIOD ?= 8.0
+export CORE_PERIOD
 
 all: gds views
 
@@ -31,7 +39,7 @@ all: gds views
 # its date moves only then.
 define stamp
 @mkdir -p $(@D) $(LOGS)
-@{ sha256sum $(1) && echo '$(2)'; } > $@.next
+@{ sha256sum $(1) && echo '$(2)' && echo 'CORE_PERIOD=$(CORE_PERIOD)'; } > $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
@@ -154,6 +162,7 @@ equiv: $(EQUIV_DIR)/passed
 # constraints and taps on the placed design
 early: $(BUILD)/place.odb
 	$(SIGNOFF) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF_125) --early $(BUILD)/place.def --out $(BUILD)/signoff/early_125
 
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
@@ -161,7 +170,13 @@ check-floorplan: $(BUILD)/place.odb
 # CI: every step runs, and a failed one is named in the last line
 ci:
 	@failed=""; \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF_125) --only $(CI_CHECKS_125) --out $(BUILD)/signoff/ci_125 > $(BUILD)/signoff/ci_125.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed signoff"; \
+	wait $$grade || failed="$$failed signoff_125"; \
+	cat $(BUILD)/signoff/ci_125.log; \
+	python3 scripts/check_grades.py || failed="$$failed grades"; \
+	sh tests/cases/grades_bad.sh || failed="$$failed grades_bad_input"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
 	sh tb/lanes.sh || failed="$$failed lanes"; \
 	sh tb/probes.sh || failed="$$failed probes"; \
@@ -176,27 +191,30 @@ ci:
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS), model, lanes 4 and 8, bench probes, placement, equivalence, early sign-off, floorplan"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, placement, equivalence, early sign-off at both grades, floorplan and pins"
 
 # the whole sign-off, on the last layout that the flow builds, recorded in
 # runs/signoff.csv, then the project's own checks on the same layout
 SIGNOFF_OUT := build/signoff/$(TOP)
-MBIST_OUT := build/signoff/$(TOP)-mbist-window
+SIGNOFF_OUT_125 := build/signoff/$(TOP)_125
+MBIST_OUT := build/signoff/$(TOP)_125-mbist-window
 
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) || status=1; \
+	$(SIGNOFF_125) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # after a change that moves the main figures: the whole run, written to runs/signoff.csv
 record: gds views
 	$(SIGNOFF) --record
+	$(SIGNOFF_125) --record
 
 # Sign-off's power and drop on the March phase of the first MBIST run, whose
 # currents the electromigration check also judges.
 mbist-window: gds
-	$(SIGNOFF) --only power,ir -D run=mbist -D from=mbist_start_ns -D to=mbist_end_ns --out $(MBIST_OUT)
+	$(SIGNOFF_125) --only power,ir -D run=mbist -D from=mbist_start_ns -D to=mbist_end_ns --out $(MBIST_OUT)
 
 own-checks: mbist-window
 	@failed=""; \
@@ -210,10 +228,11 @@ own-checks: mbist-window
 	sh tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
 	DEF_FILE=$(BUILD)/final/$(TOP).def SPEF_FILE=$(BUILD)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
-	python3 scripts/ir_check.py $(SIGNOFF_OUT) || failed="$$failed ir"; \
-	python3 scripts/em_check.py $(BUILD)/final/$(TOP).def $(SIGNOFF_OUT)/ir --mbist $(MBIST_OUT)/ir || failed="$$failed em"; \
+	python3 scripts/ir_check.py $(SIGNOFF_OUT_125) || failed="$$failed ir"; \
+	python3 scripts/em_check.py $(BUILD)/final/$(TOP).def $(SIGNOFF_OUT_125)/ir --mbist $(MBIST_OUT)/ir || failed="$$failed em"; \
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing || failed="$$failed worst_paths"; \
-	python3 scripts/monitor_density.py $(BUILD)/final/$(TOP).def $(SIGNOFF_OUT)/power/instances.tsv || failed="$$failed monitor"; \
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT_125)/timing || failed="$$failed worst_paths_125"; \
+	python3 scripts/monitor_density.py $(BUILD)/final/$(TOP).def $(SIGNOFF_OUT_125)/power/instances.tsv || failed="$$failed monitor"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
@@ -229,7 +248,7 @@ HANDOFF_TEST_MODES := shift mbist
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	python3 scripts/handoff_reports.py $(BUILD)/final $(TOP) $(SIGNOFF_OUT) $(MBIST_OUT) $(HANDOFF)/reports > $(HANDOFF_LOG) 2>&1 || { cat $(HANDOFF_LOG); exit 1; }
+	python3 scripts/handoff_reports.py $(BUILD)/final $(TOP) $(HANDOFF)/reports --whole $(SIGNOFF_OUT) --whole $(SIGNOFF_OUT_125) --window $(MBIST_OUT) > $(HANDOFF_LOG) 2>&1 || { cat $(HANDOFF_LOG); exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 		$(FLOW_ENV) VIEWS_DIR=$(HANDOFF) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done

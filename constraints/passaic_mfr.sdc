@@ -12,7 +12,13 @@ if {$mode ni {func shift mbist layout}} {
 }
 
 # core clock
-set core_period 8.695
+# The speed grade's period comes from the caller (sign-off's mode variables, the
+# flow's make variables), so there is no default to fall back on.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "constraints: CORE_PERIOD, the functional period of clk in ns, is not set"
+}
+set functional_period $::env(CORE_PERIOD)
+set core_period $functional_period
 if {$mode eq "shift"} {
     set core_period 40.0
 }
@@ -94,8 +100,8 @@ set_input_delay {*}$tap -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$tap -max $tap_share [get_ports tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports tdo]
 
-# asynchronous bound
-set crossing_bound 8.695
+# asynchronous bound, one functional core period in every mode
+set crossing_bound $functional_period
 
 # rst_n asserts at once and is released through the reset synchronizer (straight
 # to the registers in shift mode), so only its wire is bounded and removal is not

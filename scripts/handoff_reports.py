@@ -103,15 +103,17 @@ def main():
     parser = argparse.ArgumentParser(description="Gather the reports of the last whole sign-off run.")
     parser.add_argument("final", help="folder of the final layout")
     parser.add_argument("design")
-    parser.add_argument("whole_run", help="output folder of the whole sign-off run")
-    parser.add_argument("window_run", help="output folder of the MBIST window's power and drop run")
     parser.add_argument("destination")
+    parser.add_argument("--whole", action="append", required=True,
+                        help="output folder of a whole sign-off run, one for each configuration")
+    parser.add_argument("--window", action="append", required=True,
+                        help="output folder of the MBIST window's power and drop run")
     args = parser.parse_args()
 
     def_file = os.path.join(args.final, f"{args.design}.def")
     gds_file = os.path.join(args.final, f"{args.design}.gds")
-    runs = [(args.whole_run, WHOLE_RUN_FOLDERS, [def_file, gds_file], True),
-            (args.window_run, WINDOW_RUN_FOLDERS, [def_file], False)]
+    runs = [(run, WHOLE_RUN_FOLDERS, [def_file, gds_file], True) for run in args.whole]
+    runs += [(run, WINDOW_RUN_FOLDERS, [def_file], False) for run in args.window]
     try:
         for path in (def_file, gds_file):
             if not os.path.isfile(path):
