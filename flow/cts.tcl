@@ -150,6 +150,9 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 set leaf_nets [dict keys $leaf_nets]
 set room [expr {$fanout_limit - [llength $macro_clock_pins]}]
 
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
 dict for {inst pins} $macro_clock {
   set name [$inst getName]
   set captures {}
@@ -160,7 +163,9 @@ dict for {inst pins} $macro_clock {
     }
   }
 
-  # the leaf with room whose driver is nearest the macro clock pin
+  # the earliest leaf with room near the macro clock pin
+  # Hung on the nearest leaf, a macro could sit on a late branch and give up to
+  # 0.4 ns of its read path to a capture register on an earlier one.
   lassign [pin_location [$inst findITerm A_CLK]] pin_x pin_y
   set chosen ""
   foreach net $leaf_nets {
@@ -171,7 +176,12 @@ dict for {inst pins} $macro_clock {
       if {[$iterm isOutputSignal]} {
         lassign [pin_location $iterm] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$chosen eq "" || $distance < $best_distance} {
+        if {$distance > $leaf_reach} {
+          continue
+        }
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {$chosen eq "" || $arrival < $best_arrival} {
+          set best_arrival $arrival
           set best_distance $distance
           set chosen $net
         }
@@ -185,8 +195,8 @@ dict for {inst pins} $macro_clock {
     [$inst findITerm $pin] connect $chosen
   }
   dict set macro_captures $inst $captures
-  puts [format "cts: %s clocked from %s, %.0f um away" \
-    [plain_name $inst] [$chosen getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "cts: %s clocked from %s, %.0f um away, %.3f ns" \
+    [plain_name $inst] [$chosen getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $best_arrival]
 }
 
 # double width and spacing on the root and the two levels below it

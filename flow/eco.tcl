@@ -38,9 +38,13 @@ foreach inst [$block getInsts] {
 }
 
 # timing repair
-set hold_margin 0.1
+# Repaired to zero, the magnitude square came out of a rebuild 0.1 ns short,
+# so setup is repaired with a margin. The hold margin covers the difference
+# between this extraction and sign-off's at the fast corner.
+set setup_margin 0.3
+set hold_margin 0.15
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # only new and resized cells move
