@@ -82,11 +82,11 @@ expect 1 "handoff_readback layout with Metal1 in the keep-out" $readback --pnr "
   --lef $cases/handoff_readback_good.lef --def $cases/handoff_readback.def --gds $cases/handoff_readback_wired_keepout.gds
 reports=$cases/handoff_reports
 expect 0 "handoff_reports good" python3 scripts/handoff_reports.py $reports/final passaic_mfr \
-  $reports/whole $reports/window $readback_work/reports
+  $readback_work/reports --whole $reports/whole --window $reports/window
 expect 1 "handoff_reports whole run of another layout" python3 scripts/handoff_reports.py $reports/final passaic_mfr \
-  $reports/other $reports/window $readback_work/other
+  $readback_work/other --whole $reports/whole --whole $reports/other --window $reports/window
 expect 1 "handoff_reports window run given as the whole run" python3 scripts/handoff_reports.py $reports/final passaic_mfr \
-  $reports/window $reports/window $readback_work/partial
+  $readback_work/partial --whole $reports/window --window $reports/window
 rm -rf "$readback_work"
 
 # bench checks that force registers inside the RTL
