@@ -6,18 +6,41 @@ passaic_mfr,bench_mbist_start_ns,59928
 passaic_mfr,bench_peak_end_ns,984630
 passaic_mfr,bench_peak_start_ns,76455
 passaic_mfr,bench_snapshot_cycles,2048
-passaic_mfr,cell_area_um2,499424
+passaic_mfr,cell_area_um2,504361
 passaic_mfr,core_area_um2,3.01583e+06
 passaic_mfr,die_area_um2,3.17016e+06
 passaic_mfr,excepted_endpoints,7948
 passaic_mfr,exceptions,12
-passaic_mfr,hold_slack_ns,0.105957
+passaic_mfr,hold_slack_ns,0.124582
 passaic_mfr,idle_latency_margin_cycles,20
 passaic_mfr,max_delays_ns,8.695
 passaic_mfr,period_ns,8.695
-passaic_mfr,power_mw,47.8099
-passaic_mfr,setup_slack_ns,0.854062
+passaic_mfr,power_mw,48.0264
+passaic_mfr,setup_slack_ns,0.93745
 passaic_mfr,snapshot_work_cycles,12288
-passaic_mfr,synth_cells,25671
+passaic_mfr,synth_cells,25763
 passaic_mfr,timed_endpoints,40495
-passaic_mfr,wire_length_um,2.06359e+06
+passaic_mfr,wire_length_um,2.09029e+06
+passaic_mfr_125,bench_lanes,6
+passaic_mfr_125,bench_latency_cycles,2068
+passaic_mfr_125,bench_mbist_end_ns,218252
+passaic_mfr_125,bench_mbist_start_ns,55328
+passaic_mfr_125,bench_peak_end_ns,905960
+passaic_mfr_125,bench_peak_start_ns,70376
+passaic_mfr_125,bench_snapshot_cycles,2048
+passaic_mfr_125,cell_area_um2,504361
+passaic_mfr_125,core_area_um2,3.01583e+06
+passaic_mfr_125,die_area_um2,3.17016e+06
+passaic_mfr_125,excepted_endpoints,7948
+passaic_mfr_125,exceptions,12
+passaic_mfr_125,hold_slack_ns,0.124582
+passaic_mfr_125,idle_latency_margin_cycles,20
+passaic_mfr_125,max_delays_ns,8
+passaic_mfr_125,period_ns,8
+passaic_mfr_125,power_mw,52.211
+passaic_mfr_125,setup_slack_ns,0.242451
+passaic_mfr_125,snapshot_work_cycles,12288
+passaic_mfr_125,snapshots_per_second,61035.2
+passaic_mfr_125,synth_cells,25763
+passaic_mfr_125,timed_endpoints,40495
+passaic_mfr_125,wire_length_um,2.09029e+06

@@ -29,9 +29,10 @@ if {[catch {
   # class name, then the arguments that select it
   set data_pins [get_pins -hierarchical */D]
   set classes [list \
-    magnitude [list -to [get_pins u_engine.u_magnitude.*/D]] \
+    square [list -from [get_cells u_engine.u_magnitude.root_*] -to [get_pins u_engine.u_magnitude.square_*/D]] \
     lane_done [list -from [get_cells u_engine.gen_lane*.u_lane.done*]] \
     steering [list -from [get_pins u_engine.gen_bank*.u_bank.u_sram.u_macro/A_DOUT*]] \
+    snapshot_read [list -from [get_pins u_snapshot_buffer.u_sram_*.u_macro/A_DOUT*]] \
     tready [list -from [get_ports m_axis_tready]] \
     mbist_out [list -from [get_cells u_mbist.*] -to $data_pins] \
     bist_pins [list -to [get_pins u_engine.gen_bank*.u_bank.u_sram.u_macro/A_BIST*]] \
