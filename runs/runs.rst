@@ -20,12 +20,14 @@ r08  2358ff7  whole sign-off, PASS  +0.892   0    +0.104  n/a       0    497,703
 r09  ab6b0d7  sign-off timing, EM   +0.854   0    +0.106  n/a       0    499,424  r09_supply_em.rst
 r10  631c078  whole sign-off, PASS  +0.854   0    +0.106  177       0    499,424  r10_closing.rst
 r11  697f27b  release, clean, PASS  +0.854   0    +0.106  177       0    499,424  r11_release_1_0.rst
-r12  (pins)   GDS, equal to r11      n/a      n/a  n/a     n/a       n/a  499,424  r12_fixed_pins.rst
+r12  68f859b  GDS, equal to r11     n/a      n/a  n/a     n/a       n/a  499,424  r12_fixed_pins.rst
+r13  89b5b8c  sign-off, 8.0 ns      +0.242   0    +0.125  123       n/a  504,361  r13_closure_125.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
 and fan-out wires before any repair, in brackets because the layout repairs it.
-Hold before the clock tree (r02) is with ideal clocks. Rows r03 and r04 give the
-flow's own timing on its nominal extraction with capacitance scaled by 12%;
-r05 and r06 are sign-off's, on its own extraction. n/a marks a figure that the
-stage does not produce.
+Hold before the clock tree (r02) is with ideal clocks. From r13 on, the
+layout is built at 8.0 ns and WNS is the 125 MHz configuration's. Rows r03
+and r04 give the flow's own timing on its nominal extraction with
+capacitance scaled by 12%; r05 and r06 are sign-off's, on its own
+extraction. n/a marks a figure that the stage does not produce.
