@@ -3,9 +3,10 @@ Passaic-MFR design review
 =========================
 
 Every finding below was shown by a concrete case worked through the design.
-R1 to R11 were found on the first architecture and S1 to S4 on the revised
-one. Each fix is part of the specification, and each finding has a test or
-run that fails if the fault comes back.
+R1 to R11 were found on the first architecture, S1 to S4 on the revised
+one and G1 on the 125 MHz speed grade. Each fix is part of the
+specification, and each finding has a test or run that fails if the fault
+comes back.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,20 @@ run that fails if the fault comes back.
        low.
      - the memory model's enable-rule check on in the scan shift simulation
        of every chain on the final netlist and in the bench's scan run
+   * - G1
+     - The 125 MHz grade's sign-off runs the bench at the design
+       description's first clock. Left at 8.695 ns, its workload window
+       draws about 1 / 1.087 of the grade's power, so the 1.6% drop limit
+       would pass 1.74% at the grade's own power (2.17% at 1.25 times), and
+       an electromigration ratio of 1.0 would be 1.087 at 125 MHz.
+     - high
+     - The 125 MHz configuration names a design description whose ``clk``
+       has ``period_ns`` 8.0, so its bench runs and power windows are 8.0 ns
+       runs. The drop and electromigration checks judge the 8.0 ns workload
+       and MBIST windows, which cover 115 MHz.
+     - the grade check in CI (``scripts/check_grades.py``), which fails on a
+       125 MHz description at 8.695 ns; the bench log of each release run
+       (``+period_ns=8.0``) and its power, drop and electromigration reports
 
 Known weaknesses
 ================
@@ -193,7 +208,4 @@ specification, section TAP).
   in the input buffer, so that case is not judged.
 * The TAP simulation on the netlist does not pass through Pause-DR or
   Pause-IR and does not assert ``trst_n`` during scan.
-* The placer assigns the pins on each run, so an RTL change can move them. The
-  pin table of the integration notes holds for the layout that it was
-  written from.
 

@@ -6,9 +6,10 @@ Passaic-MFR is delivered as one flat hard block, ``passaic_mfr``, placed
 between the range-Doppler stage on its west side and the tracker's DMA on its
 east side. Its functions, ports and registers are defined in the
 specification and the interface specification. These notes give what the
-chip around it must provide and what the hand-off contains. The positions of
-the pins and of the monitor keep-out are listed in section Positions, which is
-generated from the final layout.
+chip around it must provide and what the hand-off contains. One layout serves
+two speed grades, 115 MHz and 125 MHz. The positions of the pins and of the
+monitor keep-out are listed in section Positions. The pins are those of
+release 1.0 and stay in place when the block is rebuilt (section Pins).
 
 Upstream stage
 ==============
@@ -51,31 +52,34 @@ and then holds the stream, and nothing is lost.
 Clocks
 ======
 
-==========  ============  ================  ==========================================
-Clock       Mode          Period            Source
-==========  ============  ================  ==========================================
-``clk``     func, mbist   8.695 ns          the chip's core clock, the same clock as
-                                            the upstream stage's and the DMA's
-``clk``     shift         40 ns             the tester
-``tck``     every mode    50 ns             the chip's JTAG port, asynchronous to
-                                            ``clk``
-==========  ============  ================  ==========================================
+==========  ============  ==============  ==============  ==========================================
+Clock       Mode          115 MHz grade   125 MHz grade   Source
+==========  ============  ==============  ==============  ==========================================
+``clk``     func, mbist   8.695 ns        8.0 ns          the chip's core clock, the same clock as
+                                                          the upstream stage's and the DMA's
+``clk``     shift         40 ns           40 ns           the tester
+``tck``     every mode    50 ns           50 ns           the chip's JTAG port, asynchronous to
+                                                          ``clk``
+==========  ============  ==============  ==============  ==========================================
 
-The block was timed with 0.26 ns of setup and 0.05 ns of hold uncertainty on
-both clocks. The specification states no duty cycle, jitter or minimum high
-and low time for either clock. The timing views carry the block's own
-pulse-width and period checks.
+The periods are the shortest at which the block is timed. The chip may run
+each clock at any longer period, so a part binned for 125 MHz also runs at
+115 MHz. The block was timed with 0.26 ns of setup and 0.05 ns of hold
+uncertainty on both clocks in both grades. The specification states no duty
+cycle, jitter or minimum high and low time for either clock. The timing views
+carry the block's own pulse-width and period checks.
 
 The port budgets count from the block's mean clock arrival at its own
 registers, so the chip's clock tree must clock the neighbours' interface
 registers at that time. The Liberty views give the block's clock-tree path
-for the balance. Sign-off run r10 measured these mean arrivals:
+for the balance. Sign-off measured these mean arrivals on the layout of run
+r13, and they are the same in both grades:
 
 =========  =========  =========  =========
 Clock      slow       typical    fast
 =========  =========  =========  =========
-``clk``    1.593 ns   0.987 ns   0.640 ns
-``tck``    0.563 ns   0.353 ns   0.238 ns
+``clk``    1.659 ns   1.038 ns   0.679 ns
+``tck``    0.399 ns   0.255 ns   0.170 ns
 =========  =========  =========  =========
 
 Resets
@@ -87,10 +91,10 @@ may be released in either order.
 ==========  ================================================  ================================================
 Reset       Minimum low time                                  Further condition
 ==========  ================================================  ================================================
-``rst_n``   three ``clk`` cycles with ``clk`` running         ``test_mode`` changes only while ``rst_n`` is
-                                                              low, and ``rst_n`` stays low for three ``clk``
+``rst_n``   three ``clk`` cycles with ``clk`` running,        ``test_mode`` changes only while ``rst_n`` is
+            26.1 ns at 115 MHz and 24.0 ns at 125 MHz         low, and ``rst_n`` stays low for three ``clk``
                                                               cycles after ``test_mode`` falls
-``trst_n``  100 ns with ``clk`` running                       TMS held at 1 from before the release until
+``trst_n``  100 ns with ``clk`` running, in both grades       TMS held at 1 from before the release until
                                                               after the next rising edge of ``tck``
 ==========  ================================================  ================================================
 
@@ -108,7 +112,9 @@ Port budgets
 ============
 
 The SDC of each mode holds these budgets. A delay counts from the block's
-mean arrival of the port's clock at its registers (section Clocks).
+mean arrival of the port's clock at its registers (section Clocks). The
+budgets are the same in ns in both grades, except those set at 40% of the
+``clk`` period.
 
 =================================  =====  ===============  ===============  =================
 Ports                              Dir    Outside, func    Outside, shift   Minimum outside
@@ -119,22 +125,23 @@ Ports                              Dir    Outside, func    Outside, shift   Mini
 ``m_axis_tdata``, ``_tuser``,      out    4.3 ns           16 ns            0 ns
 ``_tlast``, ``_tvalid``
 ``m_axis_tready``                  in     4.3 ns           16 ns            0 ns
-``scan_in``, ``scan_en``,          in     3.478 ns         16 ns            0 ns
+``scan_in``, ``scan_en``,          in     40% of ``clk``   16 ns            0 ns
 ``test_mode``
-``scan_out``                       out    3.478 ns         16 ns            0 ns
+``scan_out``                       out    40% of ``clk``   16 ns            0 ns
 ``tms``, ``tdi``                   in     20 ns            20 ns            0 ns
 ``tdo``                            out    20 ns            20 ns            0 ns
 =================================  =====  ===============  ===============  =================
 
-Budgets that the specification does not set are 40% of the clock period, and
-the mbist mode has those of func.
+Budgets that the specification does not set are 40% of the clock period
+(3.478 ns of ``clk`` at 115 MHz, 3.2 ns at 125 MHz), and the mbist mode has
+those of func.
 
 Outside these budgets the block assumes that every input is driven as
 strongly as by ``sg13g2_buf_2`` and that every output drives about 20 fF.
 The minimum of 0 ns means that a neighbour's data changes no earlier than its
 clock edge and that a neighbour needs no hold time after it. The inputs
 ``rst_n`` and ``trst_n`` have no budget. Only their wire inside the block is
-bounded, to one ``clk`` period.
+bounded, to one functional ``clk`` period of the grade (8.695 or 8.0 ns).
 
 Pins
 ====
@@ -149,6 +156,13 @@ south    25     ``clk``, ``rst_n``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
                 ``scan_out``, in the pin window of the south row's second slot
 =======  =====  =============================================================
 
+The signal pins are at the positions of release 1.0's layout.
+``scripts/pin_placement.py`` wrote them from that layout into
+``flow/pins.tcl``, the floorplan places every signal pin from that file, and
+the floorplan check fails on any pin that differs from it. The pins therefore
+do not move when the block is rebuilt, and section Positions
+(``doc/pins.rst``) holds for every layout built from that file.
+
 The signal pins are on Metal3 (west and east) and Metal4 (south). The block
 routes its signals on Metal1 to Metal5 and its supply on TopMetal1 and
 TopMetal2. Chip wiring over the block is possible only on TopMetal1 and
@@ -162,11 +176,22 @@ two on the south edge. The chip grid must connect to all ten. The macros'
 VDDARRAY is joined to VDD inside the block.
 
 The block's share of the static IR budget is 2% per rail at 1.25 times peak
-power, counted from these pins. Sign-off run r10 drew 47.8 mW at the typical
-corner in the workload's peak window (``runs/signoff.csv``), and the
-project's drop check on that run gave 0.65% on VDD and 0.70% on VSS at 1.25
-times that power. The chip grid above the pins carries its own
-share, which the specification does not give.
+power, counted from these pins, in both grades. Sign-off drew this power
+at the typical corner on the layout of run r13:
+
+==========================  ==============  ==============
+Window                      115 MHz grade   125 MHz grade
+==========================  ==============  ==============
+workload's peak             48.03 mW        52.21 mW
+MBIST                       not run         49.13 mW
+==========================  ==============  ==============
+
+Dynamic power rises with the clock, so the drop is judged at the 125 MHz
+power, which covers 115 MHz. The project's drop check gave 0.74% on VDD and
+0.79% on VSS at 1.25 times the 125 MHz workload power. Release
+1.0's layout drew 47.81 mW (workload) and 45.07 mW (MBIST) at 115 MHz in
+run r11. The chip grid above the pins carries its own share, which the
+specification does not give.
 
 Monitor keep-out
 ================
@@ -205,11 +230,11 @@ Scan
 ----
 
 All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
-``scan_out[i]``. The final layout has chain 0 of 469 flip-flops and chains
-1 to 7 of 468 (``build/passaic_mfr/scan_chains.txt``). The chains are
-stitched after placement, so the RTL has none: there ``scan_in`` is unused
-and ``scan_out`` is tied to 0, and scan must be simulated on the final
-netlist. The hand-off contains no test patterns.
+``scan_out[i]``, balanced to within one flip-flop. Their lengths are listed
+in ``build/passaic_mfr/scan_chains.txt`` (in release 1.0, chain 0 of 469
+flip-flops and chains 1 to 7 of 468). The chains are stitched after
+placement, so the RTL has none: there ``scan_in`` is unused and ``scan_out``
+is tied to 0, and scan must be simulated on the final netlist. The hand-off contains no test patterns.
 
 To enter scan, ``rst_n`` is held low for at least three ``clk`` cycles,
 ``test_mode`` is raised and ``rst_n`` is released. The chains shift at
@@ -230,12 +255,12 @@ IDCODE. After ``trst_n`` it is in Test-Logic-Reset with BYPASS selected.
 
 #. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR.
 #. Load ``MBIST_STATUS`` (4'h9) and read it until bit 0 (done) is 1. A run
-   takes about 0.18 ms.
+   takes about 0.18 ms at 115 MHz and 0.16 ms at 125 MHz.
 #. Read the pass bits, bit 1 + m for macro m. A 1 means that the macro
    passed.
 #. Load ``MBIST_CTRL`` and write 0. ``s_axis_tready`` rises again less
-   than eight ``clk`` cycles (69.6 ns) after the falling edge of ``tck`` in
-   Update-DR.
+   than eight ``clk`` cycles (69.6 ns at 115 MHz, 64.0 ns at 125 MHz) after
+   the falling edge of ``tck`` in Update-DR.
 #. Load the steering table again.
 
 The request must be written as 0 before the next run is requested. Stream
@@ -247,9 +272,9 @@ Hand-off
 
 ``make handoff`` writes the hand-off into ``build/passaic_mfr/handoff`` from
 the layout in ``build/passaic_mfr/final`` and reads every view back. It fails
-when a report of the last whole sign-off run or of the MBIST window's drop
-run is missing, when the whole run did not pass, or when either run judged
-another layout. Sources that changed after the run are listed in
+when a report of either grade's whole sign-off run or of the MBIST window's
+drop run is missing, when either whole run did not pass, or when any of the
+runs judged another layout. Sources that changed after the run are listed in
 ``handoff.log``.
 
 ==================================  =========================================================
@@ -264,17 +289,19 @@ File                                Contents
 ``_typ.spef``, ``_fast.spef``       with the capacitance scaled by 1.12 and 0.88
 ``passaic_mfr_func.sdc``,           constraints of each mode, resolved against the slow
 ``_shift.sdc``, ``_mbist.sdc``      corner's clock tree
-``pins.rst``                        the pin table of section Positions, for this layout
+``pins.rst``                        the pin table of section Positions
 ``reports/``                        timing, drop, grid, DRC and LVS reports of the whole
-                                    sign-off run, and the MBIST window's power and drop
+                                    sign-off runs, and the MBIST window's power and drop
 ``handoff.log``                     what was written, read back and left unread
 ==================================  =========================================================
 
 Each timing view is written in a session of its own, from constraints
 without the input driving cell, because the chip's own drivers take its
-place. The SDC files leave it out for the same reason. The timing views have
-no arcs at ``m_axis_tdata[63:62]`` and ``m_axis_tlast``, which are constant,
-nor at ``scan_en`` and ``test_mode``, which are held in the functional mode.
+place. The SDC files leave it out for the same reason. The func and mbist
+SDC files and the timing views give ``clk`` at 8.0 ns, the period at which
+the layout is closed. The timing views have no arcs at
+``m_axis_tdata[63:62]`` and ``m_axis_tlast``, which are constant, nor at
+``scan_en`` and ``test_mode``, which are held in the functional mode.
 The writer of the timing views leaves out exceptions given with
 ``-through`` or ``-to``, so the views can be tighter than the block on the
 paths between ``clk`` and ``tck``.
@@ -289,9 +316,8 @@ Not checked
   capacitance, not extractions of their own.
 - Electromigration was judged on every segment of the static drop run, the
   segments into the cells' own supply pins included, at the workload's peak
-  and in the MBIST window. It was not judged on a chip-level grid.
-- The pins are placed on every run of the flow, so this table holds for the
-  layout that it was written from.
+  and in the MBIST window, at the 125 MHz power only. It was not judged on a
+  chip-level grid.
 - The timing views cover the functional mode only. The scan and MBIST modes
   are given by their SDC files for timing on the netlist.
 - No placer was run with the monitor in the keep-out. The read-back checks

@@ -88,7 +88,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115 MHz, and the scan shift clock
+     - core clock, and the scan shift clock
    * - ``rst_n``
      - south
      - in
@@ -100,7 +100,7 @@ Ports
      - in
      - 1
      -
-     - TAP clock, 20 MHz
+     - TAP clock
    * - ``trst_n``
      - south
      - in
@@ -155,6 +155,23 @@ The stream ports follow the AXI4-Stream transfer rules and have no tkeep or
 tstrb. Because ``s_axis_tready`` comes from a flip-flop behind a two-entry
 input buffer, the first beats of a packet that must wait can be accepted
 before ``s_axis_tready`` falls. They wait in the buffer.
+
+Clocks
+======
+
+Every part is binned for one of two speed grades, 115 MHz or 125 MHz. Its
+clocks may run at any period from the shortest of its grade upward:
+
+===================================  ====================  ====================
+Clock                                115 MHz grade         125 MHz grade
+===================================  ====================  ====================
+``clk``, functional and MBIST        8.695 ns or longer    8.0 ns or longer
+``clk``, scan shift                  40 ns or longer       40 ns or longer
+``tck``                              50 ns or longer       50 ns or longer
+===================================  ====================  ====================
+
+The function and every bound given in ``clk`` cycles are the same in both
+grades. Figures in ns below are given at the shortest period of each grade.
 
 Packets
 =======
@@ -405,9 +422,10 @@ MBIST can be requested at any time, and traffic is then handled as follows:
 
 * ``s_axis_tready`` is low while the MBIST hold is high and rises one
   ``clk`` cycle after the hold falls. It rises at most seven ``clk`` cycles
-  (60.9 ns) after the request falls at the TAP when the first synchronizer
-  stage takes the new request at the first ``clk`` edge, and less than eight
-  (69.6 ns) in the worst case (specification, section MBIST).
+  (60.9 ns at 115 MHz, 56.0 ns at 125 MHz) after the request falls at the TAP
+  when the first synchronizer stage takes the new request at the first
+  ``clk`` edge, and less than eight (69.6 ns, 64.0 ns) in the worst case
+  (specification, section MBIST).
 * Every snapshot that is committed, being received or being scored when the
   hold rises is discarded without a result.
 * Results already in the result FIFO are still delivered on ``m_axis``. The
@@ -432,9 +450,10 @@ order in which they are released is free.
 ==========  =====================================================  =======================================
 Reset       Minimum length                                         Reason
 ==========  =====================================================  =======================================
-``rst_n``   three ``clk`` cycles with ``clk`` running              BIST enable falls two edges after the
-                                                                   memory enables
-``trst_n``  100 ns with ``clk`` running, TMS at 1 across release   core leaves MBIST and drops done first
+``rst_n``   three ``clk`` cycles with ``clk`` running (26.1 ns     BIST enable falls two edges after the
+            at 115 MHz, 24.0 ns at 125 MHz)                        memory enables
+``trst_n``  100 ns with ``clk`` running, TMS at 1 across release,  core leaves MBIST and drops done first
+            in both grades
 ==========  =====================================================  =======================================
 
 ``rst_n`` alone has these effects at the ports:

@@ -13,7 +13,8 @@ The block is one flat module, ``passaic_mfr``, in IHP SG13G2. It contains 14
 single-port SRAM macros of 512 words by 32 bits
 (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and about 29,000 placed standard-cell
 instances (29,748 at placement with six lanes; the count of 29,000 was an
-estimate made before the first synthesis). The core clock runs at 115 MHz.
+estimate made before the first synthesis). The core clock runs at 115 MHz,
+or at 125 MHz in the faster speed grade (section Speed grades).
 
 Function
 ========
@@ -78,13 +79,14 @@ L is the package parameter ``LANES``. Its legal values are 4, 6 and 8, the
 values in the accepted range that divide 384. The design is built with
 L = 6.
 
-=====  ====  ======================  =========================
-L      H     Cycles per snapshot     Snapshots per second
-=====  ====  ======================  =========================
-4      96    3,072                   37,435
-6      64    2,048                   56,152
-8      48    1,536                   74,870
-=====  ====  ======================  =========================
+=====  ====  ===================  ======================  ======================
+L      H     Cycles per snapshot  Snapshots per second,   Snapshots per second,
+                                  8.695 ns                8.0 ns
+=====  ====  ===================  ======================  ======================
+4      96    3,072                37,438                  40,690
+6      64    2,048                56,157                  61,035
+8      48    1,536                74,875                  81,380
+=====  ====  ===================  ======================  ======================
 
 The broadcast is a register chain through the lanes, so lane l sees x(c) l
 cycles after lane 0 and the lanes finish their hypotheses on consecutive
@@ -264,6 +266,16 @@ read of the current one, so one snapshot is accepted every 12,288 / L cycles.
 The engine takes a result-FIFO credit when it starts a snapshot and never
 starts one without a credit.
 
+At L = 6 the two speed grades give these times:
+
+=============================  ===========  ==============  ==============
+Figure                         Cycles       clk 8.695 ns    clk 8.0 ns
+=============================  ===========  ==============  ==============
+snapshot interval              2,048        17.81 us        16.38 us
+idle latency, bound            2,080        18.09 us        16.64 us
+idle latency, designed         2,068        17.98 us        16.54 us
+=============================  ===========  ==============  ==============
+
 The workload run of the testbench reports ``snapshot_cycles``, the longest
 interval between results in its back-to-back phase, and ``latency_cycles``,
 the longest idle-engine latency with one and with several snapshots sent back
@@ -273,14 +285,15 @@ to back. Sign-off holds ``snapshot_cycles`` x L to at most 12,288 and
 Clocks
 ======
 
-=========  ==========  =========================  =========================
-Clock      Mode        Period                     Notes
-=========  ==========  =========================  =========================
-``clk``    func        8.695 ns (115 MHz)         core clock
-``clk``    mbist       8.695 ns (115 MHz)         core clock
-``clk``    shift       40 ns (25 MHz)             scan shift clock
-``tck``    every mode  50 ns (20 MHz)             asynchronous to ``clk``
-=========  ==========  =========================  =========================
+=========  ==========  ==================  ==================  =========================
+Clock      Mode        Period, 115 MHz     Period, 125 MHz     Notes
+                       grade               grade
+=========  ==========  ==================  ==================  =========================
+``clk``    func        8.695 ns            8.0 ns              core clock
+``clk``    mbist       8.695 ns            8.0 ns              core clock
+``clk``    shift       40 ns (25 MHz)      40 ns (25 MHz)      scan shift clock
+``tck``    every mode  50 ns (20 MHz)      50 ns (20 MHz)      asynchronous to ``clk``
+=========  ==========  ==================  ==================  =========================
 
 Both clocks have 0.26 ns of setup and 0.05 ns of hold uncertainty. Setup is
 met at the slow corner (1.08 V, 125 C) with a 5% on-chip-variation derate,
@@ -289,8 +302,10 @@ and hold at the slow and the fast (1.32 V, -40 C) corners.
 Signals cross between ``clk`` and ``tck`` in four places only. The MBIST
 request (tck to clk), MBIST done and the four engine status levels (clk to
 tck) pass through ``mfr_sync``. The pass bits are stable whenever done is
-high and are sampled only on the rising edge of the synchronized done. These paths are bounded to one ``clk`` period (8.695 ns)
-without clock latency, and hold is not checked across them.
+high and are sampled only on the rising edge of the synchronized done. These
+paths are bounded to one functional ``clk`` period of the grade (8.695 or
+8.0 ns) without clock latency, in every mode, and hold is not checked across
+them.
 
 Each lane's datapath registers are clocked through ``mfr_clock_gate``,
 enabled while the lane is busy or flushing. The gated registers keep their
@@ -321,9 +336,15 @@ at 1 across the release. Every TAP register then keeps its reset value at an
 edge that comes close to the release, because Test-Logic-Reset leads only to
 itself with TMS at 1. ``trst_n`` must be held low for at least 100 ns with
 ``clk`` running, so that the core has dropped done (less than four ``clk``
-cycles, 34.8 ns, after the request falls) before the TAP's done synchronizer
-leaves reset. A shorter pulse could let the TAP take the old
-done for a new one.
+cycles after the request falls) before the TAP's done synchronizer leaves
+reset. A shorter pulse could let the TAP take the old done for a new one.
+
+=======================================  ======  ============  ============
+Figure                                   Cycles  clk 8.695 ns  clk 8.0 ns
+=======================================  ======  ============  ============
+``rst_n`` low, at least                  3       26.1 ns       24.0 ns
+``trst_n`` low, at least                 none    100 ns        100 ns
+=======================================  ======  ============  ============
 
 A TAP reset alone selects BYPASS, clears the MBIST request and clears the
 TAP's done and pass copies. If MBIST was running or finished, the core then
@@ -398,7 +419,8 @@ G3       steering 3, 5, 11 (5, 7, 13)              T2, T3, T6          north, so
 =======  ========================================  ==================  ==============
 
 The macro index is 0 and 1 for the snapshot banks and 2 + b for steering bank
-b. A run takes 4 x 10 x 512 = 20,480 accesses, about 0.18 ms at 115 MHz.
+b. A run takes 4 x 10 x 512 = 20,480 accesses, about 0.18 ms with ``clk`` at
+8.695 ns and 0.16 ms at 8.0 ns.
 
 MBIST is controlled through the TAP with a four-phase handshake. The request
 crosses to ``clk``. The core then raises the flush hold, waits until the
@@ -426,17 +448,24 @@ Edge   Action
 =====  ===========================================================================
 
 The first edge comes at most one ``clk`` period after the request falls, so
-the hold falls at most six cycles (52.2 ns) after the request falls at the
-TAP, and ``s_axis_tready`` rises at most seven cycles (60.9 ns) after it.
-When the request falls within the first stage's setup and hold window and
-the stage resolves to the old value, the count starts one edge later. That
-edge is itself less than the window after the fall, so in the worst case the
-hold falls less than seven cycles (60.9 ns) and ``s_axis_tready`` rises less
-than eight cycles (69.6 ns) after the request falls. No macro is accessed
-functionally before ``s_axis_tready`` rises, and done falls less than four
-cycles (34.8 ns) after the request falls. The plan's figure of six cycles
-to the first functional access holds for the hold alone and without late
-resolution, and these bounds replace it.
+the hold falls at most six cycles after the request falls at the TAP, and
+``s_axis_tready`` rises at most seven cycles after it. When the request falls
+within the first stage's setup and hold window and the stage resolves to the
+old value, the count starts one edge later. That edge is itself less than the
+window after the fall, so in the worst case the hold falls less than seven
+cycles and ``s_axis_tready`` rises less than eight cycles after the request
+falls. No macro is accessed functionally before ``s_axis_tready`` rises, and
+done falls less than four cycles after the request falls.
+
+========================================  ===========  ============  ============
+Event after the request falls             Cycles       clk 8.695 ns  clk 8.0 ns
+========================================  ===========  ============  ============
+done falls                                under 4      34.8 ns       32.0 ns
+hold falls                                at most 6    52.2 ns       48.0 ns
+hold falls, late resolution               under 7      60.9 ns       56.0 ns
+``s_axis_tready`` rises                   at most 7    60.9 ns       56.0 ns
+``s_axis_tready`` rises, late resolution  under 8      69.6 ns       64.0 ns
+========================================  ===========  ============  ============
 
 The pass bits are cleared at core reset and at the start of a run and are set
 only together with done. The TAP copies them on the rising edge of its
@@ -550,7 +579,8 @@ lanes. The straps over the macros are sized for MBIST, in which a macro is
 accessed every cycle.
 
 The grid is sized from the workload's power at the typical corner, in the
-peak window that the workload run reports.
+peak window that the workload run reports, with ``clk`` at 8.0 ns (section
+Speed grades).
 
 ===============================  ==========================  ===========================
 Limit                            At 1.25 times peak power    At workload power
@@ -570,10 +600,12 @@ Clock tree
 ==========
 
 The clock enters at the south pin window. Insertion delay must stay under
-3.0 ns and skew under 0.6 ns over every sink, macro clock pins included. The
-root and the top two levels of the tree route at double width and double
-spacing. Each macro's clock pin is balanced with its capture registers, which
-sit at the macro's pins on the same branch.
+3.0 ns and skew under 0.6 ns over every sink, macro clock pins included, in
+both speed grades. The clock must reach every register on a port path within
+2% of the period of its mean arrival there, which is 0.174 ns at 8.695 ns and
+0.160 ns at 8.0 ns. The root and the top two levels of the tree route at
+double width and double spacing. Each macro's clock pin is balanced with its
+capture registers, which sit at the macro's pins on the same branch.
 
 Timing budgets
 ==============
@@ -582,30 +614,42 @@ SRAM read path
 --------------
 
 The macro's clock-to-DOUT delay is 6.46 to 6.49 ns at the slow corner with a
-real clock slew, and 6.79 ns with the 5% derate. The period less setup
-uncertainty is 8.435 ns. With up to about 0.3 ns of setup at the capture
-flip-flop, about 1.35 ns is left for the wire to that flip-flop and for the
-skew between the macro's clock and the flip-flop's. The capture flip-flop must
-therefore sit at the macro's pins on the same clock branch.
+real clock slew, and 6.79 ns with the 5% derate. The capture flip-flop needs
+up to about 0.3 ns of setup. What is left of the period goes to the wire to
+that flip-flop and to the skew between the macro's clock and the
+flip-flop's:
+
+====================================  ============  ============
+Item                                  clk 8.695 ns  clk 8.0 ns
+====================================  ============  ============
+period less setup uncertainty         8.435 ns      7.74 ns
+clock to DOUT, derated                6.79 ns       6.79 ns
+setup at the capture flip-flop        0.3 ns        0.3 ns
+left for wire and skew                1.35 ns       0.65 ns
+====================================  ============  ============
+
+The capture flip-flop must therefore sit at the macro's pins on the same
+clock branch.
 
 Ports
 -----
 
-===================================  =================================  ===============================
-Ports                                Outside the block                  Inside the block (slow corner)
-===================================  =================================  ===============================
-``s_axis_tdata``, ``_tuser``,        valid 3.5 ns after the clock       4.935 ns to the input register
+===============================  =================================  ============  ============  =========================
+Ports                            Outside the block                  Inside,       Inside,       Inside path
+                                                                    8.695 ns      8.0 ns
+===============================  =================================  ============  ============  =========================
+``s_axis_tdata``, ``_tuser``,    valid 3.5 ns after the clock       4.935 ns      4.24 ns       to the input register
 ``_tlast``, ``_tvalid``
-``s_axis_tready``                    3.5 ns to the neighbour's capture  4.935 ns from the clock
-``m_axis_tdata``, ``_tuser``,        4.3 ns to the DMA's capture        4.135 ns from the clock
+``s_axis_tready``                3.5 ns to the neighbour's capture  4.935 ns      4.24 ns       from the clock
+``m_axis_tdata``, ``_tuser``,    4.3 ns to the DMA's capture        4.135 ns      3.44 ns       from the clock
 ``_tlast``, ``_tvalid``
-``m_axis_tready``                    valid 4.3 ns after the clock       4.135 ns to the output register
-                                                                        load and the FIFO read
-``tms``, ``tdi``, ``tdo``            20 ns (40% of ``tck``)             29.74 ns
-``scan_in``, ``scan_out``,           16 ns (40% of the shift clock)     23.74 ns
+``m_axis_tready``                valid 4.3 ns after the clock       4.135 ns      3.44 ns       to the output register
+                                                                                                load and the FIFO read
+``tms``, ``tdi``, ``tdo``        20 ns (40% of ``tck``)             29.74 ns      29.74 ns
+``scan_in``, ``scan_out``,       16 ns (40% of the shift clock)     23.74 ns      23.74 ns
 ``scan_en``
-every other port, every mode         40% of its clock period            the rest, less uncertainty
-===================================  =================================  ===============================
+every other port, every mode     40% of its clock period            the rest      the rest
+===============================  =================================  ============  ============  =========================
 
 The inside figures are the period less 0.26 ns of setup uncertainty and the
 outside budget. Every input is driven by ``sg13g2_buf_2`` and every output
@@ -614,10 +658,44 @@ drives 20 fF.
 ``m_axis_tready`` is the one input used without a pin register, because an
 AXI4-Stream output stage has no other way to learn of a transfer in the cycle
 in which it happens. It drives the output register's load enable and the FIFO
-read through a buffer tree within its 4.1 ns. ``rst_n`` is an asynchronous
-input whose release is synchronized. The recovery and removal of ``trst_n``
-at the TAP are not timed, because TMS is held at 1 across its release and
-every TAP register then keeps its reset value.
+read through a buffer tree within its inside figure, the smallest of any
+port. ``rst_n`` is an asynchronous input whose release is synchronized. The
+recovery and removal of ``trst_n`` at the TAP are not timed, because TMS is
+held at 1 across its release and every TAP register then keeps its reset
+value.
+
+Speed grades
+============
+
+The block has two speed grades, 115 MHz (``clk`` at 8.695 ns) and 125 MHz
+(8.0 ns), built as one layout. The layout is closed with ``clk`` at 8.0 ns
+and is signed off twice, once against the limits of each grade. A part that
+meets 125 MHz therefore also runs at 115 MHz. Both grades
+keep the outline, macro placement, power grid and signal pins of release
+1.0, and the function, schedule and cycle counts of this specification are
+the same in both.
+
+The stream and result budgets are set by the neighbours in ns and stay the
+same in both grades, so they take a larger share of the shorter period:
+
+===============================  ==============  ==============  ==============
+Ports                            Outside         Share of        Share of
+                                                 8.695 ns        8.0 ns
+===============================  ==============  ==============  ==============
+``s_axis_*``                     3.5 ns          40.3%           43.8%
+``m_axis_*``                     4.3 ns          49.5%           53.8%
+===============================  ==============  ==============  ==============
+
+The TAP and scan pins keep 40% of their own clocks, and scan shift stays at
+25 MHz. The uncertainties, corners and derate of section Clocks apply to
+both grades. At 8.0 ns the two tightest paths are the unregistered
+``m_axis_tready`` and the SRAM read, both derived in section Timing budgets.
+
+Dynamic power rises with the clock, by 8.695 / 8.0 = 1.087 from 115 to
+125 MHz. The drop and electromigration limits of section Power are the same
+in both grades and are judged at the power with ``clk`` at 8.0 ns, which
+covers 115 MHz. The clock tree limits of section Clock tree also hold in
+both grades.
 
 References
 ==========

@@ -1,0 +1,135 @@
+=========================
+Passaic-MFR release notes
+=========================
+
+Passaic-MFR is the joint velocity and angle matched-filter resolver of an
+automotive imaging radar processor, one flat block, ``passaic_mfr``, in IHP
+SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
+figures are those of its release run, which builds the layout and signs it
+off from that commit.
+
+Release 1.1
+===========
+
+Release 1.1 adds a 125 MHz speed grade (``clk`` at 8.0 ns) of the same block.
+The RTL, the function, the ports, the registers and every count in ``clk``
+cycles are those of release 1.0. One layout is built and closed with ``clk``
+at 8.0 ns, on release 1.0's outline (2,101.92 x 1,508.22 um), macro
+placement, power grid and signal pins, and is signed off once for each grade.
+A part that meets 125 MHz also runs at 115 MHz.
+
+Changes
+-------
+
+* The 125 MHz grade. ``clk`` runs at 8.0 ns in the func and mbist modes. The
+  scan shift clock stays at 40 ns and ``tck`` at 50 ns, and the stream and
+  result budgets stay at 3.5 ns and 4.3 ns. The budgets at 8.0 ns are
+  derived in the specification, section Speed grades.
+* Fixed pins. ``scripts/pin_placement.py`` wrote release 1.0's pin positions
+  from the final DEF of run r11 into ``flow/pins.tcl``. The floorplan places
+  every signal pin by position from that file, and the floorplan check holds
+  every pin to it, so the pins no longer move when the block is rebuilt.
+  ``doc/pins.rst`` stays the pin table. Run r12 rebuilt release 1.0 with the
+  fixed pins and got r11's final DEF byte for byte.
+* The core period as one constraint variable. The constraints take the
+  functional period of ``clk`` from ``CORE_PERIOD``, which the flow and each
+  sign-off configuration set, and the bounds on the asynchronous inputs and
+  the clock crossings follow it.
+* Two sign-off configurations. ``signoff/passaic_mfr.toml`` holds the
+  specification's 115 MHz limits, unchanged. ``signoff/passaic_mfr_125.toml``
+  holds the same limits with ``clk`` at 8.0 ns in func and mbist, the longest
+  ``set_max_delay`` at 8.0 ns, and a goal of at least 61,000 snapshots per
+  second.
+* Drop and electromigration are judged at the 125 MHz power, which covers
+  115 MHz.
+
+Results
+-------
+
+The figures of release 1.1 are those of its release run, a clean checkout
+of its commit built and signed off at both grades. Until that run is
+recorded, the closure figures of run r13 stand in the README.
+
+Not checked
+-----------
+
+DRC density rules were not run, the SRAMs are black boxes in DRC and LVS and
+their timing is the kit's Liberty, the slow and fast parasitics are the
+nominal extraction with scaled capacitance, and no placer ran with the
+monitor in the keep-out. Drop and electromigration were not judged at the
+115 MHz power, which is the lower of the two.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 697f27b. It is the block at 115 MHz (``clk`` at
+8.695 ns) with six lanes, which accepts a snapshot every 2,048 cycles and
+reports its result within 2,068 cycles of the snapshot's last beat.
+
+Release run r11 cloned commit 697f27b into a new folder and ran ``make
+signoff`` there with an empty build folder: the flow from synthesis to GDS
+and the views, the whole sign-off and the project's own checks, in 50 min
+10 s. It gave ``SIGNOFF PASS`` on 30 checks and ``OWN CHECKS PASS`` on the
+same layout, and the record check found every figure of the sign-off record
+again. ``make handoff`` then wrote the hand-off and read each view back. The
+final DEF equals that of run r10 byte for byte, and the GDS differs only in
+the dates of its headers.
+
+Results
+-------
+
+=================================  ========================  ========================
+Figure                             Limit                     Result
+=================================  ========================  ========================
+setup slack, slow corner, 5% OCV   at least 0 at 8.695 ns    +0.854 ns
+hold slack, fast corner            at least 0                +0.106 ns
+modes timed                        func, shift, mbist        all three, 3 corners
+clock insertion delay (slow)       under 3.0 ns              1.593 ns
+clock skew                         under 0.6 ns              0.257 ns
+port skew                          2% of the period          0.138 ns
+die area, frozen outline           3,168,000 to 3,172,000    3,170,157 um2
+                                   um2
+starting utilization               52%                       52.09%
+placed instances                   about 29,000              31,467
+snapshot interval                  2,048 cycles              2,048 cycles
+idle latency, last beat to beat    2,080 cycles              2,068 cycles
+workload power (typical)           none                      47.81 mW
+MBIST window power (typical)       none                      45.07 mW
+static IR drop at workload         1.6% per rail             0.52% VDD, 0.56% VSS
+static IR drop at 1.25 x peak      2% per rail               0.65% VDD, 0.70% VSS
+electromigration, every segment    under 0.6 x LEF DC limit  0.375 (workload),
+                                   at 1.25 x current         0.364 (MBIST window)
+monitor among the hottest logic    ring density at least     2.63 x core mean
+                                   core
+router violations, DRC, LVS        none                      0, clean, clean
+coverage, lines and branches       90%                       100%, 100%
+mutants caught                     85% all, 70% control      30/30, 18/20
+sign-off verdict                   SIGNOFF PASS              SIGNOFF PASS
+=================================  ========================  ========================
+
+Not checked
+-----------
+
+DRC density rules were not run. The SRAM macros are black boxes in DRC and
+LVS, and their timing is the kit's Liberty. The slow and fast parasitics are
+the kit's nominal extraction with capacitance scaled by 1.12 and 0.88. The
+placer assigned the pins on every run, so the pin table held for the r11
+layout only (fixed in release 1.1). Two control mutants survive, each argued
+unobservable in the run record of r10.
+
+Rebuilding
+----------
+
+Release 1.0 is rebuilt from its own commit into an empty build folder, so
+that every stage runs from synthesis on, as in run r11:
+
+.. code-block:: text
+
+   git checkout 697f27b
+   make signoff
+   make handoff
+
+The build folder must be empty before ``make signoff``. ``build/`` may be a
+link to a cache folder, which must then be empty too. A separate worktree
+(``git worktree add ../passaic_mfr_1_0 697f27b``) starts without a build
+folder and leaves the current one untouched.
