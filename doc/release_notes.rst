@@ -46,9 +46,45 @@ Changes
 Results
 -------
 
-The figures of release 1.1 are those of its release run, a clean checkout
-of its commit built and signed off at both grades. Until that run is
-recorded, the closure figures of run r13 stand in the README.
+Release 1.1 is commit 37fc3f6. Its figures are from release run r14, which
+cloned that commit into a new folder and ran ``make signoff`` there with an
+empty build folder in 1 h 19 min: the flow at 8.0 ns, the whole sign-off
+under each configuration on the one layout, and the project's own checks.
+Both configurations gave ``SIGNOFF PASS`` on 30 checks, and the own checks
+passed. These depend on the grade:
+
+================================  ==========================  ====================  ====================
+Figure                            Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+setup slack, slow corner, 5% OCV  at least 0 at the period    +0.938 ns             +0.242 ns
+hold slack, fast corner           at least 0                  +0.125 ns             +0.125 ns
+port skew                         2% of the period            0.153 ns              0.153 ns
+snapshots per second              at least 61,000 at 125 MHz  56,157                61,035
+workload power (typical)          none                        48.03 mW              52.21 mW
+MBIST window power (typical)      none                        not run               49.13 mW
+static IR drop at 1.25 x peak     2% per rail                 0.68% VDD, 0.73% VSS  0.74% VDD, 0.79% VSS
+lines and branches covered        90%                         100%, 100%            100%, 99.72%
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+These belong to the layout and hold for both grades:
+
+===============================  ==========================  ====================
+Figure                           Limit                       Result
+===============================  ==========================  ====================
+placed instances                 about 29,000                32,011
+starting utilization             52%                         52.09%
+clock insertion delay (slow)     under 3.0 ns                1.659 ns
+clock skew                       under 0.6 ns                0.232 ns
+snapshot interval                2,048 cycles                2,048 cycles
+idle latency, last beat to beat  2,080 cycles                2,068 cycles
+electromigration, every segment  under 0.6 x LEF DC limit    0.390 (workload),
+                                 at 1.25 x current           0.317 (MBIST window)
+monitor among the hottest logic  ring density at least core  2.72 x core mean
+router violations, DRC, LVS      none                        0, clean, clean
+mutants caught                   85% all, 70% control        30/30, 18/20
+project's own checks             OWN CHECKS PASS             OWN CHECKS PASS
+===============================  ==========================  ====================
 
 Not checked
 -----------
@@ -56,8 +92,11 @@ Not checked
 DRC density rules were not run, the SRAMs are black boxes in DRC and LVS and
 their timing is the kit's Liberty, the slow and fast parasitics are the
 nominal extraction with scaled capacitance, and no placer ran with the
-monitor in the keep-out. Drop and electromigration were not judged at the
-115 MHz power, which is the lower of the two.
+monitor in the keep-out. The project's electromigration check and the MBIST
+window were not run at the 115 MHz power, which is the lower of the two. At
+8.0 ns the testbench leaves one TAP branch unreached (Capture-IR with TMS
+high), which it reaches at 8.695 ns. The hand-off's SDC files give ``clk``
+at 8.0 ns only.
 
 Release 1.0
 ===========
@@ -120,16 +159,18 @@ unobservable in the run record of r10.
 Rebuilding
 ----------
 
-Release 1.0 is rebuilt from its own commit into an empty build folder, so
-that every stage runs from synthesis on, as in run r11:
+Release 1.0 is rebuilt from its own commit in a worktree, which starts
+without a build folder, so that every stage runs from synthesis on, as in
+run r11:
 
 .. code-block:: text
 
-   git checkout 697f27b
+   git worktree add ../passaic_mfr_1_0 697f27b
+   cd ../passaic_mfr_1_0
+   git show main:signoff/passaic_mfr_125.limits.toml > signoff/passaic_mfr_125.limits.toml
    make signoff
    make handoff
 
-The build folder must be empty before ``make signoff``. ``build/`` may be a
-link to a cache folder, which must then be empty too. A separate worktree
-(``git worktree add ../passaic_mfr_1_0 697f27b``) starts without a build
-folder and leaves the current one untouched.
+The locked limits now include the 125 MHz grade's file, which commit
+697f27b predates, so sign-off's lock check fails on that checkout until the
+file is copied in. The 115 MHz configuration does not read it.

@@ -22,6 +22,7 @@ r10  631c078  whole sign-off, PASS  +0.854   0    +0.106  177       0    499,424
 r11  697f27b  release, clean, PASS  +0.854   0    +0.106  177       0    499,424  r11_release_1_0.rst
 r12  68f859b  GDS, equal to r11     n/a      n/a  n/a     n/a       n/a  499,424  r12_fixed_pins.rst
 r13  89b5b8c  sign-off, 8.0 ns      +0.242   0    +0.125  123       n/a  504,361  r13_closure_125.rst
+r14  37fc3f6  release, clean, PASS  +0.242   0    +0.125  123       0    504,361  r14_release_1_1.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
