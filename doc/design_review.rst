@@ -208,4 +208,8 @@ specification, section TAP).
   in the input buffer, so that case is not judged.
 * The TAP simulation on the netlist does not pass through Pause-DR or
   Pause-IR and does not assert ``trst_n`` during scan.
+* At 8.0 ns the testbench does not reach Capture-IR with TMS high (the
+  branch to Exit1-IR in ``mfr_tap_fsm``), which it reaches at 8.695 ns.
+  The TAP's stimulus falls differently against ``clk`` at the shorter
+  period. Branch coverage at 8.0 ns is 99.72%.
 

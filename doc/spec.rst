@@ -604,8 +604,10 @@ The clock enters at the south pin window. Insertion delay must stay under
 both speed grades. The clock must reach every register on a port path within
 2% of the period of its mean arrival there, which is 0.174 ns at 8.695 ns and
 0.160 ns at 8.0 ns. The root and the top two levels of the tree route at
-double width and double spacing. Each macro's clock pin is balanced with its
-capture registers, which sit at the macro's pins on the same branch.
+double width and double spacing. Each macro's capture registers sit at its
+pins. The macro's clock pins hang on the earliest leaf of the register tree
+within 150 um, because the nearest leaf can sit on a late branch and take
+the read path's margin.
 
 Timing budgets
 ==============
@@ -628,8 +630,8 @@ setup at the capture flip-flop        0.3 ns        0.3 ns
 left for wire and skew                1.35 ns       0.65 ns
 ====================================  ============  ============
 
-The capture flip-flop must therefore sit at the macro's pins on the same
-clock branch.
+The capture flip-flop must therefore sit at the macro's pins, and the
+macro must not be clocked later than it.
 
 Ports
 -----
