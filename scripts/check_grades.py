@@ -2,7 +2,9 @@
 
 Each configuration names a design description and gives the constraints a
 CORE_PERIOD in every mode. The period must equal that description's clk
-period_ns and target_ns, and the two descriptions must agree in all else.
+period_ns and target_ns, and the two descriptions of a release must agree in
+all else. The ECO's descriptions name the patched copy of the sources and add
+the power-up runs, and must otherwise equal release 1.1's.
 """
 import argparse
 import json
@@ -10,7 +12,23 @@ import sys
 import tomllib
 from pathlib import Path
 
-GRADES = {"signoff/passaic_mfr.toml": 8.695, "signoff/passaic_mfr_125.toml": 8.0}
+RELEASES = {
+    "1.1": {"signoff/passaic_mfr.toml": 8.695, "signoff/passaic_mfr_125.toml": 8.0},
+    "1.2": {"signoff/passaic_mfr_eco.toml": 8.695, "signoff/passaic_mfr_125_eco.toml": 8.0},
+}
+ECO_SOURCES = "build/passaic_mfr_eco/src/"
+ECO_RUNS = ["+test=powerup +deposit=1", "+test=powerup +deposit=0"]
+
+
+def as_released(design):
+    """The ECO's description as release 1.1's would read."""
+    copy = json.loads(json.dumps(design))
+    for holder in (copy, copy["bench"]):
+        holder["files"] = [name.removeprefix(ECO_SOURCES) for name in holder["files"]]
+    plusargs = copy["bench"]["plusargs"]
+    if plusargs[-len(ECO_RUNS):] == ECO_RUNS:
+        copy["bench"]["plusargs"] = plusargs[:-len(ECO_RUNS)]
+    return copy
 
 
 def grade(root, config, period):
@@ -38,25 +56,37 @@ def main():
     args = parser.parse_args()
     root = Path(args.root)
     misses = []
-    designs = []
-    for config, period in GRADES.items():
-        try:
-            design, found = grade(root, config, period)
-        except (OSError, KeyError, ValueError) as error:
-            misses.append(f"{config}: not read ({error})")
-            continue
-        designs.append(design)
-        misses.extend(found)
-    if len(designs) == 2 and designs[0] != designs[1]:
-        keys = sorted(key for key in designs[0].keys() | designs[1].keys()
-                      if designs[0].get(key) != designs[1].get(key))
-        misses.append(f"the design descriptions differ beyond the clk period: {' '.join(keys)}")
+    described = {}
+    for release, grades in RELEASES.items():
+        designs = []
+        for config, period in grades.items():
+            try:
+                design, found = grade(root, config, period)
+            except (OSError, KeyError, ValueError) as error:
+                misses.append(f"{config}: not read ({error})")
+                continue
+            designs.append(design)
+            misses.extend(found)
+        if len(designs) == 2 and designs[0] != designs[1]:
+            keys = sorted(key for key in designs[0].keys() | designs[1].keys()
+                          if designs[0].get(key) != designs[1].get(key))
+            misses.append(f"release {release}: the design descriptions differ beyond the clk period: {' '.join(keys)}")
+        if designs:
+            described[release] = designs[0]
+    if len(described) == 2:
+        eco = as_released(described["1.2"])
+        if not all(name.startswith(ECO_SOURCES) for name in described["1.2"]["files"]):
+            misses.append("release 1.2: the RTL is not the patched copy")
+        if eco != described["1.1"]:
+            keys = sorted(key for key in eco.keys() | described["1.1"].keys()
+                          if eco.get(key) != described["1.1"].get(key))
+            misses.append(f"release 1.2 differs from 1.1 beyond the patched copy and the power-up runs: {' '.join(keys)}")
     for miss in misses:
         print(f"  {miss}")
     if misses:
         print("grade check FAILED")
         return 1
-    print("grade check passed: one design, clk at 8.695 and 8.0 ns, constraints and bench at each grade's period")
+    print("grade check passed: one design a release, clk at 8.695 and 8.0 ns, constraints and bench at each grade's period")
     return 0
 
 

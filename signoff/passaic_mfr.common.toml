@@ -1,8 +1,3 @@
-[files]
-synth = "build/passaic_mfr/synth/synth.v"
-def = "build/passaic_mfr/final/passaic_mfr.def"
-gds = "build/passaic_mfr/final/passaic_mfr.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]

@@ -2,6 +2,11 @@
 include = ["signoff/passaic_mfr_125.limits.toml", "signoff/passaic_mfr.common.toml"]
 design = "design_125.json"
 
+[files]
+synth = "build/passaic_mfr/synth/synth.v"
+def = "build/passaic_mfr/final/passaic_mfr.def"
+gds = "build/passaic_mfr/final/passaic_mfr.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/passaic_mfr.sdc"]

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 mkdir -p "$work/signoff"
-cp "$here/design.json" "$here/design_125.json" "$work/"
+cp "$here"/design*.json "$work/"
 cp "$here"/signoff/*.toml "$work/signoff/"
 sed -i 's/"period_ns": 8.0, "target_ns": 8.0/"period_ns": 8.695, "target_ns": 8.695/' "$work/design_125.json"
 sed -i '0,/CORE_PERIOD = "8.0"/s//CORE_PERIOD = "8.695"/' "$work/signoff/passaic_mfr_125.toml"
@@ -21,3 +21,20 @@ if [ "$(grep -c 'the grade is 8.0' "$work/out.txt")" -ne 2 ]; then
 fi
 cat "$work/out.txt"
 echo "grade check rejected the 125 MHz configuration at 8.695 ns"
+
+# and on a copy whose 125 MHz ECO description names the released RTL
+cp "$here"/design*.json "$work/"
+cp "$here"/signoff/*.toml "$work/signoff/"
+sed -i 's|"build/passaic_mfr_eco/src/rtl/|"rtl/|' "$work/design_125_eco.json"
+if python3 "$here/scripts/check_grades.py" --root "$work" > "$work/out.txt"; then
+  cat "$work/out.txt"
+  echo "grade check passed an ECO configuration on the released RTL"
+  exit 1
+fi
+if ! grep -q 'release 1.2: the design descriptions differ' "$work/out.txt"; then
+  cat "$work/out.txt"
+  echo "grade check failed for another reason"
+  exit 1
+fi
+cat "$work/out.txt"
+echo "grade check rejected the ECO configuration on the released RTL"
