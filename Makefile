@@ -368,7 +368,7 @@ handoff:
 		RESULTS_DIR=$(OWN_LAYOUT) SDC_FILE=$(SDC) VIEWS_DIR=$(HANDOFF) VIEW_MODE=$$mode $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$mode.log; exit 1; }; \
 	done
 	grep -E '^views:|WARNING|ERROR' $(HANDOFF_WORK)/views_*.log | sed 's|^$(HANDOFF_WORK)/||' >> $(HANDOFF_LOG)
-	cp $(OWN_LAYOUT)/final/$(TOP).gds $(HANDOFF)/
+	cp $(OWN_LAYOUT)/final/$(TOP).gds $(OWN_LAYOUT)/scan_chains.txt $(HANDOFF)/
 	python3 scripts/pin_table.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/pins.rst >> $(HANDOFF_LOG) 2>&1 || { tail -1 $(HANDOFF_LOG); exit 1; }
 	tail -n +2 $(HANDOFF)/pins.rst > $(HANDOFF_WORK)/pins_layout.rst
 	tail -n +2 doc/pins.rst > $(HANDOFF_WORK)/pins_doc.rst

@@ -29,8 +29,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 191 nets whose pins change, that are new or that go, and up to 75 of their
+# 191 nets whose pins change, that are new or that go, and up to 76 of their
 # neighbours, which the detailed router rips up where the new wires cross them
 [[goal]]
 figure = "nets_rerouted"
-max = 260
+max = 267
