@@ -385,10 +385,10 @@ handoff:
 # pictures of the layout for the documents, reduced to a 48-colour palette
 # so that each stays under 200 kB
 PICTURE_WIDTH := 600
-PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(BUILD)/final/$(TOP).def
+PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(ECO)/final/$(TOP).def
 
 .PHONY: pictures
-pictures: gds
+pictures: gds eco-layout
 	mkdir -p $(BUILD)/pictures
 	for item in $(PICTURES); do \
 		name=$${item%%:*}; def=$${item#*:}; \
@@ -396,6 +396,9 @@ pictures: gds
 			openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$$name.log 2>&1 || { tail -5 $(LOGS)/picture_$$name.log; exit 1; }; \
 		convert $(BUILD)/pictures/$$name.png -colors 48 PNG8:doc/images/$$name.png || exit 1; \
 	done
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO)/final/$(TOP).def CHANGES_FILE=$(ECO)/eco/changes.txt IMAGE_FILE=$(BUILD)/pictures/eco.png IMAGE_WIDTH=$(PICTURE_WIDTH) \
+		openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(LOGS)/picture_eco.log 2>&1 || { tail -5 $(LOGS)/picture_eco.log; exit 1; }
+	convert $(BUILD)/pictures/eco.png -colors 48 PNG8:doc/images/eco.png
 	ls -l doc/images
 
 clean:

@@ -168,8 +168,9 @@ foreach item $eco_data_pins {
 }
 
 # where each new cell should go
-# A cell goes to the mean of the cells of the layout that share its nets, or
-# to the middle of the MBIST controller when it has none.
+# The new logic belongs to the MBIST controller: each cell goes to the mean of
+# the controller's registers that it feeds, through other new cells and the
+# new flops, so that the long wires are the ones from the collars.
 proc mean_point {points} {
   set x 0
   set y 0
@@ -190,39 +191,40 @@ foreach inst [$block getInsts] {
   }
 }
 set mbist_centre [mean_point $mbist_points]
-set targets {}
-foreach inst $new_insts {
-  dict set targets [$inst getName] $mbist_centre
-}
-proc target_of {inst} {
-  global targets
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set other_name [[$other getInst] getName]
-      if {$other_name eq [$inst getName]} {
+
+proc fed_registers {inst} {
+  global new_names
+  set found {}
+  set seen [dict create [$inst getName] 1]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
         continue
-      } elseif {[dict exists $targets $other_name]} {
-        lappend points [dict get $targets $other_name]
-      } else {
-        lappend points [centre [$other getInst]]
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        set name [$other getName]
+        if {[$load isOutputSignal] || [dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        if {[dict exists $new_names $name]} {
+          lappend queue $other
+        } elseif {[[$other getMaster] findMTerm D] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+          lappend found [centre $other]
+        }
       }
     }
   }
-  if {[llength $points] == 0} {
-    return [dict get $targets [$inst getName]]
-  }
-  return [mean_point $points]
+  return $found
 }
-# new cells that meet only new cells settle between their neighbours
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_insts {
-    dict set targets [$inst getName] [target_of $inst]
-  }
+set targets {}
+foreach inst $new_insts {
+  set points [fed_registers $inst]
+  dict set targets [$inst getName] [expr {[llength $points] > 0 ? [mean_point $points] : $mbist_centre}]
 }
 
 # fanout

@@ -29,8 +29,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 191 nets whose pins change, that are new or that go, and up to 76 of their
-# neighbours, which the detailed router rips up where the new wires cross them
+# 190 nets whose pins change, that are new or that go, and up to 40% more
+# for their neighbours, which the detailed router rips up where the new wires
+# cross them
 [[goal]]
 figure = "nets_rerouted"
-max = 267
+max = 266
