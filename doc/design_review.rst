@@ -3,8 +3,9 @@ Passaic-MFR design review
 =========================
 
 Every finding below was shown by a concrete case worked through the design.
-R1 to R11 were found on the first architecture, S1 to S4 on the revised
-one and G1 on the 125 MHz speed grade. Each fix is part of the
+R1 to R11 were found on the first architecture, S1 to S6 on the revised
+one, G1 on the 125 MHz speed grade and E1 to E3 on the functional ECO of
+release 1.2. Each fix is part of the
 specification, and each finding has a test or run that fails if the fault
 comes back.
 
@@ -190,6 +191,67 @@ comes back.
        125 MHz description at 8.695 ns; the bench log of each release run
        (``+period_ns=8.0``) and its power, drop and electromigration reports
 
+Release 1.2 functional ECO
+==========================
+
+Release 1.2 adds the MBIST request arm (specification, section Request arm)
+as an ECO on release 1.1's routed layout. The review of that change found
+the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 1.1 bench expects a run to start again after a core reset with
+       the request high. The TAP writes 1, the run starts, and ``rst_n``
+       pulses while the request stays 1. With the arm the core stays idle
+       and the bench's wait for the hold times out. Two more tests, a reset
+       before done and a reset followed by a finished run with the exit
+       check, fail the same way.
+     - high
+     - The ECO's bench patch rewrites the three tests to the new rule and
+       checks it: no run, ``s_axis_tready`` as after any reset, and a run
+       only after the request is written as 0 and then 1. The Resets
+       sections of the specification and the interface specification
+       change with it.
+     - the patched bench (``test=mbist`` and ``test=powerup``) at both
+       grades on the RTL and the netlists; the same tests fail on the 1.1
+       RTL
+   * - E2
+     - The frozen check's except list would name only the new cells and one
+       new sink. Gating the idle branch changes the next state of
+       ``state``, ``step``, ``hold``, ``pass`` and ``bus_clear``. Their old
+       gates are deleted, and the placement item reports every removed
+       cell. The arm needs two flip-flops, each a new clock sink.
+     - high
+     - A script writes the except list before the sign-off run from the
+       cone difference: removed, added and resized cells and each new clock
+       sink. The specification states the arm's flip-flop count (two).
+     - the frozen check of the ECO configurations, with its figures
+       matching the listed cone difference
+   * - E3
+     - Without ``trst_n``, Test-Logic-Reset leaves the TAP's done and pass
+       copies as they powered up. A board powers up with the copies at done
+       and every macro passing. A service tool resets the TAP through TMS
+       and reads done with 14 macros passing, although no run was made.
+     - high
+     - The specification states that the copies are undefined until
+       ``trst_n`` or a request written as 1. The integration procedure
+       starts with a reset through TMS, writes the request as 1 and trusts
+       the status only after that run's done.
+     - ``test=powerup``, which reads the status only after its own run; the
+       procedure in the integration notes, section MBIST
+
+It was also claimed that each ECO configuration needs a locked limits file
+of its own name. Sign-off's lock check was run on such a configuration to
+test the claim, and no change is needed.
+
 Known weaknesses
 ================
 
@@ -197,10 +259,11 @@ These were found by reasoning or by a probe of the finished RTL and are not
 fixed. None of them breaks a rule of the specification in simulation. The
 MBIST exit bound and the TAP's update edge, listed here before, were settled
 in the specification and the RTL (rows R11 and S4 to S6 and the interface
-specification, section TAP).
+specification, section TAP). The undefined MBIST request before ``trst_n``,
+for which the integration notes required ``trst_n`` at power-up, was also
+listed here. Release 1.2 replaces that requirement with the request arm,
+which ignores a request that is high when the core reset is released.
 
-* Until ``trst_n`` has been asserted the MBIST request is undefined, so the
-  integration notes require ``trst_n`` at power-up.
 * The bank-to-lane table shows that no bank is shared at four lanes. Only
   eight lanes share banks (1, 4, 7 and 10).
 * The bench's reference takes a packet that the MBIST hold cuts as one whose

@@ -94,14 +94,19 @@ Reset       Minimum low time                                  Further condition
 ``rst_n``   three ``clk`` cycles with ``clk`` running,        ``test_mode`` changes only while ``rst_n`` is
             26.1 ns at 115 MHz and 24.0 ns at 125 MHz         low, and ``rst_n`` stays low for three ``clk``
                                                               cycles after ``test_mode`` falls
-``trst_n``  100 ns with ``clk`` running, in both grades       TMS held at 1 from before the release until
-                                                              after the next rising edge of ``tck``
+``trst_n``  100 ns with ``clk`` running, in both grades,      TMS held at 1 from before the release until
+            when asserted                                     after the next rising edge of ``tck``, not
+                                                              required at power-up
 ==========  ================================================  ================================================
 
-``trst_n`` must be asserted at power-up, together with or before the first
-release of ``rst_n``. The MBIST request lives in the TAP, and until the TAP
-has been reset it can power up as 1, which starts an MBIST run and holds the
-stream until the TAP is reset.
+``trst_n`` need not be asserted at power-up, and a board may leave it
+undriven, with the IEEE 1149.1 pull-up holding it high. The MBIST request
+lives in the TAP and can then power up as 1. The core ignores a request that
+is high when ``rst_n`` is released until it has been written as 0 and then as
+1 (specification, section Request arm), so the stream runs normally after
+power-up. Release 1.1 started an MBIST run on such a request and held the
+stream, and for that reason required ``trst_n`` at power-up. Where the board
+drives ``trst_n``, it still resets the TAP as before.
 
 The release of ``rst_n`` is synchronized to ``clk`` in the functional and
 MBIST modes, so it needs no timing to ``clk`` outside the block. In ``test_mode`` the core
@@ -251,9 +256,14 @@ MBIST
 -----
 
 MBIST is run through the TAP. The TAP has a 4-bit instruction register and no
-IDCODE. After ``trst_n`` it is in Test-Logic-Reset with BYPASS selected.
+IDCODE. The procedure does not need ``trst_n``:
 
-#. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR.
+#. Reset the TAP through TMS, with five or more ``tck`` cycles at TMS 1. The
+   TAP is then in Test-Logic-Reset with BYPASS selected and the request
+   cleared. A pulse on ``trst_n`` may be used instead where the board drives
+   it.
+#. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR. This starts the run
+   and clears the TAP's done and pass copies.
 #. Load ``MBIST_STATUS`` (4'h9) and read it until bit 0 (done) is 1. A run
    takes about 0.18 ms at 115 MHz and 0.16 ms at 125 MHz.
 #. Read the pass bits, bit 1 + m for macro m. A 1 means that the macro
@@ -263,9 +273,14 @@ IDCODE. After ``trst_n`` it is in Test-Logic-Reset with BYPASS selected.
    the falling edge of ``tck`` in Update-DR.
 #. Load the steering table again.
 
-The request must be written as 0 before the next run is requested. Stream
-traffic does not need to stop for MBIST, but every snapshot not yet scored is
-lost.
+The pass bits are valid only after the done of the run requested in step 2.
+Without ``trst_n`` the done and pass copies are undefined until a request is
+written as 1, so a status read before step 2 can show passing macros that no
+run tested. The request must be written as 0 before the next run is
+requested. A core reset during a run ends it, and the run does not start
+again while the request stays at 1. The request is then written as 0 and the
+procedure is repeated from step 2. Stream traffic does not need to stop for
+MBIST, but every snapshot not yet scored is lost.
 
 Hand-off
 ========

@@ -356,6 +356,13 @@ written as 0 and 1 again. A request written as 0 during a run ends the run
 without done. Test-Logic-Reset reached through TMS selects BYPASS and clears
 the request, and keeps the copies.
 
+``trst_n`` need not be asserted at power-up. Until ``trst_n`` has been
+asserted or the request has been written as 1, the done and pass copies are
+undefined, and ``MBIST_STATUS`` can read done with passing macros although no
+run was made. After Test-Logic-Reset through TMS and a request written as 1,
+``MBIST_STATUS`` reads 0 in every bit until that run finishes, and then done
+and the run's pass bits. Only a status read after that done is valid.
+
 As IEEE 1149.1 has it, the request register is loaded on the falling edge of
 ``tck`` in Update-DR, and Test-Logic-Reset clears it on the falling edge of
 ``tck`` too. Every other TAP register changes on the rising edge, and
@@ -418,7 +425,8 @@ cycle, the sticky error stays set.
 MBIST and traffic
 -----------------
 
-MBIST can be requested at any time, and traffic is then handled as follows:
+MBIST can be requested at any time once the core has seen the request low
+after ``rst_n`` (section Resets), and traffic is then handled as follows:
 
 * ``s_axis_tready`` is low while the MBIST hold is high and rises one
   ``clk`` cycle after the hold falls. It rises at most seven ``clk`` cycles
@@ -465,22 +473,38 @@ Reset       Minimum length                                         Reason
   the result error flag are cleared, and the steering table is marked not
   loaded. The SRAM contents are kept.
 * ``s_axis_tready`` rises within four ``clk`` cycles after ``rst_n`` rises,
-  unless MBIST is requested. The first beat accepted after the reset is
+  whatever the MBIST request. The first beat accepted after the reset is
   parsed as a header.
 * An MBIST run is abandoned and the core's done and pass bits are cleared.
-  If the request is still high, a new run starts after the release.
-  ``s_axis_tready`` can rise for a few cycles before the new run holds the
-  ingress, and what is accepted then is treated as a packet that MBIST
-  interrupts.
-* The TAP is not affected. Its done and pass copies keep their values or,
-  when the reset meets the done crossing, take a done with cleared pass bits.
-  A failing macro is never reported as passing.
+  The MBIST hold falls with the reset and the run is not started again, even
+  with the request still high. The stream is handled as after any core reset.
+* The TAP is not affected. The request stays as it was, and the done and pass
+  copies keep their values or, when the reset meets the done crossing, take
+  a done with cleared pass bits. A failing macro is never reported as
+  passing.
+
+After ``rst_n`` the core must see the MBIST request low before a 1 starts a
+run. The core takes its first sample of the request at the third ``clk``
+edge after ``rst_n`` rises, or at the fourth when the rise meets the setup
+window of the reset synchronizer. A request that is high at that edge,
+whether the TAP powered up with it or it was set before the reset, starts no
+run until it has been written as 0 and then as 1 through ``MBIST_CTRL``. A
+request that is low then, after ``trst_n`` or Test-Logic-Reset for example,
+needs only the write of 1. Release 1.1 started a run on a request that was
+high at the release (specification, section Request arm).
+
+A tester that pulses ``rst_n`` during a run with the request held at 1 sees
+``s_axis_tready`` rise within four ``clk`` cycles of the release with no MBIST
+hold after it. ``ENGINE_STATUS`` bit 3 (MBIST hold) reads 0 and
+``MBIST_CTRL`` still reads 1. ``MBIST_STATUS`` reads 0 in every bit when the
+reset came before done, and the run's done and pass bits when it came after.
+A new run starts only after the request has been written as 0 and then as 1.
 
 ``trst_n`` alone puts the TAP into Test-Logic-Reset, selects BYPASS, drives
 ``tdo`` to 0, clears the request and clears the done and pass copies. Without
 an MBIST run nothing else changes. During or after a run the core leaves
 MBIST as if the request had been written as 0. Stream traffic is otherwise
-not affected.
+not affected. ``trst_n`` is not needed at power-up (section TAP).
 
 Both resets together have both sets of effects. Since the request is
 cleared, the core comes out of reset in functional mode whichever reset is

@@ -218,7 +218,8 @@ Instance                            Module                    Function
                                                               compare, result per snapshot
 ``u_result_fifo``                   ``mfr_result_fifo``       four results, credits, outstanding-snapshot count,
                                                               error-since-last-result flag, output register
-``u_mbist``                         ``mfr_mbist``             March C- sequencer, groups, flush hold, pass bits
+``u_mbist``                         ``mfr_mbist``             March C- sequencer, groups, flush hold, pass bits,
+                                                              request arm
 ``u_tap``                           ``mfr_tap``               IEEE 1149.1 controller on ``tck``, MBIST request, done
                                                               and pass copy, status synchronizers
 ==================================  ========================  ==========================================================
@@ -326,8 +327,9 @@ enable changes. ``rst_n`` must therefore be held low for at least three
 A core reset alone empties both snapshot banks, clears the engine pipeline
 and the result FIFO, sets the threshold to 0, clears the sticky error and
 marks the steering table not loaded. The SRAM contents are kept. An MBIST run
-in progress is abandoned and its pass bits are cleared, and a new run starts
-after the release if the TAP still requests one. The TAP and its copy of the
+in progress is abandoned and its pass bits are cleared. The run is not started
+again after the release while the request stays high, because the core reset
+also clears the request arm (section Request arm). The TAP and its copy of the
 MBIST status are unaffected.
 
 ``trst_n`` resets the TAP directly, with no release synchronizer, so that the
@@ -349,6 +351,8 @@ Figure                                   Cycles  clk 8.695 ns  clk 8.0 ns
 A TAP reset alone selects BYPASS, clears the MBIST request and clears the
 TAP's done and pass copies. If MBIST was running or finished, the core then
 leaves MBIST (see Test). Functional traffic is otherwise not affected.
+``trst_n`` is not needed at power-up. Without it the TAP's registers power up
+undefined, and section TAP gives what that means for MBIST.
 
 The outcome of each reset at the ports, alone and together, is given in the
 interface specification, section Resets.
@@ -423,13 +427,14 @@ b. A run takes 4 x 10 x 512 = 20,480 accesses, about 0.18 ms with ``clk`` at
 8.695 ns and 0.16 ms at 8.0 ns.
 
 MBIST is controlled through the TAP with a four-phase handshake. The request
-crosses to ``clk``. The core then raises the flush hold, waits until the
-engine and the buffer have stopped reading, takes the functional memory
-enables low, raises the BIST enable a cycle later and runs the groups. At the
-end it raises done together with one pass bit per macro and keeps both stable
-until the request falls. It then takes the memory enables low, drops the BIST
-enable a cycle later, and restores the functional enables and releases the
-hold a cycle after that. A request that falls during the run ends it the
+crosses to ``clk``, and the core acts on it once armed (section Request
+arm). The core then raises the flush hold, waits until the engine and the
+buffer have stopped reading, takes the functional memory enables low, raises
+the BIST enable a cycle later and runs the groups. At the end it raises done
+together with one pass bit per macro and keeps both stable until the request
+falls. It then takes the memory enables low, drops the BIST enable a cycle
+later, and restores the functional enables and releases the hold a cycle
+after that. A request that falls during the run ends it the
 same way, without done.
 
 The exit is counted in ``clk`` edges from the edge at which the first
@@ -470,8 +475,10 @@ hold falls, late resolution               under 7      60.9 ns       56.0 ns
 The pass bits are cleared at core reset and at the start of a run and are set
 only together with done. The TAP copies them on the rising edge of its
 synchronized done and reports only that copy. A core reset never clears the
-copy, and a new request does. A status read during or after a core reset can
-thus show a finished run as failing, never a failing macro as passing.
+copy, and a request written as 1 does. Once the copy has been cleared, a
+status read during or after a core reset can show a finished run as failing,
+never a failing macro as passing. Before it has been cleared the copy is
+undefined (section TAP).
 
 While the hold is high the ingress accepts nothing, every unscored snapshot
 is discarded, the engine pipeline is cleared and produces no result, and the
@@ -479,6 +486,76 @@ result FIFO sets its credits to four less its queued results and clears its
 outstanding count. Queued results keep draining on ``m_axis``. The steering
 table is marked not loaded. The outcome at the ports is given in the
 interface specification, section MBIST and traffic.
+
+Request arm
+-----------
+
+The core acts on an MBIST request only after it has seen the request low
+since its own reset. A request that is high when the core reset is released
+is ignored until the TAP writes it as 0 and then as 1. This holds whether the
+request powered up as 1 in a TAP that was never reset or was left high from
+before the core reset. Release 1.1 started a run on such a request.
+
+Two flip-flops in ``mfr_mbist`` implement the rule. Both are reset by the core
+reset, in ``test_mode`` too. ``sync_filled`` follows ``out_of_reset`` and so
+rises at the second ``clk`` edge after the release. ``armed`` is set at an
+edge at which ``sync_filled`` is high and the synchronized request is low, and
+stays set until the next core reset. The IDLE state starts a run only when the
+synchronized request and ``armed`` are both high. The request synchronizer
+resets to 0, and during the first two edges after the release its output is
+that reset value and says nothing about the request. The arm therefore waits
+for the third edge, when the synchronizer holds a request sampled after the
+reset:
+
+=====  =====================================================================
+Edge   Action after the core reset is released
+=====  =====================================================================
+1      first synchronizer stage samples the request, ``out_of_reset`` rises
+2      second stage takes that sample, ``sync_filled`` rises
+3      ``armed`` is set if the sample of edge 1 was low
+=====  =====================================================================
+
+A later low sets ``armed`` two edges after the first stage takes it. Through
+the TAP a 0 written between two 1s lasts at least five ``tck`` periods
+(250 ns), from one Update-DR to the next through Shift-DR. That is much
+longer than a ``clk`` period, so the synchronizer always takes the 0. The
+handshake, the exit count and the bounds of section MBIST are unchanged.
+
+One arm flip-flop behind a request synchronizer that resets to 1 would
+implement the same rule. It was not used because a synchronizer reset to 1
+holds the inverted value in its reset flip-flops and changes every cone that
+reads the request, whereas the two flip-flops leave the synchronizer and its
+cones as they were. Release 1.2 is made as an ECO on release 1.1's routed
+layout, so every changed cone is a change to that layout.
+
+A core reset during a run, with the request still high, ends the run as any
+core reset does. The hold falls and the macros return to functional mode as
+at reset (section Resets). ``armed`` is cleared, and while the request stays
+high the core never sees it low, so the run is not started again and
+``s_axis_tready`` rises as after any core reset. A new run needs the TAP to
+write the request as 0 and then as 1. In release 1.1 the run started again
+after the release.
+
+TAP
+---
+
+Every TAP register is reset by ``trst_n``. A board can leave ``trst_n``
+undriven, with the IEEE 1149.1 pull-up holding it high, and ``tck`` need not
+run. The TAP then powers up in an undefined state, and the MBIST request can
+be 1, which the request arm ignores. Test-Logic-Reset reached through TMS
+selects BYPASS and clears the request, but it does not clear the done and
+pass copies. Only ``trst_n`` and a request written as 1 clear them. Until one
+of these, the copies are undefined, and a status read can show done with
+passing macros although no run was made. The status is valid only after the
+done of a run requested after the copies were cleared.
+
+The done synchronizer and its edge detector also power up undefined and can
+set the copies at the first two rising edges of ``tck``. With the core's done
+low they have settled by the third edge, well within the five cycles of a
+Test-Logic-Reset, so a request written as 1 after that reset leaves the
+copies clear until its own run's done. The procedure without ``trst_n`` is
+given in the integration notes, section MBIST, and the TAP registers in the
+interface specification, section TAP.
 
 Floorplan
 =========
