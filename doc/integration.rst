@@ -235,9 +235,11 @@ Scan
 ----
 
 All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
-``scan_out[i]``, balanced to within one flip-flop. Their lengths are listed
-in ``build/passaic_mfr/scan_chains.txt`` (in release 1.0, chain 0 of 469
-flip-flops and chains 1 to 7 of 468). The chains are stitched after
+``scan_out[i]``, balanced to within one flip-flop. The hand-off carries the
+chain list, ``scan_chains.txt``, with each chain's flip-flops in shift order.
+In release 1.2 chains 0, 3 and 4 hold 469 flip-flops and the others 468; the
+ECO put its two new flip-flops into chains 3 and 4 (release 1.0 and 1.1 had
+469 in chain 0 only). The chains are stitched after
 placement, so the RTL has none: there ``scan_in`` is unused and ``scan_out``
 is tied to 0, and scan must be simulated on the final netlist. The hand-off contains no test patterns.
 
