@@ -23,12 +23,15 @@ r11  697f27b  release, clean, PASS  +0.854   0    +0.106  177       0    499,424
 r12  68f859b  GDS, equal to r11     n/a      n/a  n/a     n/a       n/a  499,424  r12_fixed_pins.rst
 r13  89b5b8c  sign-off, 8.0 ns      +0.242   0    +0.125  123       n/a  504,361  r13_closure_125.rst
 r14  37fc3f6  release, clean, PASS  +0.242   0    +0.125  123       0    504,361  r14_release_1_1.rst
+r15  b5045c4  ECO, sign-off, PASS   +0.242   0    +0.124  n/a       0    504,672  r15_functional_eco.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
 and fan-out wires before any repair, in brackets because the layout repairs it.
 Hold before the clock tree (r02) is with ideal clocks. From r13 on, the
-layout is built at 8.0 ns and WNS is the 125 MHz configuration's. Rows r03
+layout is built at 8.0 ns and WNS is the 125 MHz configuration's. From
+r15 on the layout is the functional ECO of release 1.2 on release 1.1's
+database; its router works incrementally and gives no overflow figure. Rows r03
 and r04 give the flow's own timing on its nominal extraction with
 capacitance scaled by 12%; r05 and r06 are sign-off's, on its own
 extraction. n/a marks a figure that the stage does not produce.
