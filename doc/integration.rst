@@ -72,14 +72,14 @@ carry the block's own pulse-width and period checks.
 The port budgets count from the block's mean clock arrival at its own
 registers, so the chip's clock tree must clock the neighbours' interface
 registers at that time. The Liberty views give the block's clock-tree path
-for the balance. Sign-off measured these mean arrivals on the layout of run
-r13, and they are the same in both grades:
+for the balance. Sign-off measured these mean arrivals on the release 1.2
+layout in run r16, and they are the same in both grades:
 
 =========  =========  =========  =========
 Clock      slow       typical    fast
 =========  =========  =========  =========
 ``clk``    1.659 ns   1.038 ns   0.679 ns
-``tck``    0.399 ns   0.255 ns   0.170 ns
+``tck``    0.400 ns   0.256 ns   0.170 ns
 =========  =========  =========  =========
 
 Resets
@@ -182,18 +182,19 @@ VDDARRAY is joined to VDD inside the block.
 
 The block's share of the static IR budget is 2% per rail at 1.25 times peak
 power, counted from these pins, in both grades. Sign-off drew this power
-at the typical corner on the layout of run r13:
+at the typical corner on the release 1.2 layout in run r16:
 
 ==========================  ==============  ==============
 Window                      115 MHz grade   125 MHz grade
 ==========================  ==============  ==============
-workload's peak             48.03 mW        52.21 mW
-MBIST                       not run         49.13 mW
+workload's peak             48.04 mW        52.23 mW
+MBIST                       not run         49.14 mW
 ==========================  ==============  ==============
 
 Dynamic power rises with the clock, so the drop is judged at the 125 MHz
 power, which covers 115 MHz. The project's drop check gave 0.74% on VDD and
-0.79% on VSS at 1.25 times the 125 MHz workload power. Release
+0.79% on VSS at 1.25 times the 125 MHz workload power. Release 1.1's layout
+drew 48.03 mW and 52.21 mW in the workload window (run r14). Release
 1.0's layout drew 47.81 mW (workload) and 45.07 mW (MBIST) at 115 MHz in
 run r11. The chip grid above the pins carries its own share, which the
 specification does not give.

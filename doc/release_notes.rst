@@ -8,6 +8,94 @@ SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
 figures are those of its release run, which builds the layout and signs it
 off from that commit.
 
+Release 1.2
+===========
+
+Release 1.2 removes the need for ``trst_n`` at power-up. In release 1.1 a
+board that left ``trst_n`` undriven, with ``tck`` stopped, could power up
+with the TAP's MBIST request at 1, which started an MBIST run after the core
+reset and held the stream until the TAP was reset. From release 1.2 the core
+acts on an MBIST request only after it has seen the request low since its own
+reset (specification, section Request arm). Function, ports, registers,
+timing budgets and every count in ``clk`` cycles are otherwise those of
+release 1.1, at both grades.
+
+Changes
+-------
+
+* The request arm. Two flip-flops in the MBIST controller, ``sync_filled``
+  and ``armed``, reset with the core. A request that is high when ``rst_n``
+  is released is ignored until the TAP writes 0 and then 1.
+* A core reset during a run with the request still high no longer starts the
+  run again. ``s_axis_tready`` rises as after any reset, and a new run needs
+  a write of 0 and then 1.
+* Without ``trst_n``, the TAP's done and pass copies are undefined until a
+  request is written as 1. The integration notes (section MBIST) give the
+  procedure for a board without ``trst_n``, and no longer require it at
+  power-up.
+* The change is an ECO on release 1.1's routed and filled database. The
+  files of release 1.1 are unchanged, so make rebuilds 1.1's database, equal
+  to run r14's build byte for byte. The RTL and test changes are patches in
+  ``eco/``, which make applies to a copy, and ``eco/layout.tcl`` copies the
+  changed registers' cones into the database: 70 cells added (65 gates, the
+  two flip-flops and three buffers), 48 removed, none moved, 220 nets
+  rerouted. Every cell of 1.1 keeps its place, the pins, outline, clock tree
+  and top metals are unchanged, and the new flip-flops sit on clock leaves
+  with room and in scan chains 3 and 4.
+* Two sign-off configurations, ``signoff/passaic_mfr_eco.toml`` (115 MHz)
+  and ``signoff/passaic_mfr_125_eco.toml`` (125 MHz), include the same
+  locked limits as release 1.1's, with a ``[frozen]`` table and goals on the
+  ECO's figures. The hand-off is taken from the ECO layout and these
+  configurations, and now carries the scan chain list.
+
+Results
+-------
+
+Release 1.2 is commit 8b7fd1c. Its figures are from release run r16,
+which cloned that commit into a new folder and ran ``make signoff`` there
+with an empty build folder in 1 h 26 min: release 1.1's flow, the ECO,
+the whole sign-off under each ECO configuration and the project's own
+checks on the ECO layout. Both configurations gave ``SIGNOFF PASS`` on 30
+checks, and the own checks passed.
+
+================================  ==========================  ====================  ====================
+Figure                            Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+setup slack, slow corner, 5% OCV  at least 0 at the period    +0.937 ns             +0.242 ns
+hold slack, fast corner           at least 0                  +0.124 ns             +0.124 ns
+port skew                         2% of the period            0.153 ns              0.153 ns
+snapshots per second              at least 61,000 at 125 MHz  56,157                61,035
+workload power (typical)          none                        48.04 mW              52.23 mW
+MBIST window power (typical)      none                        not run               49.14 mW
+static IR drop at 1.25 x peak     2% per rail                 0.68% VDD, 0.73% VSS  0.74% VDD, 0.79% VSS
+lines and branches covered        90%                         100%, 100%            100%, 99.72%
+mutants caught                    85% all, 70% control        30/30, 18/20          30/30, 18/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+===============================  ==========================  ====================
+Figure                           Limit                       Result
+===============================  ==========================  ====================
+ECO cells added, removed, moved  70, 48, 0 at most           70, 48, 0
+ECO nets rerouted                266 at most                 220
+placed instances                 about 29,000                32,033
+clock insertion delay (slow)     under 3.0 ns                1.659 ns
+clock skew                       under 0.6 ns                0.233 ns
+electromigration, every segment  under 0.6 x LEF DC limit    0.390 (workload),
+                                 at 1.25 x current           0.317 (MBIST window)
+router violations, DRC, LVS      none                        0, clean, clean
+project's own checks             OWN CHECKS PASS             OWN CHECKS PASS
+===============================  ==========================  ====================
+
+Not checked
+-----------
+
+Those of release 1.1 stand. The release 1.1 configurations were not run
+again on the rebuilt base, whose final DEF equals r14's build. Two checks of
+the rewritten MBIST tests were not seen to fail on a bad input (section Not
+checked of run record r15). In the four-state MBIST simulation on a netlist
+the TAP state machine starts in Shift-IR, not unknown.
+
 Release 1.1
 ===========
 

@@ -24,6 +24,7 @@ r12  68f859b  GDS, equal to r11     n/a      n/a  n/a     n/a       n/a  499,424
 r13  89b5b8c  sign-off, 8.0 ns      +0.242   0    +0.125  123       n/a  504,361  r13_closure_125.rst
 r14  37fc3f6  release, clean, PASS  +0.242   0    +0.125  123       0    504,361  r14_release_1_1.rst
 r15  b5045c4  ECO, sign-off, PASS   +0.242   0    +0.124  n/a       0    504,672  r15_functional_eco.rst
+r16  8b7fd1c  release, clean, PASS  +0.242   0    +0.124  n/a       0    504,672  r16_release_1_2.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
