@@ -55,8 +55,8 @@ Release 1.2 is commit 8b7fd1c. Its figures are from release run r16,
 which cloned that commit into a new folder and ran ``make signoff`` there
 with an empty build folder in 1 h 26 min: release 1.1's flow, the ECO,
 the whole sign-off under each ECO configuration and the project's own
-checks on the ECO layout. Both configurations gave ``SIGNOFF PASS`` on 30
-checks, and the own checks passed.
+checks on the ECO layout. Both configurations gave ``SIGNOFF PASS`` on 31
+checks, the record check among them, and the own checks passed.
 
 ================================  ==========================  ====================  ====================
 Figure                            Limit                       115 MHz               125 MHz
