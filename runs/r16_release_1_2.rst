@@ -54,6 +54,11 @@ the two ECO runs and the chain list, and read each view back:
    read: netlist build/passaic_mfr/handoff/passaic_mfr.v: passaic_mfr linked against the kit's cell LEF and slow Liberty, 32047 instances, 14 of them macros, 143 ports
    readback passed
 
+CI (``.ci/run``) ran in a clean clone with an empty ``HOME`` and passed in
+11 min 44 s on commit 900b540, which differs from 8b7fd1c only in the
+README, the documents and the run records; it now includes the lock, design
+and bench checks of both ECO configurations.
+
 Before and after
 ----------------
 
