@@ -49,7 +49,9 @@
       "+test=mbist",
       "+test=tap",
       "+test=cases",
-      "+test=table"
+      "+test=table",
+      "+test=powerup +deposit=1",
+      "+test=powerup +deposit=0"
     ],
     "timescale": "1ns/1ps"
   },

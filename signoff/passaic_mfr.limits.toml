@@ -77,3 +77,13 @@ max = 32
 figure = "die_area_um2"
 min = 3168000
 max = 3172000
+
+# peak-workload power at 90% of release 1.2's 48.04 mW, by clock gating of idle registers
+[[goal]]
+figure = "power_mw"
+max = 43.2
+
+# standard-cell area no larger than release 1.2's
+[[goal]]
+figure = "cell_area_um2"
+max = 504672

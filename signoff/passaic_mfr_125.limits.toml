@@ -83,3 +83,13 @@ max = 3172000
 figure = "snapshots_per_second"
 value = "1000000000.0 / (period_ns * bench_snapshot_cycles)"
 min = 61000
+
+# peak-workload power at 90% of release 1.2's 52.23 mW, by clock gating of idle registers
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
+# standard-cell area no larger than release 1.2's
+[[goal]]
+figure = "cell_area_um2"
+max = 504672

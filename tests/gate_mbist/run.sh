@@ -51,21 +51,34 @@ for file in $(sed 's/^-v //' "$list"); do
     fi
 done
 
-# simulation
-log=$work/gate_mbist.log
+# simulations: both resets from an unknown state, then a power-up with the request at 1
+# and one at 0, each from a start of its own
+defines=()
+if [ "$design" != rtl ]; then
+    defines+=(+define+NETLIST)
+fi
 limit=${SIM_TIMEOUT_S:-300}
 start=$(date +%s.%N)
-timeout "$limit" tools/sim.sh gate_mbist_tb "$list" "${plusargs[@]}" > "$log" 2>&1
-status=$?
-seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
-grep -E ' ns: |^CHECK|^MBIST|: error:|ERROR|FATAL|FAIL|PASS' "$log" | grep -v '^GATE MBIST' | head -40
-if [ $status -eq 124 ]; then
-    echo "GATE MBIST FAIL on $shown: the simulation took longer than $limit s"
-    exit 1
-fi
-if [ $status -ne 0 ] || ! grep -q '^GATE MBIST PASS' "$log"; then
-    failed=$(sed -n 's/^GATE MBIST FAIL: //p' "$log" | head -1)
-    echo "GATE MBIST FAIL on $shown: ${failed:-exit $status} (simulator $seconds s, log $log)"
-    exit 1
-fi
+for run in resets powerup=1 powerup=0; do
+    if [ "$run" = resets ]; then
+        log=$work/gate_mbist.log
+        extra=()
+    else
+        log=$work/gate_mbist_${run/=/_}.log
+        extra=("+$run")
+    fi
+    timeout "$limit" tools/sim.sh gate_mbist_tb "$list" "${defines[@]}" "${plusargs[@]}" "${extra[@]}" > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
+    grep -E ' ns: |^CHECK|^MBIST|: error:|ERROR|FATAL|FAIL|PASS' "$log" | grep -v '^GATE MBIST' | head -40
+    if [ $status -eq 124 ]; then
+        echo "GATE MBIST FAIL on $shown: the simulation took longer than $limit s"
+        exit 1
+    fi
+    if [ $status -ne 0 ] || ! grep -q '^GATE MBIST PASS' "$log"; then
+        failed=$(sed -n 's/^GATE MBIST FAIL: //p' "$log" | head -1)
+        echo "GATE MBIST FAIL on $shown: ${failed:-exit $status} (simulator $seconds s, log $log)"
+        exit 1
+    fi
+done
 echo "GATE MBIST PASS on $shown (simulator $seconds s)"
