@@ -20,11 +20,10 @@ SIGNOFF_125 := signoff run $(CONFIG_125) -j 4
 # checks that CI runs through sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_CHECKS_125 := lock,design,bench
-CI_CHECKS_ECO := lock,design,bench
 
 .DELETE_ON_ERROR:
-PHONY_EXTRA := mbist-window own-checks record signoff-1.1 eco-frozen eco-frozen-check
-.PHONY: $(PHONY_EXTRA) eco-source eco-synth eco-layout all synth floorplan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
+PHONY_EXTRA := mbist-window own-checks record
+.PHONY: $(PHONY_EXTRA) all synth floorplan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 
@@ -136,84 +135,6 @@ scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 
-# Release 1.2 is a functional ECO on the routed and filled database of release
-# 1.1, which the stages above still build. rtl/, tb/ and tests/ stay as
-# released, and the patches in eco/ are applied to a copy of them.
-ECO := $(BUILD)_eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := design.json $(sort $(shell find rtl tb tests tools -type f))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-
-$(STAMPS)/eco_source: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),patch -p1)
-
-$(ECO_SRC)/applied: $(STAMPS)/eco_source
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	for file in $(ECO_PATCHES); do \
-		echo "applying $$file"; \
-		patch -s -d $(ECO_SRC) -p1 < $$file || exit 1; \
-	done
-	touch $@
-
-eco-source: $(ECO_SRC)/applied
-
-# the patched RTL, synthesized as release 1.1 was
-ECO_SYNTH := $(ECO)/synth/synth.v
-
-$(STAMPS)/eco_synth: $(ECO_SRC)/applied FORCE
-	$(call stamp,$(ECO_RTL) $(SDC) $(SYNTH_SCRIPTS),$(SYNTH) $(SYNTH_VERSION))
-
-$(ECO_SYNTH): $(STAMPS)/eco_synth
-	rm -rf $(ECO)/synth
-	mkdir -p $(ECO)/synth
-	SYNTH_OUT=$(ECO)/synth $(SYNTH) $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1 || { tail -20 $(LOGS)/eco_synth.log; exit 1; }
-	grep -E '^(cells|registers|area|worst slack)|FLOW-040' $(LOGS)/eco_synth.log
-
-eco-synth: $(ECO_SYNTH)
-
-# the cone difference between release 1.1's layout and the new synthesis
-ECO_PLAN := $(ECO)/plan.tcl
-
-$(STAMPS)/eco_plan: $(ECO_SYNTH) $(BUILD)/final/$(TOP).odb FORCE
-	$(call stamp,$(ECO_SYNTH) $(BUILD)/final/$(TOP).v scripts/eco_cones.py $(LIBERTY),python3 scripts/eco_cones.py)
-
-$(ECO_PLAN): $(STAMPS)/eco_plan
-	python3 scripts/eco_cones.py $(addprefix --liberty ,$(LIBERTY)) --layout $(BUILD)/final/$(TOP).v \
-		--synth $(ECO_SYNTH) --plan $(ECO)/plan.json --tcl $@ > $(LOGS)/eco_plan.log 2>&1 || { cat $(LOGS)/eco_plan.log; exit 1; }
-	tail -1 $(LOGS)/eco_plan.log
-
-# The ECO starts from the routed and filled database of release 1.1, which must
-# equal the release's byte for byte.
-$(STAMPS)/eco_layout: $(ECO_PLAN) FORCE
-	$(call stamp,$(BUILD)/final/$(TOP).odb $(BUILD)/scan_chains.txt $(ECO_PLAN) eco/layout.tcl eco/base.sha256 $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
-
-$(ECO)/eco/$(TOP).odb: $(STAMPS)/eco_layout
-	cd $(BUILD)/final && sha256sum --check --quiet $(CURDIR)/eco/base.sha256 || { echo "the base layout is not release 1.1's"; exit 1; }
-	RESULTS_DIR=$(ECO) SDC_FILE=$(SDC) ROUTE_THREADS=$(PNR_THREADS) ODB_FILE=$(BUILD)/final/$(TOP).odb ECO_PLAN=$(ECO_PLAN) \
-		BASE_CHAINS=$(BUILD)/scan_chains.txt $(PNR) eco/layout.tcl > $(LOGS)/eco_layout.log 2>&1 || { tail -20 $(LOGS)/eco_layout.log; exit 1; }
-	grep '^eco:' $(LOGS)/eco_layout.log
-
-$(STAMPS)/eco_finish: $(ECO)/eco/$(TOP).odb FORCE
-	$(call stamp,$(ECO)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
-
-$(ECO)/final/$(TOP).odb: $(STAMPS)/eco_finish
-	RESULTS_DIR=$(ECO) SDC_FILE=$(SDC) ODB_FILE=$(ECO)/eco/$(TOP).odb $(PNR) flow/finish.tcl > $(LOGS)/eco_finish.log 2>&1 || { tail -30 $(LOGS)/eco_finish.log; exit 1; }
-	grep -E '^finish|^worst slack' $(LOGS)/eco_finish.log
-
-$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py
-	RESULTS_DIR=$(ECO) $(PYTHON_EXE) flow/gds.py > $(LOGS)/eco_gds.log 2>&1 || { tail -20 $(LOGS)/eco_gds.log; exit 1; }
-
-$(ECO)/views/stamp: $(ECO)/final/$(TOP).odb flow/views.tcl
-	for corner in $(VIEW_CORNERS); do \
-		RESULTS_DIR=$(ECO) SDC_FILE=$(SDC) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(LOGS)/eco_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_views_$$corner.log; exit 1; }; \
-	done
-	touch $@
-
-eco-layout: $(ECO)/final/$(TOP).gds $(ECO)/views/stamp
-
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
 PLACED_NETLIST := $(BUILD)/place.v
@@ -250,15 +171,10 @@ check-floorplan: $(BUILD)/place.odb
 ci:
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
-	$(MAKE) --no-print-directory eco-source || failed="$$failed eco_source"; \
 	$(SIGNOFF_125) --only $(CI_CHECKS_125) --out $(BUILD)/signoff/ci_125 > $(BUILD)/signoff/ci_125.log 2>&1 & grade=$$!; \
-	signoff run $(CONFIG_ECO) -j 2 --only $(CI_CHECKS_ECO) --out $(BUILD)/signoff/ci_eco > $(BUILD)/signoff/ci_eco.log 2>&1 & eco=$$!; \
-	signoff run $(CONFIG_ECO_125) -j 2 --only $(CI_CHECKS_ECO) --out $(BUILD)/signoff/ci_125_eco > $(BUILD)/signoff/ci_125_eco.log 2>&1 & eco_grade=$$!; \
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed signoff"; \
 	wait $$grade || failed="$$failed signoff_125"; \
-	wait $$eco || failed="$$failed signoff_eco"; \
-	wait $$eco_grade || failed="$$failed signoff_125_eco"; \
-	cat $(BUILD)/signoff/ci_125.log $(BUILD)/signoff/ci_eco.log $(BUILD)/signoff/ci_125_eco.log; \
+	cat $(BUILD)/signoff/ci_125.log; \
 	python3 scripts/check_grades.py || failed="$$failed grades"; \
 	sh tests/cases/grades_bad.sh || failed="$$failed grades_bad_input"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
@@ -275,53 +191,28 @@ ci:
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, $(CI_CHECKS_ECO) of the ECO at both, model, lanes 4 and 8, bench probes, placement, equivalence, early sign-off at both grades, floorplan and pins"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz model, lanes 4 and 8, bench probes, placement, equivalence, early sign-off at both grades, floorplan and pins"
 
-# The whole sign-off of release 1.2: release 1.1's layout is rebuilt, the
-# functional ECO is run on it, and sign-off and the project's own checks judge
-# the ECO layout. signoff-1.1 judges the rebuilt base under release 1.1's
-# configurations instead.
-CONFIG_ECO := signoff/$(TOP)_eco.toml
-CONFIG_ECO_125 := signoff/$(TOP)_125_eco.toml
-SIGNOFF_ECO := signoff run $(CONFIG_ECO) -j 4
-SIGNOFF_ECO_125 := signoff run $(CONFIG_ECO_125) -j 4
-ECO_FROZEN := signoff/$(TOP)_eco.frozen.toml
-
-# the layout, sources and sign-off runs that the own checks judge
-OWN_LAYOUT := $(ECO)
-OWN_SOURCES := $(ECO_SRC)
-OWN_CONFIG_125 := $(CONFIG_ECO_125)
-OWN_SIGNOFF := build/signoff/$(TOP)_eco
-OWN_SIGNOFF_125 := build/signoff/$(TOP)_125_eco
+# The whole sign-off: both grades on the layout built at 8.0 ns, then the
+# project's own checks on the same layout.
+OWN_LAYOUT := $(BUILD)
+OWN_SOURCES := .
+OWN_CONFIG_125 := $(CONFIG_125)
+OWN_SIGNOFF := build/signoff/$(TOP)
+OWN_SIGNOFF_125 := build/signoff/$(TOP)_125
 MBIST_OUT := $(OWN_SIGNOFF_125)-mbist-window
 
-signoff: eco-layout
-	@status=0; \
-	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
-	$(SIGNOFF_ECO) || status=1; \
-	$(SIGNOFF_ECO_125) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-signoff-1.1: gds views
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(SIGNOFF_125) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_LAYOUT=$(BUILD) OWN_SOURCES=. OWN_CONFIG_125=$(CONFIG_125) \
-		OWN_SIGNOFF=build/signoff/$(TOP) OWN_SIGNOFF_125=build/signoff/$(TOP)_125 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# the frozen check's except list, written from the cone difference
-eco-frozen: eco-layout
-	python3 scripts/eco_frozen.py $(ECO)/plan.json $(ECO)/eco/changes.txt $(ECO_FROZEN)
-
-eco-frozen-check: eco-layout
-	python3 scripts/eco_frozen.py --check $(ECO)/plan.json $(ECO)/eco/changes.txt $(ECO_FROZEN)
-
 # after a change that moves the main figures: the whole run, written to runs/signoff.csv
-record: eco-layout
-	$(SIGNOFF_ECO) --record
-	$(SIGNOFF_ECO_125) --record
+record: gds views
+	$(SIGNOFF) --record
+	$(SIGNOFF_125) --record
 
 # Sign-off's power and drop on the March phase of the first MBIST run, whose
 # currents the electromigration check also judges.
@@ -385,10 +276,10 @@ handoff:
 # pictures of the layout for the documents, reduced to a 48-colour palette
 # so that each stays under 200 kB
 PICTURE_WIDTH := 600
-PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(ECO)/final/$(TOP).def
+PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(BUILD)/final/$(TOP).def
 
 .PHONY: pictures
-pictures: gds eco-layout
+pictures: gds
 	mkdir -p $(BUILD)/pictures
 	for item in $(PICTURES); do \
 		name=$${item%%:*}; def=$${item#*:}; \
@@ -396,9 +287,6 @@ pictures: gds eco-layout
 			openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$$name.log 2>&1 || { tail -5 $(LOGS)/picture_$$name.log; exit 1; }; \
 		convert $(BUILD)/pictures/$$name.png -colors 48 PNG8:doc/images/$$name.png || exit 1; \
 	done
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO)/final/$(TOP).def CHANGES_FILE=$(ECO)/eco/changes.txt IMAGE_FILE=$(BUILD)/pictures/eco.png IMAGE_WIDTH=$(PICTURE_WIDTH) \
-		openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(LOGS)/picture_eco.log 2>&1 || { tail -5 $(LOGS)/picture_eco.log; exit 1; }
-	convert $(BUILD)/pictures/eco.png -colors 48 PNG8:doc/images/eco.png
 	ls -l doc/images
 
 clean:

@@ -3,8 +3,7 @@
 Each configuration names a design description and gives the constraints a
 CORE_PERIOD in every mode. The period must equal that description's clk
 period_ns and target_ns, and the two descriptions of a release must agree in
-all else. The ECO's descriptions name the patched copy of the sources and add
-the power-up runs, and must otherwise equal release 1.1's.
+all else.
 """
 import argparse
 import json
@@ -13,22 +12,8 @@ import tomllib
 from pathlib import Path
 
 RELEASES = {
-    "1.1": {"signoff/passaic_mfr.toml": 8.695, "signoff/passaic_mfr_125.toml": 8.0},
-    "1.2": {"signoff/passaic_mfr_eco.toml": 8.695, "signoff/passaic_mfr_125_eco.toml": 8.0},
+    "current": {"signoff/passaic_mfr.toml": 8.695, "signoff/passaic_mfr_125.toml": 8.0},
 }
-ECO_SOURCES = "build/passaic_mfr_eco/src/"
-ECO_RUNS = ["+test=powerup +deposit=1", "+test=powerup +deposit=0"]
-
-
-def as_released(design):
-    """The ECO's description as release 1.1's would read."""
-    copy = json.loads(json.dumps(design))
-    for holder in (copy, copy["bench"]):
-        holder["files"] = [name.removeprefix(ECO_SOURCES) for name in holder["files"]]
-    plusargs = copy["bench"]["plusargs"]
-    if plusargs[-len(ECO_RUNS):] == ECO_RUNS:
-        copy["bench"]["plusargs"] = plusargs[:-len(ECO_RUNS)]
-    return copy
 
 
 def grade(root, config, period):
@@ -56,7 +41,6 @@ def main():
     args = parser.parse_args()
     root = Path(args.root)
     misses = []
-    described = {}
     for release, grades in RELEASES.items():
         designs = []
         for config, period in grades.items():
@@ -71,16 +55,6 @@ def main():
             keys = sorted(key for key in designs[0].keys() | designs[1].keys()
                           if designs[0].get(key) != designs[1].get(key))
             misses.append(f"release {release}: the design descriptions differ beyond the clk period: {' '.join(keys)}")
-        if designs:
-            described[release] = designs[0]
-    if len(described) == 2:
-        eco = as_released(described["1.2"])
-        if not all(name.startswith(ECO_SOURCES) for name in described["1.2"]["files"]):
-            misses.append("release 1.2: the RTL is not the patched copy")
-        if eco != described["1.1"]:
-            keys = sorted(key for key in eco.keys() | described["1.1"].keys()
-                          if eco.get(key) != described["1.1"].get(key))
-            misses.append(f"release 1.2 differs from 1.1 beyond the patched copy and the power-up runs: {' '.join(keys)}")
     for miss in misses:
         print(f"  {miss}")
     if misses:

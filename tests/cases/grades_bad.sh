@@ -22,19 +22,3 @@ fi
 cat "$work/out.txt"
 echo "grade check rejected the 125 MHz configuration at 8.695 ns"
 
-# and on a copy whose 125 MHz ECO description names the released RTL
-cp "$here"/design*.json "$work/"
-cp "$here"/signoff/*.toml "$work/signoff/"
-sed -i 's|"build/passaic_mfr_eco/src/rtl/|"rtl/|' "$work/design_125_eco.json"
-if python3 "$here/scripts/check_grades.py" --root "$work" > "$work/out.txt"; then
-  cat "$work/out.txt"
-  echo "grade check passed an ECO configuration on the released RTL"
-  exit 1
-fi
-if ! grep -q 'release 1.2: the design descriptions differ' "$work/out.txt"; then
-  cat "$work/out.txt"
-  echo "grade check failed for another reason"
-  exit 1
-fi
-cat "$work/out.txt"
-echo "grade check rejected the ECO configuration on the released RTL"

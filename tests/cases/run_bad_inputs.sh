@@ -51,12 +51,6 @@ expect 1 "monitor_density cold ring" $density $cases/monitor_density.def $cases/
 expect 2 "monitor_density power that is not a number" $density $cases/monitor_density.def $cases/monitor_density_garbled.tsv
 expect 2 "monitor_density keep-out missing" $density $cases/monitor_density_noblockage.def $cases/monitor_density_hot.tsv
 
-# except list of the ECO's frozen check
-frozen="python3 scripts/eco_frozen.py --check $cases/eco_frozen_plan.json"
-expect 0 "eco_frozen good" $frozen $cases/eco_frozen_changes.txt $cases/eco_frozen_good.toml
-expect 1 "eco_frozen committed list without one removed gate" $frozen $cases/eco_frozen_changes.txt $cases/eco_frozen_stale.toml
-expect 1 "eco_frozen layout that removed other gates than the plan" $frozen $cases/eco_frozen_changes_other.txt $cases/eco_frozen_good.toml
-
 # gate-level MBIST and TAP simulations on the RTL, then with one wrong expectation each
 mbist="tests/gate_mbist/run.sh --work build/tests/gate_mbist/cases"
 tap="tests/gate_tap/run.sh --work build/tests/gate_tap/cases"
