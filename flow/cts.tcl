@@ -26,32 +26,90 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates to the middle of their registers
-# The placer leaves each gate at one end of its lane, and the branch behind it
-# then runs late against the rest of the tree.
+# clock gates beside their registers, one gate a cluster
+# The placer leaves each gate at one end of its group, and the branch behind it
+# then runs late against the rest of the tree. A group that is spread over the
+# die is cut at its widest gap until each part fits in a square of
+# gate_reach, and each part gets a copy of the gate at its median register.
 set dbu [$block getDbUnitsPerMicron]
+set gate_reach [expr {300 * $dbu}]
+set gate_gap [expr {40 * $dbu}]
+
+proc sink_clusters {sinks} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {max($width, $height) <= $::gate_reach || [llength $sinks] < 16} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $i
+    }
+  }
+  if {$widest >= $::gate_gap} {
+    set cut $split
+  }
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$cut - 1}]]] [sink_clusters [lrange $sorted $cut end]]]
+}
+
+proc median_of {sinks axis} {
+  set values [lsort -integer [lmap sink $sinks {lindex $sink $axis}]]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
 set gated_nets {}
-foreach inst [$block getInsts] {
+set gates [lmap inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
     continue
   }
-  lappend gated_nets [[$gated getNet] getName]
-  set xs {}
-  set ys {}
-  foreach iterm [[$gated getNet] getITerms] {
+  set inst
+}]
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      lappend sinks [list $iterm $x $y]
     }
   }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  $inst setLocation $x $y
-  puts [format "cts: clock gate %s to (%.1f, %.1f) among %d registers" [plain_name $inst] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $xs]]
+  set clusters [sink_clusters $sinks]
+  set copy 0
+  foreach cluster $clusters {
+    if {$copy == 0} {
+      set inst $gate
+      set cluster_net $net
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+      foreach pin {CLK GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set cluster_net [odb::dbNet_create $block "[$net getName]_copy$copy"]
+      [$inst findITerm GCLK] connect $cluster_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $cluster_net
+      }
+    }
+    $inst setLocation [median_of $cluster 1] [median_of $cluster 2]
+    $inst setPlacementStatus PLACED
+    lappend gated_nets [$cluster_net getName]
+    puts [format "cts: clock gate %s to (%.1f, %.1f) among %d registers" [plain_name $inst] \
+      [um [median_of $cluster 1]] [um [median_of $cluster 2]] [llength $cluster]]
+    incr copy
+  }
 }
+puts "cts: [llength $gates] clock gates, [llength $gated_nets] after the copies"
 detailed_placement
 
 # clock trees, gated branches first
@@ -147,7 +205,33 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   dict set leaf_nets [$iterm getNet] 1
 }
-set leaf_nets [dict keys $leaf_nets]
+# leaves behind a clock gate would stop the macro clock with the gate
+set behind_gates {}
+set nets [lmap name $gated_nets {$block findNet $name}]
+while {[llength $nets] > 0} {
+  set below {}
+  foreach net $nets {
+    dict set behind_gates $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend below [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set nets $below
+}
+set leaf_nets [lmap net [dict keys $leaf_nets] {
+  if {[dict exists $behind_gates $net]} {
+    continue
+  }
+  set net
+}]
+puts "cts: [dict size $behind_gates] clock nets behind gates, [llength $leaf_nets] free leaves"
 set room [expr {$fanout_limit - [llength $macro_clock_pins]}]
 
 estimate_parasitics -placement

@@ -40,9 +40,12 @@ foreach inst [$block getInsts] {
 # timing repair
 # Repaired to zero, the magnitude square came out of a rebuild 0.1 ns short,
 # so setup is repaired with a margin. The hold margin covers the difference
-# between this extraction and sign-off's at the fast corner.
+# between this extraction and sign-off's at the fast corner: on release 1.2's
+# layout it was at most 0.055 ns at any endpoint within 0.25 ns of hold slack
+# (scripts/hold_gap.tcl run on both), so 0.07 ns is repaired. The 0.15 ns used
+# before came from no such measure and placed three times the buffers.
 set setup_margin 0.3
-set hold_margin 0.15
+set hold_margin 0.07
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
