@@ -97,6 +97,9 @@ expect 1 "bench probes with the TAP's request loaded on the rising edge" \
   env PROBES_BUILD=$probes_build sh tb/probes.sh --patch $cases/bench_tap_posedge.patch
 rm -rf "$probes_build"
 
+# the testbench's MBIST status checks on two faulty copies of the TAP
+expect 0 "mbist status checks fail on both faulty copies" sh $cases/mbist_bad.sh
+
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
 
