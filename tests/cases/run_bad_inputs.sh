@@ -100,6 +100,13 @@ rm -rf "$probes_build"
 # the testbench's MBIST status checks on two faulty copies of the TAP
 expect 0 "mbist status checks fail on both faulty copies" sh $cases/mbist_bad.sh
 
+# power split of a power check
+split="python3 scripts/power_split.py $cases/power_split.json"
+expect 0 "power_split good" $split $cases/power_split_good.tsv
+expect 2 "power_split power table cut inside a line" $split $cases/power_split_truncated.tsv
+expect 1 "power_split power table short of the report's total" $split $cases/power_split_short.tsv
+expect 2 "power_split report without clock_power_mw" python3 scripts/power_split.py $cases/power_split_no_figure.json $cases/power_split_good.tsv
+
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
 
