@@ -31,16 +31,19 @@ foreach inst [$block getInsts] {
 # then runs late against the rest of the tree. A group that is spread over the
 # die is cut at its widest gap until each part fits in a square of
 # gate_reach, and each part gets a copy of the gate at its median register.
+# A part also keeps to gate_sinks registers, eight leaves of six, so that the
+# gate drives its leaves directly and its branch stays as short as the rest.
 set dbu [$block getDbUnitsPerMicron]
 set gate_reach [expr {300 * $dbu}]
 set gate_gap [expr {40 * $dbu}]
+set gate_sinks 48
 
 proc sink_clusters {sinks} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {max($width, $height) <= $::gate_reach || [llength $sinks] < 16} {
+  if {(max($width, $height) <= $::gate_reach && [llength $sinks] <= $::gate_sinks) || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -90,6 +93,9 @@ foreach gate $gates {
       set cluster_net $net
     } else {
       set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+      if {[$gate getRegion] ne "NULL"} {
+        [$gate getRegion] addInst $inst
+      }
       foreach pin {CLK GATE SCE} {
         [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
@@ -156,7 +162,21 @@ odb::dbBox_create $lanes {*}$lane_box
 foreach inst $lane_members {
   $lanes addInst $inst
 }
-set nets [lmap name $gated_nets {$block findNet $name}]
+set lane_gates {}
+foreach inst $lane_members {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    dict set lane_gates [$inst getName] 1
+  }
+}
+set nets {}
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $lane_gates [[$iterm getInst] getName]]} {
+      lappend nets $net
+    }
+  }
+}
 set joined 0
 while {[llength $nets] > 0} {
   set below {}
@@ -205,7 +225,9 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   dict set leaf_nets [$iterm getNet] 1
 }
-# leaves behind a clock gate would stop the macro clock with the gate
+# free clock nets: nets of the clk tree that no gate stops
+# Leaves behind a gate would stop the macro clock with the gate. The registers
+# beside a macro are mostly gated now, so nets above the leaves may serve too.
 set behind_gates {}
 set nets [lmap name $gated_nets {$block findNet $name}]
 while {[llength $nets] > 0} {
@@ -225,18 +247,63 @@ while {[llength $nets] > 0} {
   }
   set nets $below
 }
+set free_nets {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set below {}
+  foreach net $nets {
+    if {[dict exists $behind_gates $net]} {
+      continue
+    }
+    dict set free_nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend below [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set nets $below
+}
 set leaf_nets [lmap net [dict keys $leaf_nets] {
   if {[dict exists $behind_gates $net]} {
     continue
   }
   set net
 }]
-puts "cts: [dict size $behind_gates] clock nets behind gates, [llength $leaf_nets] free leaves"
+puts "cts: [dict size $behind_gates] clock nets behind gates, [dict size $free_nets] free, [llength $leaf_nets] of them leaves"
 set room [expr {$fanout_limit - [llength $macro_clock_pins]}]
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+
+# The snapshot banks' read to the lanes is the longest path of the block, and
+# their address and data inputs have nanoseconds to spare, so those two macros
+# are clocked earlier than the rest by the lead below. The SRAM's clock to output (2.3 ns at
+# the fast corner) keeps the capture registers clear of hold.
+set default_lead 0.1
+set macro_lead [dict create u_snapshot_buffer.u_sram_0.u_macro 0.2 u_snapshot_buffer.u_sram_1.u_macro 0.2]
+set macro_tolerance 0.08
+set macro_buffer sg13g2_buf_4
+
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [pin_location $iterm] x y
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      return [list $x $y $arrival]
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list $x $y 0.0]
+}
+
 dict for {inst pins} $macro_clock {
   set name [$inst getName]
   set captures {}
@@ -246,41 +313,69 @@ dict for {inst pins} $macro_clock {
       lappend captures "[[$clock_pin getInst] getName]/CLK"
     }
   }
+  set capture_latencies [lmap pin $captures {get_property [get_pins $pin] arrival_max_rise}]
+  set capture_mean [expr {[tcl::mathop::+ 0.0 {*}$capture_latencies] / max(1, [llength $capture_latencies])}]
 
-  # the earliest leaf with room near the macro clock pin
+  # the free net near the macro clock pin that is nearest in time to its
+  # capture registers, less the lead
   # Hung on the nearest leaf, a macro could sit on a late branch and give up to
-  # 0.4 ns of its read path to a capture register on an earlier one.
+  # 0.4 ns of its read path to a capture register on an earlier one. Hung on
+  # the earliest, it came a nanosecond ahead once its neighbours were gated.
   lassign [pin_location [$inst findITerm A_CLK]] pin_x pin_y
+  set lead [expr {[dict exists $macro_lead [plain_name $inst]] ? [dict get $macro_lead [plain_name $inst]] : $default_lead}]
+  set target [expr {$capture_mean - $lead}]
   set chosen ""
-  foreach net $leaf_nets {
-    if {[sink_count $net] > $room} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [pin_location $iterm] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > $leaf_reach} {
-          continue
-        }
-        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        if {$chosen eq "" || $arrival < $best_arrival} {
-          set best_arrival $arrival
-          set best_distance $distance
-          set chosen $net
-        }
+  foreach reach [list $leaf_reach [expr {2 * $leaf_reach}] [expr {4 * $leaf_reach}]] {
+    foreach net [dict keys $free_nets] {
+      if {[sink_count $net] > $room || [llength [$net getBTerms]] > 0} {
+        continue
       }
+      lassign [driver_arrival $net] x y arrival
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance <= $reach && ($chosen eq "" || abs($arrival - $target) < abs($best_arrival - $target))} {
+        set best_arrival $arrival
+        set best_distance $distance
+        set chosen $net
+      }
+    }
+    if {$chosen ne ""} {
+      break
     }
   }
   if {$chosen eq ""} {
-    error "cts: no leaf net of clk has room for the clock pins of $name"
+    error "cts: no free clock net of clk has room for the clock pins of $name"
   }
   foreach pin $pins {
     [$inst findITerm $pin] connect $chosen
   }
+
+  # buffers in series where only an earlier net was in reach
+  # Gated registers now stand beside most macros, and the free nets near them
+  # arrive up to 0.6 ns ahead, which would break the skew bound at the macro.
+  set chain 0
+  estimate_parasitics -placement
+  while {[get_property [get_pins $name/A_CLK] arrival_max_rise] < $target - $macro_tolerance && $chain < 8} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] "clkbuf_macro_[$inst getId]_$chain"]
+    set net [odb::dbNet_create $block "clknet_macro_[$inst getId]_$chain"]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$inst findITerm A_CLK] getNet]
+    foreach pin $pins {
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect $net
+    }
+    [$buffer findITerm X] connect $net
+    estimate_parasitics -placement
+    incr chain
+  }
+  set best_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
   dict set macro_captures $inst $captures
-  puts [format "cts: %s clocked from %s, %.0f um away, %.3f ns" \
-    [plain_name $inst] [$chosen getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $best_arrival]
+  puts [format "cts: %s clocked from %s, %.0f um away, %.3f ns, its capture registers %.3f ns" \
+    [plain_name $inst] [$chosen getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $best_arrival $capture_mean]
+  if {$chain > 0} {
+    puts "cts: [plain_name $inst] behind $chain buffers"
+  }
 }
 
 # double width and spacing on the root and the two levels below it
