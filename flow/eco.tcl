@@ -47,6 +47,34 @@ foreach inst [$block getInsts] {
 set setup_margin 0.3
 set hold_margin 0.07
 global_route -start_incremental
+
+# slew with a margin
+# A weak gate driving an SRAM address 190 um away met the macro's 0.595 ns
+# limit here and missed it by 0.03 ns in sign-off's extraction.
+set slew_margin 15
+repair_design -slew_margin $slew_margin
+
+# a buffer halfway along each macro input net that stays near its limit
+set macro_slew_limit [expr {0.5952 * (100 - $slew_margin) / 100.0}]
+set macro_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == input"] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $macro_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    }
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] -buffer_name macro_slew \
+    -location [list [um [expr {($driver_x + $pin_x) / 2}]] [um [expr {($driver_y + $pin_y) / 2}]]]
+  incr macro_buffers
+  puts [format "eco: %s at %.3f ns, buffered" [get_full_name $pin] $slew]
+}
+puts "eco: $macro_buffers macro inputs buffered for slew"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
