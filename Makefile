@@ -181,6 +181,7 @@ ci:
 	sh tb/lanes.sh || failed="$$failed lanes"; \
 	sh tb/probes.sh || failed="$$failed probes"; \
 	sh tests/cases/run_bad_inputs.sh || failed="$$failed bad_inputs"; \
+	tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
 	if $(MAKE) --no-print-directory place; then \
 		$(MAKE) --no-print-directory equiv || failed="$$failed equivalence"; \
 		$(MAKE) --no-print-directory early || failed="$$failed early"; \
@@ -191,7 +192,7 @@ ci:
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz model, lanes 4 and 8, bench probes, placement, equivalence, early sign-off at both grades, floorplan and pins"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, placement, equivalence, early sign-off at both grades, floorplan and pins"
 
 # The whole sign-off: both grades on the layout built at 8.0 ns, then the
 # project's own checks on the same layout.
@@ -228,6 +229,7 @@ own-checks: mbist-window
 	$(OWN_SOURCES)/tests/gate_mbist/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_mbist"; \
 	$(OWN_SOURCES)/tests/gate_tap/run.sh rtl || failed="$$failed gate_tap_rtl"; \
 	$(OWN_SOURCES)/tests/gate_tap/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_tap"; \
+	$(OWN_SOURCES)/tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
 	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \

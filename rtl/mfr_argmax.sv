@@ -3,6 +3,7 @@ module mfr_argmax
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic flush,
 
   input  logic power_valid,
@@ -42,31 +43,42 @@ module mfr_argmax
   logic ingress_error;
   logic done;
 
+  logic step;
+  logic update;
+  logic index_update;
+  logic take_fields;
+  logic position_clk;
+  logic maximum_clk;
+  logic index_clk;
+  logic fields_clk;
+
   assign first = lane == '0 && round == '0;
   assign last = lane == LAST_LANE && round == LAST_ROUND;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // position counters
+  mfr_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(power_valid || flush),
+    .test_enable(test_enable),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane <= '0;
       round <= '0;
       hypothesis <= '0;
-    end else if (flush) begin
+    end else if (flush || last) begin
       lane <= '0;
       round <= '0;
       hypothesis <= '0;
-    end else if (power_valid) begin
-      if (last) begin
-        lane <= '0;
-        round <= '0;
-        hypothesis <= '0;
-      end else if (lane == LAST_LANE) begin
-        lane <= '0;
-        round <= round + ROUND_W'(1);
-        hypothesis <= HYP_W'(round) + HYP_W'(1);
-      end else begin
-        lane <= lane + LANE_W'(1);
-        hypothesis <= hypothesis + HYP_W'(HYP_PER_LANE);
-      end
+    end else if (lane == LAST_LANE) begin
+      lane <= '0;
+      round <= round + ROUND_W'(1);
+      hypothesis <= HYP_W'(round) + HYP_W'(1);
+    end else begin
+      lane <= lane + LANE_W'(1);
+      hypothesis <= hypothesis + HYP_W'(HYP_PER_LANE);
     end
   end
 
@@ -77,34 +89,70 @@ module mfr_argmax
   assign lower_index = hypothesis < best_hypothesis;
 
   // running maximum, lowest h wins a tie
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The compare itself enables the maximum's gate, because a compare taken a
+  // cycle late would let a smaller power that follows a new maximum overwrite it.
+  assign step = power_valid && !flush;
+  assign update = step && (first || greater);
+  assign index_update = update || (step && equal && lower_index);
+
+  mfr_clock_gate u_maximum_gate (
+    .clk(clk),
+    .enable(update),
+    .test_enable(test_enable),
+    .gated_clk(maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_power <= '0;
-      best_hypothesis <= '0;
-      best_tie <= 1'b0;
       best_below <= 1'b0;
-    end else if (power_valid && !flush) begin
-      if (first || greater) begin
-        best_power <= power;
-        best_hypothesis <= hypothesis;
-        best_tie <= 1'b0;
-        best_below <= below;
-      end else if (equal) begin
-        best_tie <= 1'b1;
-        if (lower_index) begin
-          best_hypothesis <= hypothesis;
-        end
-      end
+    end else begin
+      best_power <= power;
+      best_below <= below;
+    end
+  end
+
+  mfr_clock_gate u_index_gate (
+    .clk(clk),
+    .enable(index_update),
+    .test_enable(test_enable),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_hypothesis <= '0;
+    end else begin
+      best_hypothesis <= hypothesis;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_tie <= 1'b0;
+    end else if (update) begin
+      best_tie <= 1'b0;
+    end else if (step && equal) begin
+      best_tie <= 1'b1;
     end
   end
 
   // snapshot fields, taken with its first power
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign take_fields = step && first;
+
+  mfr_clock_gate u_fields_gate (
+    .clk(clk),
+    .enable(take_fields),
+    .test_enable(test_enable),
+    .gated_clk(fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
       not_loaded <= 1'b0;
       ingress_error <= 1'b0;
-    end else if (power_valid && first && !flush) begin
+    end else begin
       tag <= snapshot_tag;
       not_loaded <= snapshot_not_loaded;
       ingress_error <= snapshot_error;

@@ -5,6 +5,8 @@ module mfr_clock_gate (
   output logic gated_clk
 );
 
+  // kept, so that gates with equal inputs in other units stay apart
+  (* keep *)
   sg13g2_slgcp_1 u_cell (
     .GCLK(gated_clk),
     .GATE(enable),

@@ -3,6 +3,7 @@ module mfr_config
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   input  logic cfg_we,
   input  logic [1:0] cfg_addr,
@@ -16,20 +17,36 @@ module mfr_config
   logic [31:0] threshold_low;
   logic [POWER_W-33:0] threshold_high;
   logic error_clear;
+  logic low_clk;
+  logic high_clk;
 
-  // threshold registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // threshold registers, each clocked only by a write to it
+  mfr_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(cfg_we && cfg_addr == 2'(CFG_THRESHOLD_LOW)),
+    .test_enable(test_enable),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_low <= '0;
-    end else if (cfg_we && cfg_addr == 2'(CFG_THRESHOLD_LOW)) begin
+    end else begin
       threshold_low <= cfg_wdata;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mfr_clock_gate u_high_gate (
+    .clk(clk),
+    .enable(cfg_we && cfg_addr == 2'(CFG_THRESHOLD_HIGH)),
+    .test_enable(test_enable),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_high <= '0;
-    end else if (cfg_we && cfg_addr == 2'(CFG_THRESHOLD_HIGH)) begin
+    end else begin
       threshold_high <= cfg_wdata[POWER_W-33:0];
     end
   end

@@ -57,6 +57,7 @@ module mfr_engine
   mfr_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .flush(flush),
     .drain_ready(drain_ready),
     .credit_ok(credit_ok),
@@ -98,6 +99,7 @@ module mfr_engine
     ) u_bank (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .flush(flush),
       .steer_we(steer_we),
       .steer_addr(steer_addr),
@@ -141,6 +143,7 @@ module mfr_engine
   mfr_magnitude u_magnitude (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .flush(flush),
     .lane_done(lane_done),
     .lane_sum_i(lane_sum_i),
@@ -152,6 +155,7 @@ module mfr_engine
   mfr_argmax u_argmax (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .flush(flush),
     .power_valid(power_valid),
     .power(power),

@@ -3,6 +3,7 @@ module mfr_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   input  logic [31:0] s_axis_tdata,
   input  logic [7:0] s_axis_tuser,
@@ -78,6 +79,15 @@ module mfr_ingress
   logic [12:0] write_address;
   logic [31:0] write_data;
   logic [12:0] load_address;
+
+  logic in_header;
+  logic strobe_active;
+  logic load_step;
+  logic parser_clk;
+  logic address_clk;
+  logic header_clk;
+  logic write_clk;
+  logic load_clk;
 
   // input register and skid buffer
   mfr_skid_buffer #(
@@ -213,7 +223,18 @@ module mfr_ingress
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // parser state and write strobes
+  // The gate stays open for the edge after a strobe, which takes it back to 0.
+  assign strobe_active = snap_we || snap_commit || snap_abort || cfg_we || steer_we || error_event;
+
+  mfr_clock_gate u_parser_gate (
+    .clk(clk),
+    .enable(beat_take || mbist_hold || strobe_active),
+    .test_enable(test_enable),
+    .gated_clk(parser_clk)
+  );
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= PARSE_HEADER;
     end else begin
@@ -221,25 +242,7 @@ module mfr_ingress
     end
   end
 
-  // packet address and tag
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address <= '0;
-      address_high <= 1'b0;
-      tag <= '0;
-    end else if (beat_take) begin
-      if (state == PARSE_HEADER) begin
-        address <= is_snapshot ? 13'd0 : beat_data[12:0];
-        address_high <= !is_snapshot && beat_data[23:13] != '0;
-        tag <= beat_user;
-      end else begin
-        address <= address + 13'd1;
-      end
-    end
-  end
-
-  // write strobes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_we <= 1'b0;
       snap_commit <= 1'b0;
@@ -254,6 +257,43 @@ module mfr_ingress
       cfg_we <= write_config_next;
       steer_we <= write_steering_next;
       error_event <= error_next;
+    end
+  end
+
+  // packet address, and the header's tag and range flag
+  assign in_header = state == PARSE_HEADER;
+
+  mfr_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(beat_take),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (in_header) begin
+      address <= is_snapshot ? 13'd0 : beat_data[12:0];
+    end else begin
+      address <= address + 13'd1;
+    end
+  end
+
+  mfr_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(beat_take && in_header),
+    .test_enable(test_enable),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_high <= 1'b0;
+      tag <= '0;
+    end else begin
+      address_high <= !is_snapshot && beat_data[23:13] != '0;
+      tag <= beat_user;
     end
   end
 
@@ -274,11 +314,18 @@ module mfr_ingress
   assign snap_start = start_next;
 
   // write address and data
-  always_ff @(posedge clk or negedge rst_n) begin
+  mfr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(beat_take && !in_header),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
       write_data <= '0;
-    end else if (beat_take && state != PARSE_HEADER) begin
+    end else begin
       write_address <= address;
       if (state == PARSE_SNAPSHOT) begin
         write_data <= {tag, beat_data[27:16], beat_data[11:0]};
@@ -298,14 +345,23 @@ module mfr_ingress
   // steering load progress
   // Only a write to the next expected address advances the count, so the table
   // counts as loaded after one ascending pass over every word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_step = steer_we && steer_addr == load_address;
+
+  mfr_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(mbist_hold || load_step),
+    .test_enable(test_enable),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_address <= '0;
       table_loaded <= 1'b0;
     end else if (mbist_hold) begin
       load_address <= '0;
       table_loaded <= 1'b0;
-    end else if (steer_we && steer_addr == load_address) begin
+    end else begin
       load_address <= load_address + 13'd1;
       table_loaded <= load_address == STEER_END - 13'd1;
     end

@@ -3,6 +3,7 @@ module mfr_magnitude
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic flush,
 
   // lanes, at most one done in a cycle
@@ -26,6 +27,10 @@ module mfr_magnitude
   logic [ROOT_W-1:0] root_q;
   logic [POWER_W-1:0] square_i;
   logic [POWER_W-1:0] square_q;
+  logic any_done;
+  logic root_clk;
+  logic square_clk;
+  logic power_clk;
 
   always_comb begin
     pick_i = '0;
@@ -47,18 +52,43 @@ module mfr_magnitude
     lane_done != '0 && !$isunknown({pick_i, pick_q}) |-> abs_i[ACC_W-1:ROOT_W] == '0 && abs_q[ACC_W-1:ROOT_W] == '0
   );
 
+  assign any_done = lane_done != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else if (flush) begin
       valid <= '0;
     end else begin
-      valid <= {valid[1:0], lane_done != '0};
+      valid <= {valid[1:0], any_done};
     end
   end
 
+  // Each stage is clocked only when its input is valid. The select takes the
+  // lanes' done flags straight from their registers across the die.
+  mfr_clock_gate u_root_gate (
+    .clk(clk),
+    .enable(any_done),
+    .test_enable(test_enable),
+    .gated_clk(root_clk)
+  );
+
+  mfr_clock_gate u_square_gate (
+    .clk(clk),
+    .enable(valid[0]),
+    .test_enable(test_enable),
+    .gated_clk(square_clk)
+  );
+
+  mfr_clock_gate u_power_gate (
+    .clk(clk),
+    .enable(valid[1]),
+    .test_enable(test_enable),
+    .gated_clk(power_clk)
+  );
+
   // select and absolute value
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_i <= '0;
       root_q <= '0;
@@ -69,7 +99,7 @@ module mfr_magnitude
   end
 
   // squares
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_i <= '0;
       square_q <= '0;
@@ -80,7 +110,7 @@ module mfr_magnitude
   end
 
   // sum
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       power <= '0;
     end else begin

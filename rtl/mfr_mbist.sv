@@ -3,6 +3,7 @@ module mfr_mbist
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic test_mode,
 
   // TAP handshake
@@ -67,6 +68,11 @@ module mfr_mbist
   logic [8:0] bus_addr;
   logic bus_value;
   logic bus_clear;
+  logic access_next;
+  logic run_request;
+  logic [1:0] access_history;
+  logic collar_enable;
+  logic controller_clk;
 
   mfr_sync u_request_sync (
     .clk(clk),
@@ -75,11 +81,21 @@ module mfr_mbist
     .q(request_sync)
   );
 
+  // Every register but the synchronizer is clocked only out of IDLE, while a
+  // request is seen, or until the arm is set after a core reset. In IDLE they
+  // all hold already, and the BIST enable has settled two edges after reset.
+  mfr_clock_gate u_controller_gate (
+    .clk(clk),
+    .enable(state != IDLE || request_sync || !armed),
+    .test_enable(test_enable),
+    .gated_clk(controller_clk)
+  );
+
   // request seen low since reset
   // the synchronizer resets to 0, so its output is taken only from the third
   // edge after the release, when it holds a request sampled after the reset.
   // a request that is high at the release is then ignored until it falls
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_filled <= 1'b0;
       armed <= 1'b0;
@@ -102,7 +118,9 @@ module mfr_mbist
   assign first_address_next = element == 3'd2 || element == 3'd3 ? LAST_ADDRESS : '0;
 
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign run_request = request_sync && armed;
+
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
@@ -116,7 +134,7 @@ module mfr_mbist
       bus_clear <= 1'b0;
       case (state)
         IDLE: begin
-          if (request_sync && armed) begin
+          if (run_request) begin
             state <= ENTER;
             step <= '0;
             hold <= 1'b1;
@@ -188,7 +206,7 @@ module mfr_mbist
   end
 
   // March C- address generator
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= '0;
       element <= '0;
@@ -217,7 +235,9 @@ module mfr_mbist
   end
 
   // bus registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign access_next = state == RUN && request_sync;
+
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_group <= '0;
       bus_men <= 1'b0;
@@ -225,7 +245,7 @@ module mfr_mbist
       bus_ren <= 1'b0;
       bus_addr <= '0;
       bus_value <= 1'b0;
-    end else if (state == RUN && request_sync) begin
+    end else if (access_next) begin
       bus_group <= group;
       bus_men <= 1'b1;
       bus_wen <= !read_phase;
@@ -239,11 +259,24 @@ module mfr_mbist
     end
   end
 
+  // collar clock enable
+  // It is high while the bus carries an access or the clear, and for three
+  // edges after the last access, by which the collar's last compare is done.
+  always_ff @(posedge controller_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_history <= '0;
+      collar_enable <= 1'b0;
+    end else begin
+      access_history <= {access_history[0], bus_men};
+      collar_enable <= access_next || bus_men || access_history != '0 || (state == IDLE && run_request);
+    end
+  end
+
   // bist enable
   // bist_en and bist_en_keep have no asynchronous reset on purpose. a core
   // reset clears bist_on at once and bist_en follows on the second clk edge,
   // after the collars have held the memory enables low for a full cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_of_reset <= 1'b0;
     end else begin
@@ -251,7 +284,7 @@ module mfr_mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     bist_en_keep <= bist_on;
     bist_en <= bist_on || (bist_en_keep && !out_of_reset);
   end
@@ -269,6 +302,7 @@ module mfr_mbist
     bist.check = bus_ren;
     bist.expect_data = bus_value;
     bist.clear = bus_clear;
+    bist.collar_enable = collar_enable;
   end
 
 endmodule

@@ -70,6 +70,7 @@ package mfr_pkg;
     logic check;
     logic expect_data;
     logic clear;
+    logic collar_enable;
   } mbist_bus_t;
 
   // bank that lane serves in a round, and the lanes that can read a bank

@@ -3,6 +3,7 @@ module mfr_result_fifo
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic flush,
 
   input  logic seq_start,
@@ -34,6 +35,7 @@ module mfr_result_fifo
   logic load;
   result_t head;
   result_t out_entry;
+  logic [DEPTH-1:0] entry_clk;
 
   // credits
   // A credit is held from seq_start until its result leaves the queue for the
@@ -69,14 +71,32 @@ module mfr_result_fifo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entries[i] <= '0;
-      end
       write_pointer <= '0;
     end else if (push) begin
-      entries[write_pointer] <= result;
       write_pointer <= write_pointer + 2'd1;
     end
+  end
+
+  // each entry is clocked only by the write into it
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    mfr_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && write_pointer == 2'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk[i])
+    );
+
+    result_t entry;
+
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= result;
+      end
+    end
+
+    assign entries[i] = entry;
   end
 
   // m_axis_tready comes late and goes straight to the load enable and the read side

@@ -3,6 +3,7 @@ module mfr_sequencer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic flush,
 
   // snapshot buffer
@@ -38,6 +39,7 @@ module mfr_sequencer
   logic [4:0] channel;
   logic last_read;
   logic [1:0] tag_pending;
+  logic tag_clk;
 
   // lane stagger chain
   logic [LANES-1:0] stage_active;
@@ -79,7 +81,6 @@ module mfr_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_pending <= '0;
-      snapshot_tag <= '0;
       snapshot_not_loaded <= 1'b0;
       snapshot_error <= 1'b0;
     end else begin
@@ -88,9 +89,21 @@ module mfr_sequencer
         snapshot_not_loaded <= !table_loaded;
         snapshot_error <= drain_error;
       end
-      if (tag_pending[1] && !flush) begin
-        snapshot_tag <= rd_tag;
-      end
+    end
+  end
+
+  mfr_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(tag_pending[1] && !flush),
+    .test_enable(test_enable),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_tag <= '0;
+    end else begin
+      snapshot_tag <= rd_tag;
     end
   end
 

@@ -3,6 +3,7 @@ module mfr_snapshot_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic flush,
 
   input  logic snap_start,
@@ -49,8 +50,12 @@ module mfr_snapshot_buffer
   logic [8:0] bank_addr [2];
   logic [31:0] bank_dout [2];
   logic [31:0] capture [2];
+  logic [1:0] bank_read;
+  logic [1:0] capture_clk;
   logic read_bank_1;
   logic read_bank_2;
+  logic counts_clk;
+  logic flags_clk;
 
   // swap rule
   assign drain_empty = !busy && drain_left == 5'd0;
@@ -73,8 +78,15 @@ module mfr_snapshot_buffer
     end
   end
 
-  // bank roles and counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  // bank roles and counts, clocked at the events that move them
+  mfr_clock_gate u_counts_gate (
+    .clk(clk),
+    .enable(flush || swap || snap_start || snap_commit || snap_abort || seq_start || last_read),
+    .test_enable(test_enable),
+    .gated_clk(counts_clk)
+  );
+
+  always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_bank <= 1'b0;
       fill_count <= '0;
@@ -107,10 +119,17 @@ module mfr_snapshot_buffer
   end
 
   // ingress error flag of each slot, taken at commit
-  always_ff @(posedge clk or negedge rst_n) begin
+  mfr_clock_gate u_flags_gate (
+    .clk(clk),
+    .enable(snap_commit),
+    .test_enable(test_enable),
+    .gated_clk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_error <= '0;
-    end else if (snap_commit) begin
+    end else begin
       slot_error[fill_bank][fill_count[3:0]] <= snap_error;
     end
   end
@@ -139,6 +158,7 @@ module mfr_snapshot_buffer
   ) u_sram_0 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
     .ren(bank_ren[0]),
@@ -154,6 +174,7 @@ module mfr_snapshot_buffer
   ) u_sram_1 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
     .ren(bank_ren[1]),
@@ -165,16 +186,35 @@ module mfr_snapshot_buffer
   );
 
   // read data capture
-  // Both capture registers load every cycle without an enable, because the
-  // path from the macro output leaves no room for a load mux.
+  // Each capture register is clocked only in the cycle after a read of its
+  // bank, because the path from the macro output leaves no room for a load mux.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture[0] <= '0;
-      capture[1] <= '0;
+      bank_read <= '0;
     end else begin
-      capture[0] <= bank_dout[0];
-      capture[1] <= bank_dout[1];
+      bank_read <= bank_men & bank_ren;
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_capture
+    mfr_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(bank_read[b]),
+      .test_enable(test_enable),
+      .gated_clk(capture_clk[b])
+    );
+
+    logic [31:0] data;
+
+    always_ff @(posedge capture_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= bank_dout[b];
+      end
+    end
+
+    assign capture[b] = data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module mfr_sram
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // functional port
   input  logic men,
@@ -35,11 +36,22 @@ module mfr_sram
   logic mismatch;
   logic macro_men;
   logic macro_bist_men;
+  logic collar_clk;
+  logic read_clk;
 
   assign selected = bist.group == GROUP[1:0];
 
+  // The collar is clocked while the BIST bus is active and for three edges
+  // after it, so every collar register holds its idle value when the gate closes.
+  mfr_clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(bist.collar_enable),
+    .test_enable(test_enable),
+    .gated_clk(collar_clk)
+  );
+
   // collar registers, next to the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -61,7 +73,7 @@ module mfr_sram
 
   // the macro's access time leaves no room for the compare, so read data is
   // registered first and compared a cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read <= 1'b0;
       expect_read <= 1'b0;
@@ -75,17 +87,25 @@ module mfr_sram
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read register, loaded after each compared BIST read
+  mfr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(check_read),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (check_read) begin
+    end else begin
       read_data <= dout;
     end
   end
 
   assign mismatch = read_data != {32{expect_data}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist.clear) begin

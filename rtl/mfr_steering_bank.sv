@@ -7,6 +7,7 @@ module mfr_steering_bank
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic flush,
 
   // steering table load
@@ -34,6 +35,7 @@ module mfr_steering_bank
   logic [31:0] dout;
   logic [31:0] capture;
   logic [1:0] read_delay;
+  logic capture_clk;
 
   assign write = steer_we && steer_addr[12:9] == 4'(BANK);
 
@@ -63,6 +65,7 @@ module mfr_steering_bank
   ) u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .men(men),
     .wen(write),
     .ren(read),
@@ -73,9 +76,16 @@ module mfr_steering_bank
     .bist_fail(bist_fail)
   );
 
-  // the capture register has no enable, so DOUT goes straight to its D pin
-  // it still holds each read for two cycles because the macro keeps DOUT until the next read
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The capture register is clocked only in the cycle after a read, and DOUT
+  // still goes straight to its D pin. It holds each read for two cycles.
+  mfr_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_delay[0]),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else begin

@@ -91,6 +91,7 @@ module passaic_mfr
   mfr_ingress u_ingress (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
@@ -120,6 +121,7 @@ module passaic_mfr
   mfr_config u_config (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
@@ -131,6 +133,7 @@ module passaic_mfr
   mfr_snapshot_buffer u_snapshot_buffer (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .flush(mbist_hold),
     .snap_start(snap_start),
     .snap_we(snap_we),
@@ -179,6 +182,7 @@ module passaic_mfr
   mfr_result_fifo u_result_fifo (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .flush(mbist_hold),
     .seq_start(seq_start),
     .credit_ok(credit_ok),
@@ -197,6 +201,7 @@ module passaic_mfr
   mfr_mbist u_mbist (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .test_mode(test_mode),
     .request(mbist_request),
     .done(mbist_done),

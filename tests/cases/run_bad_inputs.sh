@@ -107,6 +107,10 @@ expect 2 "power_split power table cut inside a line" $split $cases/power_split_t
 expect 1 "power_split power table short of the report's total" $split $cases/power_split_short.tsv
 expect 2 "power_split report without clock_power_mw" python3 scripts/power_split.py $cases/power_split_no_figure.json $cases/power_split_good.tsv
 
+# the gate activity test with the collar gate of bank 3 held open
+expect 1 "gate_activity with a collar gate held open" \
+  tests/gate_activity/run.sh --work build/tests/gate_activity/bad --bad open=u_engine.gen_bank[3].u_bank.u_sram.u_collar_gate rtl
+
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
 
