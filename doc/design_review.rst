@@ -4,8 +4,8 @@ Passaic-MFR design review
 
 Every finding below was shown by a concrete case worked through the design.
 R1 to R11 were found on the first architecture, S1 to S6 on the revised
-one, G1 on the 125 MHz speed grade and E1 to E3 on the functional ECO of
-release 1.2. Each fix is part of the
+one, G1 on the 125 MHz speed grade, E1 to E3 on the functional ECO of
+release 1.2 and P1 to P3 on the power recovery of release 1.3. Each fix is part of the
 specification, and each finding has a test or run that fails if the fault
 comes back.
 
@@ -247,6 +247,45 @@ the following.
        the status only after that run's done.
      - ``test=powerup``, which reads the status only after its own run; the
        procedure in the integration notes, section MBIST
+   * - P1
+     - A gate enable stuck at 1 on a group that had no enable of its own
+       loads the group on every edge, exactly as release 1.2 did, so the
+       locked testbench passes. This holds for the steering and snapshot
+       capture registers, the MBIST collars and compare registers and the
+       magnitude stages.
+     - high
+     - The specification lists these gates as power-only (section Clock
+       gating) and no longer claims that the testbench sees them. A test of
+       the project's own counts each gate's enabled edges in the sustained
+       workload against the reads, valid cycles and writes that should open
+       it.
+     - ``tests/gate_activity``, which fails with the collar gate of bank 3
+       held open (a case of ``tests/cases/run_bad_inputs.sh``); the
+       surviving mutants of the release run argued against the list
+   * - P2
+     - The estimate counted savings that cannot occur, and in this RTL the
+       read registers that the plan counted as busy (``read_data``) already
+       loaded only on BIST compares, while the capture registers, which the
+       plan took for load-enable registers, had no enable.
+     - medium
+     - The saving was recomputed per group from release 1.2's per-instance
+       power and the measured duty (run r17). Without the capture registers,
+       read registers, collars and magnitude stages the saving is about
+       3.6 mW at 125 MHz (6.9%), so the 10% goal rests on power-only gates,
+       which only the gate activity test guards.
+     - the split by group before and after at both grades in the release
+       record; sign-off's ``power_mw`` goal
+   * - P3
+     - With the argmax compare registered, a maximum of 10 followed by 3 on
+       the next cycle loads 3 and loses 10. With the ``m_axis`` output
+       register's load registered, a beat is presented again after it was
+       taken.
+     - medium
+     - The argmax gates take the compare itself as their enable, timed by
+       the gating check. The ``s_axis`` input register and the ``m_axis``
+       output register stay on ungated leaves with their load enables.
+     - the locked testbench at both grades on the RTL and the netlists;
+       sign-off's gating slack
 
 It was also claimed that each ECO configuration needs a locked limits file
 of its own name. Sign-off's lock check was run on such a configuration to
@@ -276,3 +315,11 @@ which ignores a request that is high when the core reset is released.
   The TAP's stimulus falls differently against ``clk`` at the shorter
   period. Branch coverage at 8.0 ns is 99.72%.
 
+* A core reset one or two ``tck`` cycles after MBIST done clears the pass
+  bits before the TAP takes its copy, so the status then reads done with
+  every macro failing. The testbench accepts this, since it is no false
+  pass, but a service tool sees a failed run.
+* Of the power recovery, only the part on the gates that the specification
+  lists as functional (section Clock gating) is seen by the testbench; by
+  run r17's estimate it is under 3.6 mW at 125 MHz. The rest rests on gates
+  that only the gate activity test can see stuck open.

@@ -357,6 +357,189 @@ undefined, and section TAP gives what that means for MBIST.
 The outcome of each reset at the ports, alone and together, is given in the
 interface specification, section Resets.
 
+Clock gating
+============
+
+Besides the six lane gates, 64 clock gates clock the register groups that are
+idle for most of the workload. Each is an ``mfr_clock_gate`` (kit cell
+``sg13g2_slgcp_1``) in the unit that holds its group, one for each group in
+each unit instance. The cell carries a ``keep`` attribute, so synthesis never
+merges two gates with equal inputs. A gate's enable is its group's load
+condition, and the registers behind it have no enable of their own. They load
+on every edge that the gate passes and keep their asynchronous reset. Every
+gate takes ``scan_en`` as its test enable, as the lane gates do, so scan shift
+clocks every register.
+
+The input register and skid buffer on ``s_axis``, the ``m_axis`` output
+register of the result FIFO, the TAP on ``tck``, the lanes and groups of fewer
+than about eight flip-flops stay on the ungated clock with their load
+enables. The ``m_axis`` output register loads on a condition that includes
+``m_axis_tready`` in the same cycle, and a gate driven from a registered copy
+of that condition would present a beat twice.
+
+==========================================================  =====  =========================  =====  ==========
+Gate (b = 0 to 11, i = 0 to 3, k = 0 and 1)                 Count  Group                      Flops  Stuck open
+==========================================================  =====  =========================  =====  ==========
+``u_engine.gen_bank[b].u_bank.u_capture_gate``              12     steering capture           32     power-only
+``u_engine.gen_bank[b].u_bank.u_sram.u_read_gate``          12     macro read register        32     power-only
+``u_snapshot_buffer.u_sram_k.u_read_gate``                  2      macro read register        32     power-only
+``u_engine.gen_bank[b].u_bank.u_sram.u_collar_gate``        12     MBIST collar               20     power-only
+``u_snapshot_buffer.u_sram_k.u_collar_gate``                2      MBIST collar               20     power-only
+``u_snapshot_buffer.gen_capture[k].u_capture_gate``         2      snapshot capture           32     power-only
+``u_snapshot_buffer.u_flags_gate``                          1      slot flags                 32     functional
+``u_snapshot_buffer.u_counts_gate``                         1      bank roles and counts      17     power-only
+``u_engine.u_sequencer.u_tag_gate``                         1      snapshot tag               8      power-only
+``u_engine.u_magnitude.u_root_gate``                        1      magnitude select           50     power-only
+``u_engine.u_magnitude.u_square_gate``                      1      magnitude squares          98     power-only
+``u_engine.u_magnitude.u_power_gate``                       1      magnitude sum              49     power-only
+``u_engine.u_argmax.u_position_gate``                       1      argmax position            18     functional
+``u_engine.u_argmax.u_maximum_gate``                        1      argmax maximum             50     functional
+``u_engine.u_argmax.u_index_gate``                          1      argmax index               9      functional
+``u_engine.u_argmax.u_fields_gate``                         1      argmax snapshot fields     10     functional
+``u_result_fifo.gen_entry[i].u_entry_gate``                 4      result FIFO entry          70     functional
+``u_ingress.u_parser_gate``                                 1      parser state and strobes   9      power-only
+``u_ingress.u_address_gate``                                1      packet address             13     functional
+``u_ingress.u_header_gate``                                 1      header tag and range flag  9      functional
+``u_ingress.u_write_gate``                                  1      write address and data     45     power-only
+``u_ingress.u_load_gate``                                   1      table load progress        14     functional
+``u_config.u_low_gate``                                     1      threshold low              32     functional
+``u_config.u_high_gate``                                    1      threshold high             17     functional
+``u_mbist.u_controller_gate``                               1      MBIST controller           63     power-only
+==========================================================  =====  =========================  =====  ==========
+
+The flop count is per gate, and the 64 gates clock 1,999 flip-flops in all.
+The last column says whether a gate whose enable is stuck at 1 changes the
+ports (functional) or only the power (power-only).
+
+Enables
+-------
+
+===========================  ======================================================================
+Group                        Enable
+===========================  ======================================================================
+steering capture             ``read_delay[0]``, the cycle after a functional read of the bank
+macro read register          ``check_read``, the cycle after a BIST read that the collar compares
+MBIST collar                 ``bist.collar_enable`` from the MBIST controller
+snapshot capture             ``bank_read[b]``, the cycle after a functional read of bank b
+slot flags                   ``snap_commit``
+bank roles and counts        ``flush``, ``swap``, ``snap_start``, ``snap_commit``, ``snap_abort``,
+                             ``seq_start`` or ``last_read``
+snapshot tag                 ``tag_pending[1]`` and not ``flush``
+magnitude select             the ``done`` of any lane
+magnitude squares, sum       ``valid[0]``, ``valid[1]``
+argmax position              ``power_valid`` or ``flush``
+argmax maximum               ``power_valid``, not ``flush``, and the snapshot's first power or a
+                             power greater than the maximum
+argmax index                 the maximum's enable, or an equal power with a lower hypothesis
+argmax snapshot fields       ``power_valid``, not ``flush``, and the snapshot's first power
+result FIFO entry i          ``result_valid`` with the write pointer at i
+parser state and strobes     ``beat_take``, ``mbist_hold`` or a write strobe high
+packet address               ``beat_take``
+header tag and range flag    ``beat_take`` in ``PARSE_HEADER``
+write address and data       ``beat_take`` outside ``PARSE_HEADER``
+table load progress          ``mbist_hold``, or ``steer_we`` at the next expected address
+threshold low, high          ``cfg_we`` at address 0, at address 1
+MBIST controller             state not IDLE, synchronized request high, or ``armed`` low
+===========================  ======================================================================
+
+A gate's clock pin is ahead of its registers by the insertion delay of the
+subtree below it, about 1.5 ns, and its enable has that much less of the
+period than a register path. Most enables therefore come from a register of
+the unit or from one level of decode of such registers. These come from
+further away through logic, and sign-off's clock gating check times them:
+
+* magnitude select, from the ``done`` flip-flops of the six lanes across the
+  die through a six-input OR,
+* argmax maximum and index, which take the compare of the new power with the
+  maximum itself. A compare taken a cycle late would open the gate one edge
+  late. With a maximum of 5 and two lanes delivering 10 and then 3 on
+  consecutive cycles, the maximum would then load 3 instead of 10,
+* result FIFO entries, from argmax ``done`` and the MBIST hold,
+* the ingress gates, through ``beat_take``, which depends on the snapshot
+  buffer's swap rule, the sequencer's last read and the result FIFO's
+  outstanding count,
+* bank roles and counts, through ``snap_start`` from the parser and
+  ``seq_start`` from the sequencer.
+
+The collar enable is a register in ``u_mbist`` that reaches all 14 wrappers,
+as the rest of the BIST bus does. The MBIST hold (``flush``), also a register
+in ``u_mbist``, enters several enables with one gate of logic.
+
+Collar settling
+---------------
+
+``bist.collar_enable`` is high in every cycle in which the BIST bus carries
+an access (``bist.men``) or the clear, and in the three cycles after the last
+access. The collar registers reach their idle values in that time:
+
+=========================  ================================================================
+Edge after last access     Collar registers at their idle value
+=========================  ================================================================
+1                          ``bist_men``, ``bist_wen``, ``bist_ren``, ``check_next`` at 0,
+                           ``bist_addr``, ``bist_data``, ``expect_next`` at the bus value
+2                          ``check_read`` at 0, ``expect_read``
+3                          ``check`` at 0, ``expect_data``, and ``bist_fail`` after the last
+                           compare
+=========================  ================================================================
+
+The bus's address, group and data registers hold their last value after an
+access and change only together with an access, which opens the gate again.
+From the third edge on, every collar register therefore equals the value that
+it would load, and the closed gate changes nothing. A core reset clears the
+collar and the bus together. The gate activity test checks this at every
+closed edge of the 14 collars through the testbench's MBIST run.
+
+Values kept
+-----------
+
+Most gated groups load exactly where they loaded before, because the gate's
+enable is their old load condition. Three groups loaded on every edge and now
+keep a value where they used to load one that nothing read:
+
+===================  ====================================================================
+Group                Value kept
+===================  ====================================================================
+steering capture     the last functional read, after BIST reads of the macro and before
+                     the first read after a core reset. The lanes take a coefficient
+                     only two and three cycles after a functional read.
+snapshot capture     the last functional read, after BIST reads and while the bank is
+                     the fill bank. ``rd_data`` is used only two cycles after a read.
+                     ``x_broadcast`` is not gated and follows ``rd_data``, and lane 0
+                     takes it only in its valid cycles.
+magnitude stages     the last result, where they used to load the select of no lane (0)
+                     and its square and sum. Argmax reads ``power`` only with
+                     ``power_valid``.
+===================  ====================================================================
+
+Power-only gates
+----------------
+
+A stuck-open power-only gate either restores the clocking of release 1.2 or
+adds loads whose values nothing uses, so the testbench cannot see it at the
+ports. Its only effect is power. The gate activity test runs the workload and
+compares each gate's enabled edges in the peak window with the reads, valid
+cycles, writes and compares that should open it, and fails on any difference.
+
+==============================  ==============================================================
+Group                           Why a stuck-open gate is not seen at the ports
+==============================  ==============================================================
+macro read register             It loaded only after compared BIST reads, but the compare
+                                uses it only in the cycle after such a load, so added loads
+                                are never compared.
+MBIST collar                    It loaded on every edge in release 1.2, and the gate closes
+                                only when every register would load its own value.
+magnitude stages                They loaded on every edge in release 1.2.
+steering and snapshot capture   They loaded on every edge in release 1.2.
+MBIST controller, parser state  The enable covers every edge at which one of their registers
+and strobes, bank roles and     changes, and each keeps its own next-state terms, so an open
+counts                          gate loads the values they hold.
+snapshot tag                    Every word of a snapshot slot carries its tag in bits 31 to
+                                24, so whenever argmax takes the tag with a snapshot's first
+                                power, the read data already hold that snapshot's tag.
+write address and data          They are read only with a write strobe, in the cycle after a
+                                taken beat, and the added loads fall in cycles with none.
+==============================  ==============================================================
+
 Modes
 =====
 
