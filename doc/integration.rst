@@ -72,14 +72,14 @@ carry the block's own pulse-width and period checks.
 The port budgets count from the block's mean clock arrival at its own
 registers, so the chip's clock tree must clock the neighbours' interface
 registers at that time. The Liberty views give the block's clock-tree path
-for the balance. Sign-off measured these mean arrivals on the release 1.2
-layout in run r16, and they are the same in both grades:
+for the balance. Sign-off measured these mean arrivals on the release 1.3
+layout in run r19, and they are the same in both grades:
 
 =========  =========  =========  =========
 Clock      slow       typical    fast
 =========  =========  =========  =========
-``clk``    1.659 ns   1.038 ns   0.679 ns
-``tck``    0.400 ns   0.256 ns   0.170 ns
+``clk``    1.596 ns   1.003 ns   0.667 ns
+``tck``    0.753 ns   0.460 ns   0.294 ns
 =========  =========  =========  =========
 
 Resets
@@ -182,18 +182,19 @@ VDDARRAY is joined to VDD inside the block.
 
 The block's share of the static IR budget is 2% per rail at 1.25 times peak
 power, counted from these pins, in both grades. Sign-off drew this power
-at the typical corner on the release 1.2 layout in run r16:
+at the typical corner on the release 1.3 layout in run r19:
 
 ==========================  ==============  ==============
 Window                      115 MHz grade   125 MHz grade
 ==========================  ==============  ==============
-workload's peak             48.04 mW        52.23 mW
-MBIST                       not run         49.14 mW
+workload's peak             38.56 mW        41.92 mW
+MBIST                       not run         40.47 mW
 ==========================  ==============  ==============
 
 Dynamic power rises with the clock, so the drop is judged at the 125 MHz
-power, which covers 115 MHz. The project's drop check gave 0.74% on VDD and
-0.79% on VSS at 1.25 times the 125 MHz workload power. Release 1.1's layout
+power, which covers 115 MHz. The project's drop check gave 0.60% on VDD and
+0.65% on VSS at 1.25 times the 125 MHz workload power. Release 1.2's layout
+drew 48.04 mW and 52.23 mW (run r16). Release 1.1's layout
 drew 48.03 mW and 52.21 mW in the workload window (run r14). Release
 1.0's layout drew 47.81 mW (workload) and 45.07 mW (MBIST) at 115 MHz in
 run r11. The chip grid above the pins carries its own share, which the
@@ -238,9 +239,8 @@ Scan
 All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
 ``scan_out[i]``, balanced to within one flip-flop. The hand-off carries the
 chain list, ``scan_chains.txt``, with each chain's flip-flops in shift order.
-In release 1.2 chains 0, 3 and 4 hold 469 flip-flops and the others 468; the
-ECO put its two new flip-flops into chains 3 and 4 (release 1.0 and 1.1 had
-469 in chain 0 only). The chains are stitched after
+In release 1.3 every chain holds 469 flip-flops (3,752 in all). Release 1.2
+had 469 in chains 0, 3 and 4 and 468 in the others. The chains are stitched after
 placement, so the RTL has none: there ``scan_in`` is unused and ``scan_out``
 is tied to 0, and scan must be simulated on the final netlist. The hand-off contains no test patterns.
 

@@ -8,6 +8,73 @@ SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
 figures are those of its release run, which builds the layout and signs it
 off from that commit.
 
+Release 1.3
+===========
+
+Release 1.3 draws less power in the peak workload: 38.56 mW at 115 MHz and
+41.92 mW at 125 MHz, against release 1.2's 48.04 and 52.23 mW. Register
+groups that are idle for most of the workload are clocked through clock
+gates. Function at the ports, registers, timing budgets and every count in
+``clk`` cycles are those of release 1.2, at both grades, and so are the
+outline, the macro places, the supply grid and the pins.
+
+Changes
+-------
+
+* 64 clock gates besides the six lane gates, one for each idle register
+  group in each unit instance (specification, section Clock gating): the
+  steering and snapshot capture registers, the SRAM read registers, the
+  MBIST collars, the magnitude stages, the argmax (enabled by its own
+  compare), the result FIFO entries, the ingress, the configuration, the
+  MBIST controller and the slot flags. Registers behind a gate have no
+  enable of their own. The ``s_axis`` input register and the ``m_axis``
+  output register stay ungated. Every gate's test enable is ``scan_en``.
+* Three groups that loaded on every edge now keep their value where nothing
+  read it: the steering and snapshot capture registers and the magnitude
+  stages (specification, section Clock gating, Values kept).
+* The request arm of release 1.2 is part of the RTL, and its testbench and
+  netlist-test changes are part of ``tb/`` and ``tests/``. The ECO stage and
+  its configurations are gone; sign-off runs under
+  ``signoff/passaic_mfr.toml`` and ``signoff/passaic_mfr_125.toml``.
+* A new layout from the RTL. The clock tree stage places a copy of each gate
+  at every cluster of at most 48 of its registers (163 gates in the tree),
+  and clocks each SRAM from the ungated net nearest in time to its capture
+  registers. The closing ECO repairs hold with a 0.07 ns margin, measured as
+  the largest gap between the flow's extraction and sign-off's at the fast
+  corner, in place of 0.15 ns, and buffers SRAM input nets that come near
+  the macro's slew limit.
+* The scan chains hold 469 flip-flops each (3,752 in all).
+* A gate activity test (``tests/gate_activity``) counts each gate's enabled
+  edges in the workload against the events that should open it, and fails
+  on a gate held open. It guards the power-only gates, which the testbench
+  cannot see stuck open.
+
+Results
+-------
+
+Release 1.3 is commit 976b15f. Its figures are from release run r19, which
+cloned that commit into a new folder and ran ``make signoff`` there with an
+empty build folder in 1 h 46 min. Both configurations gave ``SIGNOFF
+PASS`` on 30 checks with every goal met, and the own checks passed.
+
+================================  ==========================  ====================  ====================
+Figure                            Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+workload power (typical)          43.2 and 47.0 mW at most    38.56 mW              41.92 mW
+cell area                         504,672 um2 at most         494,767 um2           494,767 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.032 ns             +0.337 ns
+hold slack, fast corner           at least 0                  +0.108 ns             +0.108 ns
+MBIST window power (typical)      none                        not run               40.47 mW
+static IR drop at 1.25 x peak     2% per rail                 within 125 MHz's      0.60% VDD, 0.65% VSS
+lines and branches covered        90%                         100%, 100%            100%, 99.72%
+mutants caught                    85% all, 70% control        28/30, 18/20          28/30, 18/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+Hold fell from +0.124 to +0.108 ns with the smaller hold margin. Clock
+insertion is 1.596 ns and skew 0.349 ns by sign-off, and 1.931 and
+0.495 ns by the project's check, which counts the SRAM clock pins.
+
 Release 1.2
 ===========
 

@@ -708,8 +708,8 @@ One arm flip-flop behind a request synchronizer that resets to 1 would
 implement the same rule. It was not used because a synchronizer reset to 1
 holds the inverted value in its reset flip-flops and changes every cone that
 reads the request, whereas the two flip-flops leave the synchronizer and its
-cones as they were. Release 1.2 is made as an ECO on release 1.1's routed
-layout, so every changed cone is a change to that layout.
+cones as they were. Release 1.2 was made as an ECO on release 1.1's routed
+layout, where every changed cone was a change to that layout.
 
 A core reset during a run, with the request still high, ends the run as any
 core reset does. The hold falls and the macros return to functional mode as

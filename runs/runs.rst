@@ -25,6 +25,9 @@ r13  89b5b8c  sign-off, 8.0 ns      +0.242   0    +0.125  123       n/a  504,361
 r14  37fc3f6  release, clean, PASS  +0.242   0    +0.125  123       0    504,361  r14_release_1_1.rst
 r15  b5045c4  ECO, sign-off, PASS   +0.242   0    +0.124  n/a       0    504,672  r15_functional_eco.rst
 r16  8b7fd1c  release, clean, PASS  +0.242   0    +0.124  n/a       0    504,672  r16_release_1_2.rst
+r17  c0ec598  power split of 1.2    n/a      n/a  n/a     n/a       n/a  n/a      r17_power_split.rst
+r18  d0e75bc  power and timing      +0.337   0    +0.108  n/a       0    494,767  r18_clock_gating.rst
+r19  976b15f  release, clean, PASS  +0.337   0    +0.108  n/a       0    494,767  r19_release_1_3.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
