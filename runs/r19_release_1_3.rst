@@ -100,9 +100,8 @@ coverage, 115 and 125 MHz       100/100, 100/99.72    100/100, 100/99.72
 mutants, all and control        30/30, 18/20          28/30, 18/20
 ==============================  ====================  ====================
 
-The electromigration ratio rose: with fewer hold buffers and leaf drivers
-the clock gates and their first tree stage draw their current at fewer
-points. It stays within the limit. The own clock check's skew includes the
+The electromigration ratio rose, for a reason not traced here, and stays
+within the limit. The own clock check's skew includes the
 SRAM clock pins, which the tree clocks ahead of their capture registers.
 
 Not checked
