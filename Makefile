@@ -23,7 +23,7 @@ CI_CHECKS_125 := lock,design,bench
 
 .DELETE_ON_ERROR:
 PHONY_EXTRA := mbist-window own-checks record
-.PHONY: $(PHONY_EXTRA) all synth floorplan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
+.PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 
@@ -80,23 +80,39 @@ $(STAMPS)/pdn: $(BUILD)/scan.odb FORCE
 $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(FLOW_ENV) ODB_FILE=$(BUILD)/scan.odb $(PNR) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
 
-$(STAMPS)/place: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
+# spare clusters: the grid, count and area from the floorplan's rows
+SPARE_PLAN := $(BUILD)/spare_plan.txt
+
+$(SPARE_PLAN): $(BUILD)/floorplan.odb scripts/spare_plan.py
+	python3 scripts/spare_plan.py $(BUILD)/floorplan.def $@.next > $(LOGS)/spare_plan.log 2>&1 || { cat $(LOGS)/spare_plan.log; exit 1; }
+	cat $(LOGS)/spare_plan.log
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+spare-plan: $(SPARE_PLAN)
+
+# every spare of the placed layout, in its place, with its ties, after each later stage
+CHECK_SPARES = python3 scripts/check_spares.py $(BUILD)/place.def
+
+$(STAMPS)/place: $(BUILD)/pdn.odb $(SPARE_PLAN) FORCE
+	$(call stamp,$(BUILD)/pdn.odb $(SPARE_PLAN) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 
 $(BUILD)/place.odb: $(STAMPS)/place
-	$(FLOW_ENV) ODB_FILE=$(BUILD)/pdn.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	$(FLOW_ENV) SPARE_PLAN=$(SPARE_PLAN) ODB_FILE=$(BUILD)/pdn.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	grep -E '^spares:' $(LOGS)/place.log
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
 	$(call stamp,$(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(FLOW_ENV) ODB_FILE=$(BUILD)/place.odb $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	$(CHECK_SPARES) $(BUILD)/cts.def
 
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	$(FLOW_ENV) ROUTE_THREADS=$(PNR_THREADS) ODB_FILE=$(BUILD)/cts.odb $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	$(CHECK_SPARES) $(BUILD)/route.def
 
 # The closing ECO repairs the routed database on its own extraction, so that a
 # clean checkout rebuilds it without an earlier sign-off run.
@@ -105,12 +121,14 @@ $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 
 $(BUILD)/eco/$(TOP).odb: $(STAMPS)/eco
 	$(FLOW_ENV) ROUTE_THREADS=$(PNR_THREADS) SIGNOFF_PARASITICS=$(BUILD)/no-signoff-parasitics ODB_FILE=$(BUILD)/route.odb $(PNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	$(CHECK_SPARES) $(BUILD)/eco/$(TOP).def
 
 $(STAMPS)/finish: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 
 $(BUILD)/final/$(TOP).odb: $(STAMPS)/finish
 	$(FLOW_ENV) ODB_FILE=$(BUILD)/eco/$(TOP).odb $(PNR) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -30 $(LOGS)/finish.log; exit 1; }
+	$(CHECK_SPARES) $(BUILD)/final/$(TOP).def
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	RESULTS_DIR=$(BUILD) $(PYTHON_EXE) flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
@@ -182,17 +200,19 @@ ci:
 	sh tb/probes.sh || failed="$$failed probes"; \
 	sh tests/cases/run_bad_inputs.sh || failed="$$failed bad_inputs"; \
 	tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
+	tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
 	if $(MAKE) --no-print-directory place; then \
 		$(MAKE) --no-print-directory equiv || failed="$$failed equivalence"; \
 		$(MAKE) --no-print-directory early || failed="$$failed early"; \
 		$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
 		sh tests/cases/floorplan_bad.sh || failed="$$failed floorplan_bad_input"; \
 		sh tests/cases/pins_bad.sh $(BUILD)/place.def || failed="$$failed pins_bad_input"; \
+		sh tests/cases/spares_bad.sh $(BUILD)/place.def || failed="$$failed spares_bad_input"; \
 	else \
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, placement, equivalence, early sign-off at both grades, floorplan and pins"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, placement, equivalence, early sign-off at both grades, floorplan, pins and spares"
 
 # The whole sign-off: both grades on the layout built at 8.0 ns, then the
 # project's own checks on the same layout.
@@ -230,8 +250,10 @@ own-checks: mbist-window
 	$(OWN_SOURCES)/tests/gate_tap/run.sh rtl || failed="$$failed gate_tap_rtl"; \
 	$(OWN_SOURCES)/tests/gate_tap/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_tap"; \
 	$(OWN_SOURCES)/tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
+	$(OWN_SOURCES)/tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
 	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
+	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def || failed="$$failed spares"; \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
 	python3 scripts/ir_check.py $(OWN_SIGNOFF_125) || failed="$$failed ir"; \
 	python3 scripts/em_check.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_SIGNOFF_125)/ir --mbist $(MBIST_OUT)/ir || failed="$$failed em"; \

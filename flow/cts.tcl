@@ -126,6 +126,7 @@ detailed_placement
 # late.
 set fanout_limit 8
 set cluster_size 6
+set max_skew 0.4
 
 # lane trees inside the lane region
 # The legalizer keeps every cell that is not a member out of a region, and the
@@ -201,7 +202,7 @@ puts "cts: $joined cells of the lane trees join the lane region"
 detailed_placement
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -clk_nets {clk tck}
+clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -max_skew $max_skew -clk_nets {clk tck}
 unset_dont_use $clock_dont_use
 
 # macros onto leaf nets of their capture registers
@@ -289,6 +290,7 @@ set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
 set default_lead 0.1
 set macro_lead [dict create u_snapshot_buffer.u_sram_0.u_macro 0.2 u_snapshot_buffer.u_sram_1.u_macro 0.2]
 set macro_tolerance 0.08
+set macro_tries 6
 set macro_buffer sg13g2_buf_4
 
 proc driver_arrival {net} {
@@ -321,24 +323,57 @@ dict for {inst pins} $macro_clock {
   # Hung on the nearest leaf, a macro could sit on a late branch and give up to
   # 0.4 ns of its read path to a capture register on an earlier one. Hung on
   # the earliest, it came a nanosecond ahead once its neighbours were gated.
+  # The driver's time alone misses the wire: a net 500 um away brought a macro
+  # 0.4 ns late, so the nearest few in time are tried and measured.
   lassign [pin_location [$inst findITerm A_CLK]] pin_x pin_y
   set lead [expr {[dict exists $macro_lead [plain_name $inst]] ? [dict get $macro_lead [plain_name $inst]] : $default_lead}]
   set target [expr {$capture_mean - $lead}]
   set chosen ""
+  set tried {}
   foreach reach [list $leaf_reach [expr {2 * $leaf_reach}] [expr {4 * $leaf_reach}]] {
+    set candidates {}
     foreach net [dict keys $free_nets] {
-      if {[sink_count $net] > $room || [llength [$net getBTerms]] > 0} {
+      if {[dict exists $tried $net] || [sink_count $net] > $room || [llength [$net getBTerms]] > 0} {
         continue
       }
       lassign [driver_arrival $net] x y arrival
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance <= $reach && ($chosen eq "" || abs($arrival - $target) < abs($best_arrival - $target))} {
-        set best_arrival $arrival
-        set best_distance $distance
-        set chosen $net
+      if {$distance <= $reach} {
+        lappend candidates [list [expr {abs($arrival - $target)}] $net $distance]
       }
     }
-    if {$chosen ne ""} {
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_tries - 1}]] {
+      lassign $candidate - net distance
+      dict set tried $net 1
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set before [lmap pin $others {get_property $pin arrival_max_rise}]
+      foreach pin $pins {
+        [$inst findITerm $pin] connect $net
+      }
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+      set pushed 0.0
+      foreach pin $others old $before {
+        set pushed [expr {max($pushed, [get_property $pin arrival_max_rise] - $old)}]
+      }
+      foreach pin $pins {
+        [$inst findITerm $pin] disconnect
+      }
+      set late [expr {max($arrival - $target, $pushed)}]
+      if {$chosen eq "" || ($late <= $macro_tolerance && ($best_late > $macro_tolerance || $arrival > $best_arrival))
+          || ($late > $macro_tolerance && $best_late > $macro_tolerance && $late < $best_late)} {
+        set chosen $net
+        set best_late $late
+        set best_arrival $arrival
+        set best_distance $distance
+      }
+    }
+    if {$chosen ne "" && $best_late <= $macro_tolerance} {
       break
     }
   }

@@ -14,7 +14,17 @@ buffer_ports
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# spare clusters
+# They are placed once, with the rest, and then held FIRM, because dont_touch
+# does not stop the legalizer of a later stage.
+source [file dirname [info script]]/spares.tcl
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 optimize_mirroring
 estimate_parasitics -placement
 

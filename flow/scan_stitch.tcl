@@ -32,7 +32,7 @@ proc snake {insts upward bin_height} {
 # scan flops by position, split into columns of equal count
 set keyed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend keyed [list [lindex [location $inst] 0] $inst]
   }
 }

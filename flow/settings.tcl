@@ -24,6 +24,9 @@ set clock_dont_use {sg13g2_buf_16 sg13g2_inv_16}
 # routing
 set signal_layers Metal1-Metal5
 
+# spare cells
+set spare_control_units {u_mbist u_tap u_engine.u_sequencer u_ingress u_engine.u_argmax u_result_fifo}
+
 # scan
 set scan_chains 8
 set sync_first_stage stage1

@@ -13,6 +13,9 @@ SRAM_LEF = (Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
             / "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef")
 UTILIZATION_TOLERANCE = 0.02
 FACING_ORIENT = {"N": "FS", "FS": "N"}
+SPARE_PREFIX = "spare_"
+TIE_LOW = "sg13g2_tielo"
+SPARE_FLOP_TIED_PINS = ("CLK", "D", "SCD", "SCE", "RESET_B")
 
 
 class Macro:
@@ -382,14 +385,20 @@ def check_chains(report, design, macros, settings):
     output_of = {name: next(pin for pin, data in macros[name].pins.items() if data["direction"] == "OUTPUT")
                  for name in passing}
 
-    def loads(net, pin):
+    walked = set()
+
+    def loads(net, pin, spares=False):
         found = []
         pending = [net]
         while pending:
-            for inst, inst_pin in design.nets.get(pending.pop(), []):
+            net = pending.pop()
+            walked.add(net)
+            for inst, inst_pin in design.nets.get(net, []):
                 if inst == "PIN":
                     if pin == "PIN":
                         found.append((inst_pin, None))
+                    continue
+                if inst.startswith(SPARE_PREFIX) and not spares:
                     continue
                 master = design.components[inst][0]
                 if master in passing and macros[master].pins[inst_pin]["direction"] == "INPUT":
@@ -398,7 +407,9 @@ def check_chains(report, design, macros, settings):
                     found.append((inst, inst_pin))
         return found
 
-    scan_flops = {name for name, (master, _) in design.components.items() if "SCD" in macros[master].pins}
+    # spare flops stay off the chains and are checked on their own
+    scan_flops = {name for name, (master, _) in design.components.items()
+                  if "SCD" in macros[master].pins and not name.startswith(SPARE_PREFIX)}
     count = int(settings["scan_chains"])
     stage = re.compile(r"(^|[./])" + re.escape(settings["sync_first_stage"]) + r"($|[$\[]|_reg)")
     lengths = []
@@ -427,6 +438,7 @@ def check_chains(report, design, macros, settings):
         if order and stage.search(order[-1]):
             problems.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
         lengths.append(len(order))
+    chain_nets = walked - {None}
     report.figure("scan_chains", len([length for length in lengths if length]), not problems and
                   all(lengths), f"{count} chains from scan_in to scan_out")
     for text in problems[:10]:
@@ -440,13 +452,44 @@ def check_chains(report, design, macros, settings):
         print(f"  {name} is on no chain")
 
     enables = [(name, pin) for name, (master, _) in design.components.items()
-               for pin in ("SCE",) if pin in macros[master].pins]
+               for pin in ("SCE",) if pin in macros[master].pins and not name.startswith(SPARE_PREFIX)]
     enabled = {connection for connection in loads(net_of.get(("PIN", "scan_en")), "SCE")}
     missing = [name for name, pin in enables if (name, pin) not in enabled]
     report.figure("scan_enable_pins", f"{len(enables) - len(missing)} of {len(enables)}", not missing,
                   "every SCE pin on scan_en")
     for name in missing[:5]:
         print(f"  {name}/SCE is not on scan_en")
+
+    check_spare_flops(report, design, macros, net_of, loads, chain_nets)
+
+
+def check_spare_flops(report, design, macros, net_of, loads, chain_nets):
+    def tied_low(net):
+        drivers = [(inst, pin) for inst, pin in design.nets.get(net, [])
+                   if inst == "PIN" or macros[design.components[inst][0]].pins[pin]["direction"] == "OUTPUT"]
+        return len(drivers) == 1 and drivers[0][0] != "PIN" and design.components[drivers[0][0]][0] == TIE_LOW
+
+    flops = sorted(name for name, (master, _) in design.components.items()
+                   if name.startswith(SPARE_PREFIX) and "SCD" in macros[master].pins)
+    problems = []
+    for name in flops:
+        scan_data = net_of.get((name, "SCD"))
+        if scan_data in chain_nets:
+            problems.append(f"{name}/SCD is on the chain net {scan_data}")
+        output = net_of.get((name, "Q"))
+        if output is not None:
+            fed = [inst for inst, _ in loads(output, "SCD", spares=True)]
+            fed += [port for port, _ in loads(output, "PIN") if port.startswith("scan_out")]
+            if fed:
+                problems.append(f"{name}/Q feeds {fed[0]}")
+        for pin in SPARE_FLOP_TIED_PINS:
+            if not tied_low(net_of.get((name, pin))):
+                problems.append(f"{name}/{pin} is on {net_of.get((name, pin)) or 'no net'}, not on a tie-low net")
+    clean = len(flops) - len({text.split("/")[0] for text in problems})
+    report.figure("spare_flops_off_chains_tied", f"{clean} of {len(flops)}", flops and not problems,
+                  f"every spare flop off the chains with {', '.join(SPARE_FLOP_TIED_PINS)} tied low")
+    for text in problems[:5]:
+        print(f"  {text}")
 
 
 def check_layers(report, design, settings):
