@@ -285,12 +285,13 @@ handoff:
 	grep -E '^views:|WARNING|ERROR' $(HANDOFF_WORK)/views_*.log | sed 's|^$(HANDOFF_WORK)/||' >> $(HANDOFF_LOG)
 	cp $(OWN_LAYOUT)/final/$(TOP).gds $(OWN_LAYOUT)/scan_chains.txt $(HANDOFF)/
 	python3 scripts/pin_table.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/pins.rst >> $(HANDOFF_LOG) 2>&1 || { tail -1 $(HANDOFF_LOG); exit 1; }
+	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/spares.csv --figures $(HANDOFF)/spares.rst >> $(HANDOFF_LOG) 2>&1 || { tail -3 $(HANDOFF_LOG); exit 1; }
 	tail -n +2 $(HANDOFF)/pins.rst > $(HANDOFF_WORK)/pins_layout.rst
 	tail -n +2 doc/pins.rst > $(HANDOFF_WORK)/pins_doc.rst
 	if cmp -s $(HANDOFF_WORK)/pins_layout.rst $(HANDOFF_WORK)/pins_doc.rst; then echo "pins: doc/pins.rst matches this layout"; \
 	else echo "pins: doc/pins.rst differs from this layout, write it again with scripts/pin_table.py"; fi >> $(HANDOFF_LOG)
 	python3 scripts/handoff_readback.py --pnr '$(PNR)' --work $(HANDOFF_WORK)/readback \
-		--def $(OWN_LAYOUT)/final/$(TOP).def --arrivals $(OWN_SIGNOFF)/report.json \
+		--def $(OWN_LAYOUT)/final/$(TOP).def --spares $(HANDOFF)/spares.csv --arrivals $(OWN_SIGNOFF)/report.json \
 		--lef $(HANDOFF)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v --gds $(HANDOFF)/$(TOP).gds \
 		$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(HANDOFF)/$(TOP)_$(corner).lib --spef $(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
 		$(foreach mode,func $(HANDOFF_TEST_MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) \

@@ -42,10 +42,12 @@ foreach inst [$block getInsts] {
 # so setup is repaired with a margin. The hold margin covers the difference
 # between this extraction and sign-off's at the fast corner: on release 1.2's
 # layout it was at most 0.055 ns at any endpoint within 0.25 ns of hold slack
-# (scripts/hold_gap.tcl run on both), so 0.07 ns is repaired. The 0.15 ns used
-# before came from no such measure and placed three times the buffers.
+# (scripts/hold_gap.tcl run on both), so 0.07 ns would do. With spares in the
+# rows, 0.07 ns left sign-off's fast corner at +0.074 ns on shift paths from
+# scan_in, below the +0.108 ns of the layout before them, so 0.11 ns is
+# repaired. The 0.15 ns used before placed three times the buffers.
 set setup_margin 0.3
-set hold_margin 0.07
+set hold_margin 0.11
 global_route -start_incremental
 
 # slew with a margin

@@ -46,9 +46,22 @@ if {[catch {
   }
   read_sdc [given_file SDC_FILE constraints/passaic_mfr.sdc]
   read_spef [given_file SPEF_FILE]
-  with_output_to_variable annotation { report_parasitic_annotation }
-  puts -nonewline $annotation
-  if {![regexp {Found 0 unannotated drivers} $annotation]} {
+  # outputs of unused spare cells are on no net, so they have nothing to annotate
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated 0
+  set spare_outputs 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s*$} $line -> pin]} {
+      incr unannotated
+      if {[string match spare_* $pin] && [get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL}} {
+        incr spare_outputs
+      }
+    }
+  }
+  puts "parasitics: $unannotated drivers unannotated, $spare_outputs of them unused spare outputs"
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> count] || $count != $unannotated
+      || $unannotated != $spare_outputs || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    puts -nonewline $annotation
     error "the parasitics leave nets unannotated"
   }
   set_propagated_clock [all_clocks]

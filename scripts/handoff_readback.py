@@ -1,4 +1,5 @@
 import argparse
+import csv
 import json
 import os
 import re
@@ -301,6 +302,55 @@ def wrapper_constraints(sdc_path, arrivals, corner, target):
     return len(kept), dropped, latency
 
 
+def def_spares(path):
+    """Spare gates and flops of a DEF: name to cell, x and y in um, orientation."""
+    units = None
+    spares = {}
+    pattern = re.compile(r"- (spare_\S+) (\S+) \+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
+    components = False
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = float(stripped.split()[3])
+            elif stripped.startswith("COMPONENTS"):
+                components = True
+            elif stripped.startswith("END COMPONENTS"):
+                components = False
+            elif components and stripped.startswith("- spare_"):
+                found = pattern.match(stripped)
+                if not found:
+                    raise Unreadable(f"DEF: unparsed spare line {stripped!r}")
+                name, cell, x, y, orientation = found.groups()
+                if "_tie_" not in name:
+                    spares[name] = (cell, int(x) / units, int(y) / units, orientation)
+    if not units:
+        raise Unreadable("DEF: no units")
+    return spares
+
+
+def check_spares(path, def_file):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or set(rows[0]) != {"name", "cell", "x_um", "y_um", "orientation", "cluster"}:
+        raise Unreadable(f"spare list {path}: no rows or other columns")
+    listed = {row["name"]: (row["cell"], float(row["x_um"]), float(row["y_um"]), row["orientation"]) for row in rows}
+    problems = [f"spare list: {row['name']} not in its cluster {row['cluster']}"
+                for row in rows if not row["name"].startswith(row["cluster"] + "_")]
+    placed = def_spares(def_file)
+    for name in sorted(set(placed) | set(listed)):
+        if name not in listed:
+            problems.append(f"spare list: {name} is in the DEF and not listed")
+        elif name not in placed:
+            problems.append(f"spare list: {name} is listed and not in the DEF")
+        else:
+            cell, x, y, orientation = listed[name]
+            found = placed[name]
+            if cell != found[0] or orientation != found[3] or abs(x - found[1]) > 0.001 or abs(y - found[2]) > 0.001:
+                problems.append(f"spare list: {name} listed as {listed[name]}, placed as {found}")
+    return problems, len(rows), len({row["cluster"] for row in rows})
+
+
 def pairs(values, option):
     result = {}
     for value in values or []:
@@ -323,6 +373,7 @@ def main():
     parser.add_argument("--sdc", action="append", help="MODE=FILE")
     parser.add_argument("--gds")
     parser.add_argument("--def", dest="def_file", help="final DEF, for the outline and the keep-out")
+    parser.add_argument("--spares", help="spare list, compared with the DEF")
     parser.add_argument("--arrivals", help="report.json of the sign-off run, for the mean clock arrivals")
     parser.add_argument("--map", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                     "platforms", "ihp-sg13g2", "sg13g2.map"))
@@ -340,7 +391,7 @@ def main():
         liberties = pairs(args.liberty, "--liberty")
         spefs = pairs(args.spef, "--spef")
         sdcs = pairs(args.sdc, "--sdc")
-        given = [args.lef, args.netlist, args.gds, args.def_file, args.arrivals, args.map, *args.kit_gds,
+        given = [args.lef, args.netlist, args.gds, args.def_file, args.spares, args.arrivals, args.map, *args.kit_gds,
                  *liberties.values(), *spefs.values(), *sdcs.values()]
         missing = [path for path in given if path and not os.path.isfile(path)]
         if missing:
@@ -439,6 +490,14 @@ def main():
                         f"and {dropped} lines on inner pins left out")
         if len({frozenset(summary.items()) for summary in arcs.values()}) > 1:
             problems.append("Liberty: the corners differ in which pins have which arcs")
+
+        if args.spares and args.def_file:
+            found, count, clusters = check_spares(args.spares, args.def_file)
+            problems += found
+            read.append(f"spare list {args.spares}: {count} spares in {clusters} clusters, each against the DEF's "
+                        "cell, place and orientation")
+        else:
+            not_read.append("spare list: not read (needs the list and the DEF)")
 
         if args.gds and outline:
             layer_order = [name for name, _ in read_table(os.path.join(args.work, "tech_layers.tsv"))] \

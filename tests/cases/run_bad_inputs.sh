@@ -43,6 +43,11 @@ expect 1 "clock_check skew of a buffer chain" env NETLIST_FILE=$cases/clock_chec
 expect 2 "clock_check parasitics missing" env NETLIST_FILE=$cases/clock_check_skew.v \
   SPEF_FILE=$cases/clock_check_missing.spef SDC_FILE=$cases/clock_check_skew.sdc \
   $openroad -exit -no_splash scripts/clock_check.tcl
+unannotated=$(mktemp)
+sed '/^\*D_NET d /,/^\*END/d' $cases/clock_check_skew.spef > "$unannotated"
+expect 2 "clock_check one net left out of the parasitics" env NETLIST_FILE=$cases/clock_check_skew.v \
+  SPEF_FILE="$unannotated" SDC_FILE=$cases/clock_check_skew.sdc \
+  $openroad -exit -no_splash scripts/clock_check.tcl
 
 # monitor ring
 density="python3 scripts/monitor_density.py"

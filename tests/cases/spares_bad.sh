@@ -88,6 +88,15 @@ expect 0 "spare list good" "spares in .* clusters written" $list "$placed" "$wor
 expect 1 "spare list without spare flops" "^no spare sg13g2_sdfrbpq_1 in the layout$" \
   $list "$work/no_flops.def" "$work/no_flops.csv"
 
+# the hand-off's read-back of the list, with one spare listed a site away
+sed '2s/^\([^,]*,[^,]*,\)\([0-9.]*\)/\1999.000/' "$work/spares.csv" > "$work/shifted.csv"
+readback="from handoff_readback import check_spares; import sys
+problems = check_spares(sys.argv[1], sys.argv[2])[0]
+print(*problems, sep='\\n')
+sys.exit(1 if problems else 0)"
+expect 0 "read-back of the list" "" env PYTHONPATH="$scripts" python3 -c "$readback" "$work/spares.csv" "$placed"
+expect 1 "read-back of a shifted list" "listed as" env PYTHONPATH="$scripts" python3 -c "$readback" "$work/shifted.csv" "$placed"
+
 if [ "$wrong" -ne 0 ]; then
   echo "spares_bad: some runs ended wrong"
   exit 1
