@@ -29,6 +29,7 @@ expect 1 "em_check cell supply pin over the limit" $em $cases/em_check_cell_over
 expect 1 "em_check via over the limit in the MBIST window" $em $cases/em_check_good --mbist $cases/em_check_mbist_over
 expect 2 "em_check current that is not a number" $em $cases/em_check_garbled
 expect 2 "em_check VSS currents missing" $em $cases/em_check_missing
+expect 0 "em_segments refuses its bad inputs" sh $cases/em_segments_bad.sh
 
 # static drop
 expect 0 "ir_check good" python3 scripts/ir_check.py $cases/ir_check_good
