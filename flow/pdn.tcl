@@ -59,6 +59,69 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# rails that stop just short of a TopMetal1 strap of their net
+# The rows end at the macro halos, and west of two tiles the VDD rails stop
+# 0.01 um before a strap that stands in the halo, so they get no via there
+# and are fed from the strap 78 um away. Such a rail is carried across the
+# strap and given the via stack of a full crossing.
+set tech [[ord::get_db] getTech]
+set metal1 [$tech findLayer Metal1]
+set top1 [$tech findLayer TopMetal1]
+set reach [dbu 1.0]
+set stack {}
+foreach cut {1_2 2_3 3_4 4_5 5_6} {
+  foreach via [$block getVias] {
+    if {[string match "via${cut}_[dbu $top1_width]_[dbu $rail_width]_*" [$via getName]]} {
+      lappend stack $via
+      break
+    }
+  }
+}
+if {[llength $stack] != 5} {
+  error "pdn: the via stack of a rail crossing a TopMetal1 strap was not found"
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top1} {
+        lappend straps $box
+      }
+    }
+  }
+  set extended 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal1 || [$box getWireShapeType] ne "FOLLOWPIN"} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach strap $straps {
+        if {$y < [$strap yMin] || $y > [$strap yMax]} {
+          continue
+        }
+        set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+        if {[$box xMax] < [$strap xMin] && [$box xMax] >= [$strap xMin] - $reach} {
+          set x1 [$box xMax]
+          set x2 [$strap xMax]
+        } elseif {[$box xMin] > [$strap xMax] && [$box xMin] <= [$strap xMax] + $reach} {
+          set x1 [$strap xMin]
+          set x2 [$box xMin]
+        } else {
+          continue
+        }
+        odb::dbSBox_create $swire $metal1 $x1 [$box yMin] $x2 [$box yMax] FOLLOWPIN
+        foreach via $stack {
+          odb::dbSBox_create $swire $via $centre $y STRIPE
+        }
+        incr extended
+      }
+    }
+  }
+  puts "pdn: $extended $net_name rails carried across a strap they stopped short of"
+}
+
 # supply pins on TopMetal2 at the north and south edges
 # Each pin is a stub outside the outermost TopMetal2 strap, tied by TopVia2 to
 # the nearest TopMetal1 strap of its net that reaches the edge, so it never
