@@ -186,13 +186,13 @@ check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 
 # CI: every step runs, and a failed one is named in the last line
+# The two sign-off runs take most of the time and read only the sources, so
+# they run beside the rest.
 ci:
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
 	$(SIGNOFF_125) --only $(CI_CHECKS_125) --out $(BUILD)/signoff/ci_125 > $(BUILD)/signoff/ci_125.log 2>&1 & grade=$$!; \
-	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed signoff"; \
-	wait $$grade || failed="$$failed signoff_125"; \
-	cat $(BUILD)/signoff/ci_125.log; \
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci > $(BUILD)/signoff/ci.log 2>&1 & main=$$!; \
 	python3 scripts/check_grades.py || failed="$$failed grades"; \
 	sh tests/cases/grades_bad.sh || failed="$$failed grades_bad_input"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
@@ -211,6 +211,10 @@ ci:
 	else \
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
+	wait $$main || failed="$$failed signoff"; \
+	cat $(BUILD)/signoff/ci.log; \
+	wait $$grade || failed="$$failed signoff_125"; \
+	cat $(BUILD)/signoff/ci_125.log; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, placement, equivalence, early sign-off at both grades, floorplan, pins and spares"
 
@@ -262,6 +266,32 @@ own-checks: mbist-window
 	python3 scripts/monitor_density.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_SIGNOFF_125)/power/instances.tsv || failed="$$failed monitor"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS on $(OWN_LAYOUT)"
+
+# metal-only ECO on the release layout, not part of the release's sign-off
+# The plan picks the spares and nets from the release's final DEF and writes
+# the trial's sign-off configuration from its template, goals included, before
+# the ECO runs. The ECO moves, adds and removes no cell and routes only the
+# changed nets; every other net keeps its wires. Its sign-off also runs the
+# bench, power and placement groups, so that every goal can be judged.
+METAL_ECO := $(BUILD)/metal_eco
+METAL_ECO_CONFIG := signoff/$(TOP)_trial.toml
+METAL_ECO_CHECKS := frozen,drc,lvs,equiv,timing,bench,power,placement,goals
+
+.PHONY: metal-eco metal-eco-signoff
+metal-eco: $(BUILD)/final/$(TOP).odb
+	rm -rf $(METAL_ECO)
+	mkdir -p $(METAL_ECO) $(LOGS)
+	python3 scripts/metal_eco_plan.py $(BUILD)/final/$(TOP).def $(METAL_ECO) \
+		--template $(METAL_ECO_CONFIG).in --config $(METAL_ECO_CONFIG)
+	$(FLOW_ENV) ROUTE_THREADS=$(PNR_THREADS) ODB_FILE=$(BUILD)/final/$(TOP).odb $(PNR) flow/metal_eco.tcl \
+		> $(LOGS)/metal_eco.log 2>&1 || { tail -20 $(LOGS)/metal_eco.log; exit 1; }
+	grep '^metal_eco:' $(LOGS)/metal_eco.log
+	python3 scripts/metal_eco_compare.py $(BUILD)/final/$(TOP).def $(METAL_ECO)/final/$(TOP).def \
+		--changed $(METAL_ECO)/changed_nets.txt --report $(METAL_ECO)/compare.tsv
+	RESULTS_DIR=$(METAL_ECO) $(PYTHON_EXE) flow/gds.py > $(LOGS)/metal_eco_gds.log 2>&1 || { tail -20 $(LOGS)/metal_eco_gds.log; exit 1; }
+
+metal-eco-signoff: metal-eco
+	signoff run $(METAL_ECO_CONFIG) -j 4 --only $(METAL_ECO_CHECKS) --out build/signoff/$(TOP)_trial
 
 # hand-off to chip integration
 # It builds nothing of the layout. The views are written from $(OWN_LAYOUT)/final,
