@@ -288,6 +288,7 @@ metal-eco: $(BUILD)/final/$(TOP).odb
 	grep '^metal_eco:' $(LOGS)/metal_eco.log
 	python3 scripts/metal_eco_compare.py $(BUILD)/final/$(TOP).def $(METAL_ECO)/final/$(TOP).def \
 		--changed $(METAL_ECO)/changed_nets.txt --report $(METAL_ECO)/compare.tsv
+	sh tests/cases/metal_eco_bad.sh $(BUILD)
 	RESULTS_DIR=$(METAL_ECO) $(PYTHON_EXE) flow/gds.py > $(LOGS)/metal_eco_gds.log 2>&1 || { tail -20 $(LOGS)/metal_eco_gds.log; exit 1; }
 
 metal-eco-signoff: metal-eco
