@@ -14,8 +14,14 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-SIGNOFF := signoff run $(CONFIG) -j 4
-SIGNOFF_125 := signoff run $(CONFIG_125) -j 4
+# A whole run goes alone on the machine with eight threads; CI runs two at
+# once with four each.
+SIGNOFF_JOBS := 8
+CI_JOBS := 4
+SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+SIGNOFF_125 := signoff run $(CONFIG_125) -j $(SIGNOFF_JOBS)
+CI_SIGNOFF := signoff run $(CONFIG) -j $(CI_JOBS)
+CI_SIGNOFF_125 := signoff run $(CONFIG_125) -j $(CI_JOBS)
 
 # checks that CI runs through sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -179,8 +185,8 @@ equiv: $(EQUIV_DIR)/passed
 
 # constraints and taps on the placed design
 early: $(BUILD)/place.odb
-	$(SIGNOFF) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
-	$(SIGNOFF_125) --early $(BUILD)/place.def --out $(BUILD)/signoff/early_125
+	$(CI_SIGNOFF) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
+	$(CI_SIGNOFF_125) --early $(BUILD)/place.def --out $(BUILD)/signoff/early_125
 
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
@@ -191,8 +197,8 @@ check-floorplan: $(BUILD)/place.odb
 ci:
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF_125) --only $(CI_CHECKS_125) --out $(BUILD)/signoff/ci_125 > $(BUILD)/signoff/ci_125.log 2>&1 & grade=$$!; \
-	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci > $(BUILD)/signoff/ci.log 2>&1 & main=$$!; \
+	$(CI_SIGNOFF_125) --only $(CI_CHECKS_125) --out $(BUILD)/signoff/ci_125 > $(BUILD)/signoff/ci_125.log 2>&1 & grade=$$!; \
+	$(CI_SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci > $(BUILD)/signoff/ci.log 2>&1 & main=$$!; \
 	python3 scripts/check_grades.py || failed="$$failed grades"; \
 	sh tests/cases/grades_bad.sh || failed="$$failed grades_bad_input"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
@@ -242,7 +248,7 @@ record: gds views
 # Sign-off's power and drop on the March phase of the first MBIST run, whose
 # currents the electromigration check also judges.
 mbist-window:
-	signoff run $(OWN_CONFIG_125) -j 4 --only power,ir -D run=mbist -D from=mbist_start_ns -D to=mbist_end_ns --out $(MBIST_OUT)
+	signoff run $(OWN_CONFIG_125) -j $(SIGNOFF_JOBS) --only power,ir -D run=mbist -D from=mbist_start_ns -D to=mbist_end_ns --out $(MBIST_OUT)
 
 own-checks: mbist-window
 	@failed=""; \
