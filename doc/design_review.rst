@@ -5,7 +5,8 @@ Passaic-MFR design review
 Every finding below was shown by a concrete case worked through the design.
 R1 to R11 were found on the first architecture, S1 to S6 on the revised
 one, G1 on the 125 MHz speed grade, E1 to E3 on the functional ECO of
-release 1.2 and P1 to P3 on the power recovery of release 1.3. Each fix is part of the
+release 1.2, P1 to P3 on the power recovery of release 1.3 and M1 to M5 on the
+spare cells of release 1.4. Each fix is part of the
 specification, and each finding has a test or run that fails if the fault
 comes back.
 
@@ -286,6 +287,66 @@ the following.
        output register stay on ungated leaves with their load enables.
      - the locked testbench at both grades on the RTL and the netlists;
        sign-off's gating slack
+   * - M1
+     - A regular grid at a 150 um reach needs about 70 clusters. With the
+       points moved off the macros, 72 clusters of 183 um2 come to
+       13,190 um2, and with release 1.3's 494,767 um2 that exceeds the cell
+       area goal of 504,672 um2 before any repair changes.
+     - high
+     - Clusters of ten gates and their tie cells within 200 um of every
+       cell, a flip-flop in every second cluster and over the control units
+       within 300 um. The grid, its count and its area are computed from the
+       floorplan's rows before placement, with at most 7,400 um2 of spares.
+     - ``scripts/spare_plan.py`` in the build (45 clusters, 32 flip-flops,
+       7,327 um2); sign-off's ``cell_area_um2`` goal at both grades
+   * - M2
+     - ``dont_touch`` does not stop the legalizer: a ``dont_touch``
+       ``nand2_1`` overlapped by two cells moves without an error, and the
+       clock tree stage legalizes three times. A cluster created in the lane
+       region's box is pushed out of the region, which leaves lane cells far
+       from a spare.
+     - high
+     - Clusters in the lane region's box join the region. After their one
+       legalization every spare and tie cell is fixed, and the spare check
+       compares each place with the one after placement.
+     - ``scripts/check_spares.py`` after every later stage and in the own
+       checks, which fails on a spare removed, moved or untied
+       (``tests/cases/spares_bad.sh``); the distance to the nearest spare
+       over the control units in the integration notes
+   * - M3
+     - The scan stitch and the placed-design check count every cell with a
+       scan data pin. Created before the stitch, spare flip-flops join the
+       chains, lose their ties and break the chain with their tied clock.
+     - medium
+     - Spares are created after the stitch, and the stitch and the check
+       leave ``spare_*`` out of their scan sets. The check confirms instead
+       that every spare flip-flop is off every chain with its pins tied.
+     - the placed-design check in CI, which fails on a spare flip-flop on a
+       chain and on one with its clock untied
+       (``tests/cases/floorplan_bad.sh``); the scan shift test at eight
+       chains of 469
+   * - M4
+     - TopMetal1 and TopMetal2 carry only the grid, and the clock tree check
+       compares cells and sinks, not wires. A router that rerouted thirty
+       neighbouring nets and a clock trunk would pass a frozen table of the
+       top layers, DRC and LVS.
+     - high
+     - The trial of a metal-only change holds every routing layer and via
+       except on the changed nets, and goals computed before the run hold
+       cells added, removed, resized and moved at 0 and the rerouted nets at
+       the count that the change touches.
+     - the trial's sign-off run with its frozen figures against the goals
+   * - M5
+     - A change that uses a spare flip-flop adds a clock sink, needs a leaf
+       with room under the fanout limit and the core reset, and has only the
+       cluster's inverters to mend hold. A pin of a ``dont_touch`` spare
+       cannot be reconnected at all.
+     - medium
+     - The trial also hangs a spare flip-flop on a ``clk`` leaf with room,
+       with its reset from the core reset and its data from the two
+       inverters, lists the new sink under ``except`` and clears
+       ``dont_touch`` on exactly the spares that it uses.
+     - the trial's sign-off run with setup, hold, skew and fanout
 
 It was also claimed that each ECO configuration needs a locked limits file
 of its own name. Sign-off's lock check was run on such a configuration to

@@ -308,6 +308,9 @@ File                                Contents
 ``passaic_mfr_func.sdc``,           constraints of each mode, resolved against the slow
 ``_shift.sdc``, ``_mbist.sdc``      corner's clock tree
 ``pins.rst``                        the pin table of section Positions
+``spares.csv``                      every spare gate and flip-flop with its cell, place,
+                                    orientation and cluster (section Spare cells)
+``spares.rst``                      the spare figures of section Spare cells
 ``reports/``                        timing, drop, grid, DRC and LVS reports of the whole
                                     sign-off runs, and the MBIST window's power and drop
 ``handoff.log``                     what was written, read back and left unread
@@ -323,6 +326,63 @@ the layout is closed. The timing views have no arcs at
 The writer of the timing views leaves out exceptions given with
 ``-through`` or ``-to``, so the views can be tighter than the block on the
 paths between ``clk`` and ``tck``.
+
+Spare cells
+===========
+
+The block carries 45 clusters of spare cells over its standard-cell rows, so
+that a late logic change can be made in the metal and via masks alone
+(specification, section Spare cells). A cluster holds two each of
+``nand2_1``, ``nor2_1`` and ``inv_1`` and one each of ``mux2_1``,
+``a21oi_1``, ``o21ai_1`` and ``xor2_1``, and 32 clusters also hold an
+``sdfrbpq_1`` flip-flop. Every input is tied low by a ``tielo`` of the
+cluster, and the flip-flop is held in reset with its clock tied low. The
+clusters stand on a 9 by 5 grid of 229 by 293 um, with the points on macros
+moved to the nearest row. ``spares.csv`` in the hand-off lists every spare
+with its place.
+
+================  =====  ==========  ============  ===============  ===============
+Cell              Count  Area (um2)  Leakage (nW)  Farthest cell,   Farthest cell,
+                                                   block (95%)      control units (95%)
+================  =====  ==========  ============  ===============  ===============
+``nand2_1``       90     653.2       7.31          185.5 (152.2)    170.6 (143.7)
+``nor2_1``        90     653.2       7.46          186.5 (152.2)    167.4 (141.2)
+``inv_1``         90     489.9       5.67          188.2 (152.5)    168.2 (140.2)
+``mux2_1``        45     816.5       11.09         188.9 (152.9)    166.2 (139.8)
+``a21oi_1``       45     408.2       5.15          189.2 (153.2)    163.6 (140.1)
+``o21ai_1``       45     408.2       5.70          190.8 (153.5)    164.9 (140.4)
+``xor2_1``        45     653.2       8.32          191.2 (153.2)    163.0 (139.4)
+``sdfrbpq_1``     32     2,032.1     23.06         272.9 (229.0)    249.5 (204.4)
+all spares        482    6,114.5     73.76
+================  =====  ==========  ============  ===============  ===============
+
+The distances are in um, straight lines from the centre of each of the
+29,217 placed standard cells to the centre of the nearest spare of that
+cell, with the largest and, in brackets, the 95th percentile. The control
+units are the 872 cells under ``u_mbist``, ``u_tap``,
+``u_engine.u_sequencer``, ``u_ingress``, ``u_engine.u_argmax`` and
+``u_result_fifo``. The 167 tie cells add 1,212.0 um2. Leakage is the typical
+corner's (1.20 V, 25 C). The figures are ``scripts/spare_list.py``'s on the
+layout of run r23, and ``make handoff`` writes them again as ``spares.rst``.
+
+A metal-only change
+-------------------
+
+A change made with the spares moves no cell, adds or removes none, keeps the
+filler cells, reconnects spare pins and routes only the changed nets, while
+every other net keeps its wires. The router moves neighbouring nets and
+clock trunks when left alone, so the metal-only ECO stage
+(``flow/metal_eco.tcl``, ``make metal-eco``) holds every other net
+explicitly. It takes a plan of connections, clears ``dont_touch`` on exactly
+the spares that the plan uses, and writes the changed nets with the wire
+length that each gained. A sign-off configuration of the change has the
+release's limits and a ``[frozen]`` table that starts at the released layout
+and keeps ports, pins, pin order, outline, base layers and the clock tree,
+and every routing layer and via except on the changed nets. Its goals hold
+cells added, removed, resized and moved at 0 and the rerouted nets at the
+count of changed nets. A new clock sink, such as a spare flip-flop hung on a
+leaf of ``clk``, is listed under ``except``. The leaves of ``clk`` carry six
+registers, so most have room for two more loads under the fanout limit of 8.
 
 Not checked
 ===========

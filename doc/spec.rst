@@ -864,10 +864,76 @@ The clock enters at the south pin window. Insertion delay must stay under
 both speed grades. The clock must reach every register on a port path within
 2% of the period of its mean arrival there, which is 0.174 ns at 8.695 ns and
 0.160 ns at 8.0 ns. The root and the top two levels of the tree route at
-double width and double spacing. Each macro's capture registers sit at its
-pins. The macro's clock pins hang on the earliest leaf of the register tree
-within 150 um, because the nearest leaf can sit on a late branch and take
-the read path's margin.
+double width and double spacing. The tree is built with a skew bound of
+0.4 ns, because unbounded it traded up to 0.8 ns of skew for timing. Each
+macro's capture registers sit at its pins. The macro's clock pins hang on
+an ungated net of the register tree whose arrival at the macro comes nearest
+to the mean of its capture registers less a lead (0.2 ns for the snapshot
+banks, 0.1 ns for the rest), because the nearest leaf can sit on a late
+branch and take the read path's margin. The nets within 150 um are tried
+first, then 300 and 600 um, and the few nearest in time are measured with
+their wire. Buffers in series delay a macro that would come too early.
+
+Spare cells
+===========
+
+Spare cells allow a late logic change to be made in the metal and via masks
+alone. They are placed in clusters on a grid over the standard-cell rows, so
+that every standard cell is within 200 um of a cluster and within 300 um of a
+spare flip-flop, in a straight line.
+
+================  ====================  ==========================================
+Cell              Count in a cluster    Use
+================  ====================  ==========================================
+``nand2_1``       2                     gates of a small control fix
+``nor2_1``        2
+``inv_1``         2                     inversions, and hold delay
+``mux2_1``        1                     a select
+``a21oi_1``       1                     AND-OR-invert
+``o21ai_1``       1                     OR-AND-invert
+``xor2_1``        1                     a compare or a parity bit
+``sdfrbpq_1``     0 or 1                a register, the design's own scan
+                                        flip-flop with asynchronous reset
+``tielo``         3 or 4                tie-off, eight inputs each
+================  ====================  ==========================================
+
+A cluster of ten gates and three tie cells takes 112.5 um2, and a flip-flop
+with its tie cell another 70.8 um2. Every second cluster, in a checkerboard,
+holds a flip-flop, as does every cluster that the 300 um reach needs and
+every cluster over a control unit (MBIST controller, TAP,
+sequencer, ingress, argmax and result FIFO). A cluster is over a control
+unit when it is the nearest cluster to the centre of the unit's registers or
+to a quarter of them.
+
+The grid is computed from the floorplan's rows before placement. Its points
+start at the centres of a 9 by 5 grid over the core (a pitch of 229.1 by
+292.6 um), and those that fall on a macro, its halo or the keep-out move to
+the nearest row. The farthest row point is 186 um from a cluster and 275 um
+from a flip-flop. Clusters whose point lies in the lane region's box belong
+to the region.
+
+===================================  ============
+Figure                               Value
+===================================  ============
+clusters                             45
+clusters in the lane region          7
+spare flip-flops                     32
+gates and flip-flops                 482
+tie cells                            167
+area, all spare and tie cells        7,327 um2
+area limit                           7,400 um2
+===================================  ============
+
+No spare input floats. Every input of a gate is tied low by a tie cell of
+its own cluster, which fixes every output. The flip-flop's clock, data, scan
+data, scan enable and reset are tied low, so it is held in reset, is no clock
+sink and draws leakage only. Spares are on no scan chain. The gates and tie
+cells carry ``dont_touch``, so that no repair removes or resizes them. The
+flip-flops do not, because the clock tree builder stops on one. Every spare
+and tie cell is fixed after its one legalization. Names begin with
+``spare_x<column>_y<row>``, the cluster's place in the grid, followed by the
+cell's role (``nand2_0``, ``inv_1``, ``flop``, ``tie_0``), and the tie nets
+end in ``low_0`` and up.
 
 Timing budgets
 ==============
