@@ -440,7 +440,8 @@ def main():
             problems += compare("netlist", ports_found, wanted)
             read.append(f"netlist {args.netlist}: {lines[0]}")
             for line in lines[1:]:
-                annotated = re.match(r"SPEF (\S+) annotated, (\d+) drivers unannotated, (\d+) partially", line)
+                annotated = re.match(r"SPEF (\S+) annotated, (\d+) drivers unannotated, (\d+) partially, "
+                                     r"\d+ unused spare outputs on no net", line)
                 if not annotated:
                     raise Unreadable(f"netlist: no annotation count in {line!r}")
                 if annotated.group(2) != "0" or annotated.group(3) != "0":

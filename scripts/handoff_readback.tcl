@@ -94,12 +94,19 @@ if {$step eq "netlist"} {
   # parasitics of every corner on the same netlist
   foreach {corner spef} [env_or_default READBACK_SPEFS ""] {
     read_spef $spef
-    with_output_to_variable annotation { report_parasitic_annotation }
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
         ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       error "readback: no annotation count for $spef"
     }
-    puts "readback: SPEF $corner annotated, $unannotated drivers unannotated, $partial partially"
+    # outputs of unused spare cells are on no net, so they have nothing to annotate
+    set spare_outputs 0
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^\s*(spare_\S+/\S+)\s*$} $line -> pin] && [get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL}} {
+        incr spare_outputs
+      }
+    }
+    puts "readback: SPEF $corner annotated, [expr {$unannotated - $spare_outputs}] drivers unannotated, $partial partially, $spare_outputs unused spare outputs on no net"
   }
   exit
 }
