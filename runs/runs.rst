@@ -28,6 +28,10 @@ r16  8b7fd1c  release, clean, PASS  +0.242   0    +0.124  n/a       0    504,672
 r17  c0ec598  power split of 1.2    n/a      n/a  n/a     n/a       n/a  n/a      r17_power_split.rst
 r18  d0e75bc  power and timing      +0.337   0    +0.108  n/a       0    494,767  r18_clock_gating.rst
 r19  976b15f  release, clean, PASS  +0.337   0    +0.108  n/a       0    494,767  r19_release_1_3.rst
+r20  976b15f  EM trace, 1.2, 1.3    +0.337   0    +0.108  n/a       0    494,767  r20_em_trace.rst
+r21  ae4822b  power and timing      +0.381   0    +0.111  n/a       0    503,420  r21_spare_layout.rst
+r22  e14a4d3  metal-only trial      n/a      0    +0.111  n/a       0    503,420  r22_metal_trial.rst
+r23  e14a4d3  release, clean, PASS  +0.381   0    +0.111  n/a       0    503,420  r23_release_1_4.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
@@ -38,4 +42,5 @@ r15 on the layout is the functional ECO of release 1.2 on release 1.1's
 database; its router works incrementally and gives no overflow figure. Rows r03
 and r04 give the flow's own timing on its nominal extraction with
 capacitance scaled by 12%; r05 and r06 are sign-off's, on its own
-extraction. n/a marks a figure that the stage does not produce.
+extraction. n/a marks a figure that the stage does not produce; r22 ran at
+115 MHz only (setup +1.078 ns).
