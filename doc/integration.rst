@@ -72,15 +72,20 @@ carry the block's own pulse-width and period checks.
 The port budgets count from the block's mean clock arrival at its own
 registers, so the chip's clock tree must clock the neighbours' interface
 registers at that time. The Liberty views give the block's clock-tree path
-for the balance. Sign-off measured these mean arrivals on the release 1.3
-layout in run r19, and they are the same in both grades:
+for the balance. Sign-off measured these mean arrivals on the release 1.4
+layout in run r23, and they are the same in both grades:
 
 =========  =========  =========  =========
 Clock      slow       typical    fast
 =========  =========  =========  =========
-``clk``    1.596 ns   1.003 ns   0.667 ns
-``tck``    0.753 ns   0.460 ns   0.294 ns
+``clk``    1.603 ns   0.998 ns   0.651 ns
+``tck``    0.750 ns   0.467 ns   0.312 ns
 =========  =========  =========  =========
+
+The result FIFO's output registers are clocked up to 0.218 ns after the
+``clk`` mean at the slow corner (0.089 ns at the fast corner), more than the
+specification's 2% of the period, so the chip's budget for the ``m_axis``
+outputs should allow for that much of their clock-to-output.
 
 Resets
 ======
@@ -182,18 +187,19 @@ VDDARRAY is joined to VDD inside the block.
 
 The block's share of the static IR budget is 2% per rail at 1.25 times peak
 power, counted from these pins, in both grades. Sign-off drew this power
-at the typical corner on the release 1.3 layout in run r19:
+at the typical corner on the release 1.4 layout in run r23:
 
 ==========================  ==============  ==============
 Window                      115 MHz grade   125 MHz grade
 ==========================  ==============  ==============
-workload's peak             38.56 mW        41.92 mW
-MBIST                       not run         40.47 mW
+workload's peak             38.02 mW        41.32 mW
+MBIST                       not run         39.98 mW
 ==========================  ==============  ==============
 
 Dynamic power rises with the clock, so the drop is judged at the 125 MHz
-power, which covers 115 MHz. The project's drop check gave 0.60% on VDD and
-0.65% on VSS at 1.25 times the 125 MHz workload power. Release 1.2's layout
+power, which covers 115 MHz. The project's drop check gave 0.58% on VDD and
+0.64% on VSS at 1.25 times the 125 MHz workload power. Release 1.3's layout
+drew 38.56 mW and 41.92 mW (run r19). Release 1.2's layout
 drew 48.04 mW and 52.23 mW (run r16). Release 1.1's layout
 drew 48.03 mW and 52.21 mW in the workload window (run r14). Release
 1.0's layout drew 47.81 mW (workload) and 45.07 mW (MBIST) at 115 MHz in
@@ -239,7 +245,8 @@ Scan
 All ``clk`` flip-flops are on eight chains, ``scan_in[i]`` to
 ``scan_out[i]``, balanced to within one flip-flop. The hand-off carries the
 chain list, ``scan_chains.txt``, with each chain's flip-flops in shift order.
-In release 1.3 every chain holds 469 flip-flops (3,752 in all). Release 1.2
+In releases 1.3 and 1.4 every chain holds 469 flip-flops (3,752 in all),
+and the spare flip-flops are on no chain. Release 1.2
 had 469 in chains 0, 3 and 4 and 468 in the others. The chains are stitched after
 placement, so the RTL has none: there ``scan_in`` is unused and ``scan_out``
 is tied to 0, and scan must be simulated on the final netlist. The hand-off contains no test patterns.
@@ -384,6 +391,13 @@ count of changed nets. A new clock sink, such as a spare flip-flop hung on a
 leaf of ``clk``, is listed under ``except``. The leaves of ``clk`` carry six
 registers, so most have room for two more loads under the fanout limit of 8.
 
+The trial of run r22 put two spare inverters of cluster ``spare_x5_y2`` in
+series on ``u_mbist.access_history[0]`` and hung the cluster's flip-flop on
+a leaf of ``clk`` with its reset from the core reset. Eight nets were
+rerouted with 502 um of wire added, every other net kept its wires, no cell
+changed, and sign-off's frozen, drc, lvs, equiv, timing and goals checks
+passed.
+
 Not checked
 ===========
 
@@ -398,6 +412,9 @@ Not checked
   chip-level grid.
 - The timing views cover the functional mode only. The scan and MBIST modes
   are given by their SDC files for timing on the netlist.
+- The metal-only trial (run r22) was signed off at 115 MHz only, and its
+  spare flip-flop hangs on a leaf behind the MBIST controller's clock gate.
+  A change on another leaf has to show its own skew and hold.
 - No placer was run with the monitor in the keep-out. The read-back checks
   that the abstract and the GDS leave the keep-out open.
 

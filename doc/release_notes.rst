@@ -8,6 +8,74 @@ SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
 figures are those of its release run, which builds the layout and signs it
 off from that commit.
 
+Release 1.4
+===========
+
+Release 1.4 carries spare cells for metal-only changes: 45 clusters of ten
+gates, 32 of them with a scan flip-flop, spread over the standard-cell rows
+so that every cell is within 200 um of a cluster and 300 um of a spare
+flip-flop. A trial on a copy of the final layout put two spare inverters and
+a spare flip-flop into the design in the metal and via layers alone. The RTL,
+function, timing budgets, outline, macro places, supply taps and pins are
+those of release 1.3.
+
+Changes
+-------
+
+* Spare clusters (specification, section Spare cells), planned from the
+  floorplan's rows before placement by ``scripts/spare_plan.py`` and placed
+  after the scan stitch. Every input is tied low, and the flip-flops are
+  held in reset with their clocks tied. The gates and ties carry
+  ``dont_touch``, and every spare is fixed after its one legalization. A
+  spare check after every later stage and in the own checks fails if a
+  spare is gone, moved, resized or untied.
+* The scan stitch and the placed-design check leave the spares out; the
+  check confirms every spare flip-flop off the chains with its pins tied.
+  The chains stay eight of 469.
+* The clock tree is built with a skew bound of 0.4 ns, and each SRAM's clock
+  net is chosen by measuring the few nets nearest in time with their wire.
+* The closing ECO repairs hold to 0.11 ns, which keeps hold at the fast
+  corner above release 1.3's +0.108 ns.
+* 112 VDD rails that stopped 0.01 um short of a TopMetal1 strap west of two
+  tiles are carried across it (run r20). The taps are unchanged.
+* The metal-only ECO stage (``make metal-eco``, ``make metal-eco-signoff``)
+  and its trial (run r22). ``make signoff`` does not run it.
+* The hand-off lists every spare (``spares.csv``), read back against the
+  DEF. The integration notes give the spares' figures and how a metal-only
+  change is made.
+* A test of the project's own (``tests/collar_reset``) catches the lost
+  reset of a collar's ``bist_fail``, which no port shows.
+
+Results
+-------
+
+Release 1.4 is commit c17ffad. Its figures are from release run r23, which
+cloned e14a4d3 into a new folder and ran ``make signoff`` there with an
+empty build folder in 1 h 21 min; the hand-off ran at c17ffad, whose
+read-back counts unused spare outputs apart. Both configurations gave
+``SIGNOFF PASS`` on 30 checks with every goal met, and the own checks
+passed.
+
+================================  ==========================  ====================  ====================
+Figure                            Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+workload power (typical)          43.2 and 47.0 mW at most    38.02 mW              41.32 mW
+cell area                         504,672 um2 at most         503,420 um2           503,420 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.076 ns             +0.381 ns
+hold slack, fast corner           at least 0                  +0.111 ns             +0.111 ns
+lines and branches covered        90%                         100%, 100%            100%, 99.72%
+mutants caught                    85% all, 70% control        28/30, 17/20          28/30, 18/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+The spares take 7,327 um2 with their tie cells, and the hold repair
+placed 511 buffers against release 1.3's 198, so the cell area is
+1,252 um2 under the goal. Port skew in the functional mode is 0.218 ns,
+over the specification's 2% of the period (0.160 ns at 8.0 ns), because
+bank 5's SRAM clock hangs far out on the branch of the result FIFO's output
+registers (run r23). Clock insertion is 1.603 ns and skew 0.389 ns by
+sign-off, and 1.969 and 0.577 ns by the project's check.
+
 Release 1.3
 ===========
 
