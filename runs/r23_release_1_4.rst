@@ -81,7 +81,14 @@ that feeds such a far SRAM through a buffer of its own beside the net's
 driver brought the functional port skew to 0.142 ns at 115 MHz, but the
 tried nets then clocked snapshot SRAM 0 0.28 ns after its target, setup at
 115 MHz fell to +0.804 ns, and a repair left ``trst_n`` without its port
-buffer (sign-off's ``electrical`` check). It was not taken.
+buffer (sign-off's ``electrical`` check). A second trial kept the SRAMs on
+the tried nets but measured each candidate's push at every register below
+the net rather than at the net's own loads. Bank 5 then went to a leaf
+547 um away and came 0.35 ns after its target; the functional port skew at
+125 MHz was 0.130 ns, but setup fell to +0.329 ns and four result FIFO
+clock pins broke the clock slew limit (157 ps against 150 ps at the typical
+corner). Neither trial was taken, and both were judged with sign-off's
+``timing`` groups on a routed build of their own.
 
 At 115 MHz the control mutant 110 (the MBIST controller's gate enable held
 at 1) survived, where the 125 MHz run set it aside by rule and the record
