@@ -46,6 +46,7 @@ B2   skew bound of 0.4 ns on the tree                1.77 to 2.12    0.358    n/
 B3   spare flop clocks tied                          1.50 to 2.02    0.516    n/r      n/r      n/r
 B4   SRAM clock nets tried and measured              1.38 to 1.95    0.567    +0.403   +0.074   41.39
 B5   closing ECO's hold margin 0.11 ns               1.38 to 1.95    0.570    +0.402   +0.114   41.42
+B6   rails carried across a strap (run r20)          1.39 to 1.97    0.577    +0.381   +0.111   41.32
 ===  ==============================================  ==============  =======  =======  =======  =======
 
 Latency and skew are the flow's own at the slow corner after the closing ECO,
@@ -83,15 +84,23 @@ better than release 1.3, but hold +0.074 ns at the fast corner against
 registers on scan data, and each sat just above the closing ECO's margin of
 0.07 ns.
 
-B5 (the release build). The closing ECO repairs hold to 0.11 ns. It placed
+B5. The closing ECO repairs hold to 0.11 ns. It placed
 519 hold buffers (134 in B4, 198 in release 1.3), and sign-off read hold
 +0.114 ns, setup +0.402 ns, clock latency 1.597 ns, skew 0.365 ns and port
 skew 0.259 ns. Sign-off's ``placement`` group read a cell area of
 503,498 um2, 1,174 um2 under the goal, at 53.70% utilization with 30,781
 placed cells.
 
+B6 (the release build). The 112 VDD rails that stopped 0.01 um short of a
+TopMetal1 strap west of two tiles (run r20) are carried across it with the
+via stack of a full crossing. Sign-off's drc and lvs passed on this layout,
+the worst electromigration ratio of the workload fell from 0.523 to 0.477,
+and the routed layout changed with the rails: 511 hold buffers, setup
++0.381 ns and hold +0.111 ns at 125 MHz, cell area 503,420 um2. The whole
+runs that recorded its figures and the release run r23 judge this layout.
+
 Not checked
 -----------
 
 Attempts B1 to B3 were not run through sign-off. The spare check
-(``scripts/check_spares.py``) ran after every stage of B3 to B5 and passed.
+(``scripts/check_spares.py``) ran after every stage of B3 to B6 and passed.
