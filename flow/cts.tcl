@@ -292,6 +292,7 @@ set macro_lead [dict create u_snapshot_buffer.u_sram_0.u_macro 0.2 u_snapshot_bu
 set macro_tolerance 0.08
 set macro_tries 6
 set macro_buffer sg13g2_buf_4
+set macro_tap_buffer sg13g2_buf_8
 
 proc driver_arrival {net} {
   foreach iterm [$net getITerms] {
@@ -304,6 +305,73 @@ proc driver_arrival {net} {
   set bterm [lindex [$net getBTerms] 0]
   lassign [$bterm getFirstPinLocation] found x y
   return [list $x $y 0.0]
+}
+
+# register and macro clock pins anywhere below a clock net
+# A long wire slows every branch under the net, so a macro's push is measured
+# at the registers, not at the net's own loads.
+proc sinks_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set below {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend below [$output getNet]
+            }
+          }
+        } else {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set nets $below
+  }
+  return $pins
+}
+
+# A macro beyond the leaf reach is fed through a buffer of its own beside the
+# net's driver, so that its long wire loads only that buffer. Hung straight on
+# a net 516 um away, one SRAM slowed the branch of the result FIFO's output
+# registers and put them 0.22 ns after the mean of the port registers.
+proc hook_macro {inst pins net far tap_name} {
+  set block [ord::get_db_block]
+  if {!$far} {
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    return
+  }
+  lassign [driver_arrival $net] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_tap_buffer] $tap_name]
+  set tap [odb::dbNet_create $block "${tap_name}_net"]
+  $tap setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $tap
+  }
+}
+
+proc unhook_macro {inst pins tap_name} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    [$inst findITerm $pin] disconnect
+  }
+  set buffer [$block findInst $tap_name]
+  if {$buffer ne "NULL"} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy [$block findNet "${tap_name}_net"]
+  }
 }
 
 dict for {inst pins} $macro_clock {
@@ -330,6 +398,7 @@ dict for {inst pins} $macro_clock {
   set target [expr {$capture_mean - $lead}]
   set chosen ""
   set tried {}
+  set tap_name "clkbuf_macro_[$inst getId]_tap"
   foreach reach [list $leaf_reach [expr {2 * $leaf_reach}] [expr {4 * $leaf_reach}]] {
     set candidates {}
     foreach net [dict keys $free_nets] {
@@ -345,29 +414,22 @@ dict for {inst pins} $macro_clock {
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_tries - 1}]] {
       lassign $candidate - net distance
       dict set tried $net 1
-      set others {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
+      set others [sinks_below $net]
       set before [lmap pin $others {get_property $pin arrival_max_rise}]
-      foreach pin $pins {
-        [$inst findITerm $pin] connect $net
-      }
+      set far [expr {$distance > $leaf_reach}]
+      hook_macro $inst $pins $net $far $tap_name
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
       set pushed 0.0
       foreach pin $others old $before {
         set pushed [expr {max($pushed, [get_property $pin arrival_max_rise] - $old)}]
       }
-      foreach pin $pins {
-        [$inst findITerm $pin] disconnect
-      }
+      unhook_macro $inst $pins $tap_name
       set late [expr {max($arrival - $target, $pushed)}]
       if {$chosen eq "" || ($late <= $macro_tolerance && ($best_late > $macro_tolerance || $arrival > $best_arrival))
           || ($late > $macro_tolerance && $best_late > $macro_tolerance && $late < $best_late)} {
         set chosen $net
+        set chosen_far $far
         set best_late $late
         set best_arrival $arrival
         set best_distance $distance
@@ -380,9 +442,7 @@ dict for {inst pins} $macro_clock {
   if {$chosen eq ""} {
     error "cts: no free clock net of clk has room for the clock pins of $name"
   }
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $chosen
-  }
+  hook_macro $inst $pins $chosen $chosen_far $tap_name
 
   # buffers in series where only an earlier net was in reach
   # Gated registers now stand beside most macros, and the free nets near them
