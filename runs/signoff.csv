@@ -6,21 +6,21 @@ passaic_mfr,bench_mbist_start_ns,59928
 passaic_mfr,bench_peak_end_ns,984630
 passaic_mfr,bench_peak_start_ns,76455
 passaic_mfr,bench_snapshot_cycles,2048
-passaic_mfr,cell_area_um2,503420
+passaic_mfr,cell_area_um2,502850
 passaic_mfr,core_area_um2,3.01583e+06
 passaic_mfr,die_area_um2,3.17016e+06
 passaic_mfr,excepted_endpoints,7962
 passaic_mfr,exceptions,12
-passaic_mfr,hold_slack_ns,0.111277
+passaic_mfr,hold_slack_ns,0.110708
 passaic_mfr,idle_latency_margin_cycles,20
 passaic_mfr,max_delays_ns,8.695
 passaic_mfr,period_ns,8.695
-passaic_mfr,power_mw,38.0157
-passaic_mfr,setup_slack_ns,1.0758
+passaic_mfr,power_mw,38.2602
+passaic_mfr,setup_slack_ns,1.09801
 passaic_mfr,snapshot_work_cycles,12288
 passaic_mfr,synth_cells,23654
 passaic_mfr,timed_endpoints,41193
-passaic_mfr,wire_length_um,2.08431e+06
+passaic_mfr,wire_length_um,2.10475e+06
 passaic_mfr_125,bench_lanes,6
 passaic_mfr_125,bench_latency_cycles,2068
 passaic_mfr_125,bench_mbist_end_ns,218252
@@ -28,19 +28,19 @@ passaic_mfr_125,bench_mbist_start_ns,55328
 passaic_mfr_125,bench_peak_end_ns,905960
 passaic_mfr_125,bench_peak_start_ns,70376
 passaic_mfr_125,bench_snapshot_cycles,2048
-passaic_mfr_125,cell_area_um2,503420
+passaic_mfr_125,cell_area_um2,502850
 passaic_mfr_125,core_area_um2,3.01583e+06
 passaic_mfr_125,die_area_um2,3.17016e+06
 passaic_mfr_125,excepted_endpoints,7962
 passaic_mfr_125,exceptions,12
-passaic_mfr_125,hold_slack_ns,0.111277
+passaic_mfr_125,hold_slack_ns,0.110708
 passaic_mfr_125,idle_latency_margin_cycles,20
 passaic_mfr_125,max_delays_ns,8
 passaic_mfr_125,period_ns,8
-passaic_mfr_125,power_mw,41.3238
-passaic_mfr_125,setup_slack_ns,0.380799
+passaic_mfr_125,power_mw,41.5895
+passaic_mfr_125,setup_slack_ns,0.403012
 passaic_mfr_125,snapshot_work_cycles,12288
 passaic_mfr_125,snapshots_per_second,61035.2
 passaic_mfr_125,synth_cells,23654
 passaic_mfr_125,timed_endpoints,41193
-passaic_mfr_125,wire_length_um,2.08431e+06
+passaic_mfr_125,wire_length_um,2.10475e+06
