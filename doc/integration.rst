@@ -352,25 +352,25 @@ with its place.
 Cell              Count  Area (um2)  Leakage (nW)  Farthest cell,   Farthest cell,
                                                    block (95%)      control units (95%)
 ================  =====  ==========  ============  ===============  ===============
-``nand2_1``       90     653.2       7.31          185.5 (152.2)    170.6 (143.7)
+``nand2_1``       90     653.2       7.31          189.6 (152.2)    170.6 (143.7)
 ``nor2_1``        90     653.2       7.46          186.5 (152.2)    167.4 (141.2)
-``inv_1``         90     489.9       5.67          188.2 (152.5)    168.2 (140.2)
-``mux2_1``        45     816.5       11.09         188.9 (152.9)    166.2 (139.8)
-``a21oi_1``       45     408.2       5.15          189.2 (153.2)    163.6 (140.1)
+``inv_1``         90     489.9       5.67          187.3 (152.6)    168.2 (140.2)
+``mux2_1``        45     816.5       11.09         188.9 (153.0)    166.2 (139.8)
+``a21oi_1``       45     408.2       5.15          189.2 (153.3)    163.6 (140.1)
 ``o21ai_1``       45     408.2       5.70          190.8 (153.5)    164.9 (140.4)
-``xor2_1``        45     653.2       8.32          191.2 (153.2)    163.0 (139.4)
-``sdfrbpq_1``     32     2,032.1     23.06         272.9 (229.0)    249.5 (204.4)
+``xor2_1``        45     653.2       8.32          191.3 (153.3)    163.0 (139.4)
+``sdfrbpq_1``     32     2,032.1     23.06         272.9 (228.8)    249.5 (204.3)
 all spares        482    6,114.5     73.76
 ================  =====  ==========  ============  ===============  ===============
 
 The distances are in um, straight lines from the centre of each of the
-29,217 placed standard cells to the centre of the nearest spare of that
+29,063 placed standard cells to the centre of the nearest spare of that
 cell, with the largest and, in brackets, the 95th percentile. The control
 units are the 872 cells under ``u_mbist``, ``u_tap``,
 ``u_engine.u_sequencer``, ``u_ingress``, ``u_engine.u_argmax`` and
 ``u_result_fifo``. The 167 tie cells add 1,212.0 um2. Leakage is the typical
 corner's (1.20 V, 25 C). The figures are ``scripts/spare_list.py``'s on the
-layout of run r23, and ``make handoff`` writes them again as ``spares.rst``.
+layout of run r25, and ``make handoff`` writes them again as ``spares.rst``.
 
 A metal-only change
 -------------------
@@ -391,12 +391,11 @@ count of changed nets. A new clock sink, such as a spare flip-flop hung on a
 leaf of ``clk``, is listed under ``except``. The leaves of ``clk`` carry six
 registers, so most have room for two more loads under the fanout limit of 8.
 
-The trial of run r22 put two spare inverters of cluster ``spare_x5_y2`` in
-series on ``u_mbist.access_history[0]`` and hung the cluster's flip-flop on
-a leaf of ``clk`` with its reset from the core reset. Eight nets were
-rerouted with 502 um of wire added, every other net kept its wires, no cell
-changed, and sign-off's frozen, drc, lvs, equiv, timing and goals checks
-passed.
+The trial of run r24 put two spare inverters of cluster ``spare_x5_y3`` in
+series on ``u_mbist.bus_men`` and hung the cluster's flip-flop on a leaf of
+``clk`` with its reset from the core reset. Eight nets were rerouted with
+447 um of wire added, every other net kept its wires, no cell changed, and
+sign-off's frozen, drc, lvs, equiv, timing and goals checks passed.
 
 Not checked
 ===========
@@ -412,7 +411,7 @@ Not checked
   chip-level grid.
 - The timing views cover the functional mode only. The scan and MBIST modes
   are given by their SDC files for timing on the netlist.
-- The metal-only trial (run r22) was signed off at 115 MHz only, and its
+- The metal-only trial (run r24) was signed off at 115 MHz only, and its
   spare flip-flop hangs on a leaf behind the MBIST controller's clock gate.
   A change on another leaf has to show its own skew and hold.
 - No placer was run with the monitor in the keep-out. The read-back checks

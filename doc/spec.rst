@@ -872,7 +872,10 @@ to the mean of its capture registers less a lead (0.2 ns for the snapshot
 banks, 0.1 ns for the rest), because the nearest leaf can sit on a late
 branch and take the read path's margin. The nets within 150 um are tried
 first, then 300 and 600 um, and the few nearest in time are measured with
-their wire. Buffers in series delay a macro that would come too early.
+their wire and with the delay that they add at every register below the
+net. A macro hung beyond 150 um gets a buffer of its own beside the net's
+driver, so that its long wire does not slow the net's other branches.
+Buffers in series delay a macro that would come too early.
 
 Spare cells
 ===========

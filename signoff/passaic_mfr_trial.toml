@@ -31,17 +31,17 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
-  "spare_x5_y2_flop",
-  "u_mbist.access_history[0]",
-  "spare_x5_y2_inv_0_out",
-  "spare_x5_y2_inv_1_out",
-  "clknet_leaf_0__00482__copy2",
-  "net2910",
-  "spare_x5_y2_low_1",
-  "spare_x5_y2_low_2",
-  "spare_x5_y2_low_3",
+  "spare_x5_y3_flop",
+  "u_mbist.bus_men",
+  "spare_x5_y3_inv_0_out",
+  "spare_x5_y3_inv_1_out",
+  "clknet_leaf_1__00482__copy2",
+  "net2751",
+  "spare_x5_y3_low_1",
+  "spare_x5_y3_low_2",
+  "spare_x5_y3_low_3",
 ]
-reason = "spare_x5_y2_flop is a spare flop that the ECO hangs on a clk leaf, so it is a new clock sink; the other names are the nets that the ECO reconnects and routes again"
+reason = "spare_x5_y3_flop is a spare flop that the ECO hangs on a clk leaf, so it is a new clock sink; the other names are the nets that the ECO reconnects and routes again"
 
 [[goal]]
 figure = "cells_added"
