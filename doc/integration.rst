@@ -73,19 +73,14 @@ The port budgets count from the block's mean clock arrival at its own
 registers, so the chip's clock tree must clock the neighbours' interface
 registers at that time. The Liberty views give the block's clock-tree path
 for the balance. Sign-off measured these mean arrivals on the release 1.4
-layout in run r23, and they are the same in both grades:
+layout in run r25, and they are the same in both grades:
 
 =========  =========  =========  =========
 Clock      slow       typical    fast
 =========  =========  =========  =========
-``clk``    1.603 ns   0.998 ns   0.651 ns
-``tck``    0.750 ns   0.467 ns   0.312 ns
+``clk``    1.606 ns   1.000 ns   0.653 ns
+``tck``    0.758 ns   0.472 ns   0.314 ns
 =========  =========  =========  =========
-
-The result FIFO's output registers are clocked up to 0.218 ns after the
-``clk`` mean at the slow corner (0.089 ns at the fast corner), more than the
-specification's 2% of the period, so the chip's budget for the ``m_axis``
-outputs should allow for that much of their clock-to-output.
 
 Resets
 ======
@@ -187,13 +182,13 @@ VDDARRAY is joined to VDD inside the block.
 
 The block's share of the static IR budget is 2% per rail at 1.25 times peak
 power, counted from these pins, in both grades. Sign-off drew this power
-at the typical corner on the release 1.4 layout in run r23:
+at the typical corner on the release 1.4 layout in run r25:
 
 ==========================  ==============  ==============
 Window                      115 MHz grade   125 MHz grade
 ==========================  ==============  ==============
-workload's peak             38.02 mW        41.32 mW
-MBIST                       not run         39.98 mW
+workload's peak             38.26 mW        41.59 mW
+MBIST                       not run         40.12 mW
 ==========================  ==============  ==============
 
 Dynamic power rises with the clock, so the drop is judged at the 125 MHz

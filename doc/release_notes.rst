@@ -33,13 +33,15 @@ Changes
   check confirms every spare flip-flop off the chains with its pins tied.
   The chains stay eight of 469.
 * The clock tree is built with a skew bound of 0.4 ns, and each SRAM's clock
-  net is chosen by measuring the few nets nearest in time with their wire.
+  net is chosen by measuring the few nets nearest in time with their wire
+  and their push on the registers below; a far SRAM gets a buffer of its
+  own beside the net's driver.
 * The closing ECO repairs hold to 0.11 ns, which keeps hold at the fast
   corner above release 1.3's +0.108 ns.
 * 112 VDD rails that stopped 0.01 um short of a TopMetal1 strap west of two
   tiles are carried across it (run r20). The taps are unchanged.
 * The metal-only ECO stage (``make metal-eco``, ``make metal-eco-signoff``)
-  and its trial (run r22). ``make signoff`` does not run it.
+  and its trial (run r24). ``make signoff`` does not run it.
 * The hand-off lists every spare (``spares.csv``), read back against the
   DEF. The integration notes give the spares' figures and how a metal-only
   change is made.
@@ -49,32 +51,32 @@ Changes
 Results
 -------
 
-Release 1.4 is commit c17ffad. Its figures are from release run r23, which
-cloned e14a4d3 into a new folder and ran ``make signoff`` there with an
-empty build folder in 1 h 21 min; the hand-off ran at c17ffad, whose
-read-back counts unused spare outputs apart. Both configurations gave
-``SIGNOFF PASS`` on 30 checks with every goal met, and the own checks
-passed.
+Release 1.4 is commit 3db71a9. Its figures are from release run r25, which
+cloned that commit into a new folder and ran ``make signoff`` there with an
+empty build folder in 1 h 14 min, then ``make handoff``. Both
+configurations gave ``SIGNOFF PASS`` on 30 checks with every goal met, the
+own checks passed, and every hand-off view was read back.
 
 ================================  ==========================  ====================  ====================
 Figure                            Limit                       115 MHz               125 MHz
 ================================  ==========================  ====================  ====================
-workload power (typical)          43.2 and 47.0 mW at most    38.02 mW              41.32 mW
-cell area                         504,672 um2 at most         503,420 um2           503,420 um2
-setup slack, slow corner, 5% OCV  at least 0 at the period    +1.076 ns             +0.381 ns
+workload power (typical)          43.2 and 47.0 mW at most    38.26 mW              41.59 mW
+cell area                         504,672 um2 at most         502,850 um2           502,850 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.098 ns             +0.403 ns
 hold slack, fast corner           at least 0                  +0.111 ns             +0.111 ns
+port skew, functional mode        2% of the period            0.137 ns              0.137 ns
 lines and branches covered        90%                         100%, 100%            100%, 99.72%
-mutants caught                    85% all, 70% control        28/30, 17/20          28/30, 18/20
+mutants caught                    85% all, 70% control        28/30, 18/20          28/30, 18/20
 sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
 ================================  ==========================  ====================  ====================
 
-The spares take 7,327 um2 with their tie cells, and the hold repair
-placed 511 buffers against release 1.3's 198, so the cell area is
-1,252 um2 under the goal. Port skew in the functional mode is 0.218 ns,
-over the specification's 2% of the period (0.160 ns at 8.0 ns), because
-bank 5's SRAM clock hangs far out on the branch of the result FIFO's output
-registers (run r23). Clock insertion is 1.603 ns and skew 0.389 ns by
-sign-off, and 1.969 and 0.577 ns by the project's check.
+The spares take 7,327 um2 with their tie cells, and the hold repair placed
+514 buffers against release 1.3's 198, so the cell area is 1,822 um2 under
+the goal. Clock insertion is 1.606 ns and skew 0.326 ns by sign-off, and
+1.916 and 0.558 ns by the project's check. A first release run (r23) of the
+spare layout missed the functional port skew (0.218 ns), because one SRAM's
+long clock wire slowed the result FIFO's output registers; an SRAM clocked
+from beyond 150 um now has a buffer of its own (run r24).
 
 Release 1.3
 ===========

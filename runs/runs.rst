@@ -32,6 +32,8 @@ r20  976b15f  EM trace, 1.2, 1.3    +0.337   0    +0.108  n/a       0    494,767
 r21  ae4822b  power and timing      +0.381   0    +0.111  n/a       0    503,420  r21_spare_layout.rst
 r22  e14a4d3  metal-only trial      n/a      0    +0.111  n/a       0    503,420  r22_metal_trial.rst
 r23  e14a4d3  release, clean, PASS  +0.381   0    +0.111  n/a       0    503,420  r23_release_1_4.rst
+r24  d70fc79  power and timing      +0.403   0    +0.111  n/a       0    502,850  r24_port_skew.rst
+r25  3db71a9  release, clean, PASS  +0.403   0    +0.111  n/a       0    502,850  r25_release_1_4.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
