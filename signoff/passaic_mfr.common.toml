@@ -49,12 +49,6 @@ to = ["u_tap.u_done_sync.stage1"]
 reason = "MBIST done is a level held until the request falls, and enters tck through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_mbist.pass*"]
-to = ["u_tap.pass_copy*"]
-reason = "the pass bits are set together with done and held until the request falls; the TAP copies them only on the rising edge of its synchronized done"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.hold", "u_result_fifo.results_pending", "u_ingress.table_loaded", "u_config.error_sticky"]
 to = ["u_tap.gen_status_sync*"]

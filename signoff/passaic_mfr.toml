@@ -1,5 +1,6 @@
 # the 115 MHz grade, judged on the layout built at 8.0 ns
-include = ["signoff/passaic_mfr.limits.toml", "signoff/passaic_mfr.common.toml"]
+include = ["signoff/passaic_mfr.limits.toml", "signoff/passaic_mfr.common.toml",
+           "signoff/passaic_mfr.pass.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,6 @@
 # the 125 MHz grade: the bench and the power windows run at 8.0 ns
-include = ["signoff/passaic_mfr_125.limits.toml", "signoff/passaic_mfr.common.toml"]
+include = ["signoff/passaic_mfr_125.limits.toml", "signoff/passaic_mfr.common.toml",
+           "signoff/passaic_mfr.pass.toml"]
 design = "design_125.json"
 
 [files]

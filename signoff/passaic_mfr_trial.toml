@@ -2,7 +2,8 @@
 # edit the template, not this file.
 # the metal-only ECO trial at 115 MHz: spare inverters on an MBIST net and a
 # spare flop on a clk leaf, judged against the release layout it started from
-include = ["signoff/passaic_mfr.limits.toml", "signoff/passaic_mfr.common.toml"]
+include = ["signoff/passaic_mfr.limits.toml", "signoff/passaic_mfr.common.toml",
+           "signoff/passaic_mfr.pass.toml"]
 design = "design.json"
 
 [files]
