@@ -191,6 +191,22 @@ puts "metal_eco: [llength $new_faults] new wiring faults, [llength $old_faults] 
 if {[llength $new_faults] > 0} {
   lappend failures "[llength $new_faults] new wiring faults ([join [lrange $new_faults 0 2] {, }])"
 }
+# Every fault that remains is named with its net's kind. A held net keeps its
+# wires, so it can only carry a fault of the start; with METAL_ECO_CLEAN_WIRING
+# set, a fault on a changed net fails too, even one that the start had.
+set all_faults [lsearch -all -inline -regexp [split $faults_after "\n"] {^\S+ \S+ \S+ \(}]
+set on_changed {}
+foreach fault $all_faults {
+  set net [$block findNet [lindex $fault 1]]
+  set kind [expr {$net ne "NULL" && [dict exists $changed $net] ? "changed" : "held"}]
+  puts "metal_eco: wiring fault on a $kind net: $fault"
+  if {$kind eq "changed"} {
+    lappend on_changed $fault
+  }
+}
+if {[env_or_default METAL_ECO_CLEAN_WIRING 0] && [llength $on_changed] > 0} {
+  lappend failures "[llength $on_changed] wiring faults on changed nets ([join [lrange $on_changed 0 2] {, }])"
+}
 
 # changed nets and their wire
 set table [open $eco/changed_nets.tsv w]
@@ -207,20 +223,29 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 close $table
 puts [format "metal_eco: %+.2f um of wire on the changed nets" $added_total]
 
-# database, DEF and netlist
+# database, DEF, netlists and constraints, as the finish stage writes them
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 write_db $final/$design.odb
 write_def $final/$design.def
-write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $final/$design.v
+write_verilog -remove_cells $fill_cells $final/$design.v
+write_verilog -include_pwr_gnd $final/${design}_power.v
+write_sdc $final/$design.sdc
 
-# a first look at slack, with the nominal extraction at both corners
+# parasitics per corner, scaled from the nominal extraction as in the finish stage
+source [file dirname [info script]]/spef_corners.tcl
 read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/$design.spef
-read_spef -name nominal $eco/$design.spef
-define_scene slow -mode default -spef nominal \
+write_spef $final/${design}_typ.spef
+foreach {corner factor} $spef_corner_factors {
+  scale_spef $final/${design}_typ.spef $final/${design}_$corner.spef $factor
+}
+file copy -force $final/${design}_typ.spef $eco/$design.spef
+read_spef -name slow $final/${design}_slow.spef
+read_spef -name fast $final/${design}_fast.spef
+define_scene slow -mode default -spef slow \
   -liberty [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
-define_scene fast -mode default -spef nominal \
+define_scene fast -mode default -spef fast \
   -liberty [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
 set_propagated_clock [all_clocks]
 report_worst_slack -max
