@@ -246,8 +246,49 @@ def spares_of(design):
     return {name: spare_role(name) for name in design.components if name.startswith("spare_")}
 
 
-def check_design(design, cells, reference):
+def read_used(path):
+    """(instance, pin, net) of each planned connection of a spare pin, with its line number."""
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"{path}: not read ({error})")
+    used = []
+    for number, line in enumerate(text.split("\n"), 1):
+        if not line:
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or any(not field or field != field.strip() or " " in field for field in fields):
+            raise InputError(f"{path}:{number}: not INSTANCE, PIN and NET apart by tabs: {line[:80]!r}")
+        used.append((number, *(plain(field) for field in fields)))
+    return used
+
+
+def used_spares(design, cells, used, path):
+    """Planned nets of the used spares' pins, by spare and pin, and the faults of the list against the layout."""
+    planned = defaultdict(dict)
     faults = []
+    for number, name, pin, net in used:
+        where = f"{path}:{number}"
+        component = design.components.get(name)
+        role = spare_role(name)[1]
+        if component is None:
+            faults.append(f"{where} names {name}, which is not in the layout")
+        elif role is None or role == "tie":
+            faults.append(f"{where} names {name}, which is not a spare gate or flop")
+        elif component.master not in cells:
+            faults.append(f"{where} names {name}, whose {component.master} is not in the cell LEF")
+        elif pin not in cells[component.master].inputs + cells[component.master].outputs:
+            faults.append(f"{where} names {name}/{pin}, {component.master} has no such signal pin")
+        elif pin in planned[name]:
+            faults.append(f"{where} gives {name}/{pin} a second time")
+        else:
+            planned[name][pin] = net
+    return {name: pins for name, pins in planned.items() if pins}, faults
+
+
+def check_design(design, cells, reference, planned=None):
+    faults = []
+    planned = planned or {}
     spares = spares_of(design)
     net_of = defaultdict(list)
     for net, connections in design.nets.items():
@@ -285,7 +326,22 @@ def check_design(design, cells, reference):
                 if loads > TIE_LOADS:
                     faults.append(f"{name} drives {loads} inputs on {net}, more than {TIE_LOADS}")
             continue
+        pins = planned.get(name, {})
+        for pin, net in sorted(pins.items()):
+            nets = net_of.get((name, pin), [])
+            if nets != [net]:
+                faults.append(f"{name}/{pin} is on {' '.join(nets) or 'no net'}, planned on {net}")
+        for pin in cell.outputs:
+            nets = net_of.get((name, pin), [])
+            if pin in pins or not nets:
+                continue
+            if pins:
+                faults.append(f"{name}/{pin} is on {' '.join(nets)}, which the used list does not give")
+            else:
+                faults.append(f"{name}/{pin} is on {' '.join(nets)}, an unused spare's output must be on no net")
         for pin in cell.inputs:
+            if pin in pins:
+                continue
             nets = net_of.get((name, pin), [])
             if not nets:
                 faults.append(f"{name}/{pin} is on no net")
@@ -341,7 +397,7 @@ def place(design, component):
     return f"({design.um(component.x):.3f}, {design.um(component.y):.3f}) {component.orient}"
 
 
-def summary(design, cells):
+def summary(design, cells, planned=None):
     spares = spares_of(design)
     kinds = Counter()
     clusters = set()
@@ -363,20 +419,29 @@ def summary(design, cells):
     others = sorted(set(kinds) - set(SPARE_CELLS))
     if others:
         counts += ", " + ", ".join(f"{cell} {kinds[cell]}" for cell in others)
-    return (f"{design.path}: {sum(kinds.values())} spares, {area:.1f} um2, in {len(clusters)} clusters "
+    text = (f"{design.path}: {sum(kinds.values())} spares, {area:.1f} um2, in {len(clusters)} clusters "
             f"with {kinds[ROLE_CELL['flop']]} flops ({counts}); {ties} tie cells, {tie_area:.1f} um2")
+    if planned is not None:
+        used = Counter(design.components[name].master for name in planned)
+        text += f"; {sum(used.values())} spares used"
+        if used:
+            text += f" ({', '.join(f'{cell} {count}' for cell, count in sorted(used.items()))})"
+    return text
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="the placed DEF")
     parser.add_argument("defs", nargs="+", help="later DEFs of the same layout")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spare pins connected by an ECO, one INSTANCE, PIN and NET a line, for every later DEF")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the kit's cells and the SRAM)")
     args = parser.parse_args()
 
     failed = False
     try:
         cells = read_lefs(args.lef or CELL_LEFS)
+        used = read_used(args.used) if args.used else None
         reference = Def(args.reference)
         if not spares_of(reference):
             print(f"{args.reference}: no spare_* cells in the placed layout")
@@ -392,10 +457,11 @@ def main():
                 continue
             seen.add(Path(path).resolve())
             design = Def(path)
-            faults = compare(reference, design) + check_design(design, cells, False)
+            planned, faults = used_spares(design, cells, used, args.used) if used is not None else (None, [])
+            faults = compare(reference, design) + faults + check_design(design, cells, False, planned)
             for text in faults:
                 print(f"{path}: {text}")
-            print(summary(design, cells))
+            print(summary(design, cells, planned))
             failed = failed or bool(faults)
     except InputError as error:
         print(error)

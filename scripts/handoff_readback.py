@@ -302,42 +302,71 @@ def wrapper_constraints(sdc_path, arrivals, corner, target):
     return len(kept), dropped, latency
 
 
+# output pins of the spare cells, for the read-back of their nets
+SPARE_OUTPUTS = {"sg13g2_nand2_1": "Y", "sg13g2_nor2_1": "Y", "sg13g2_inv_1": "Y", "sg13g2_mux2_1": "X",
+                 "sg13g2_a21oi_1": "Y", "sg13g2_o21ai_1": "Y", "sg13g2_xor2_1": "X", "sg13g2_sdfrbpq_1": "Q"}
+LIST_COLUMNS = {"name", "cell", "x_um", "y_um", "orientation", "cluster"}
+
+
 def def_spares(path):
-    """Spare gates and flops of a DEF: name to cell, x and y in um, orientation."""
+    """Spare gates and flops of a DEF: name to cell, x and y in um, orientation; and the nets of their pins."""
     units = None
     spares = {}
+    nets = {}
     pattern = re.compile(r"- (spare_\S+) (\S+) \+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
-    components = False
+    connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    section = None
+    sections = set()
+    net = None
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
             if stripped.startswith("UNITS DISTANCE MICRONS"):
                 units = float(stripped.split()[3])
-            elif stripped.startswith("COMPONENTS"):
-                components = True
-            elif stripped.startswith("END COMPONENTS"):
-                components = False
-            elif components and stripped.startswith("- spare_"):
+            elif stripped.startswith(("COMPONENTS ", "NETS ")):
+                section = stripped.split()[0]
+                sections.add(section)
+            elif stripped.startswith(("END COMPONENTS", "END NETS")):
+                section = None
+            elif section == "COMPONENTS" and stripped.startswith("- spare_"):
                 found = pattern.match(stripped)
                 if not found:
                     raise Unreadable(f"DEF: unparsed spare line {stripped!r}")
                 name, cell, x, y, orientation = found.groups()
                 if "_tie_" not in name:
                     spares[name] = (cell, int(x) / units, int(y) / units, orientation)
+            elif section == "NETS":
+                # the pins of a net come before its first '+' or its ';', on one line or more
+                if stripped.startswith("- "):
+                    words = stripped.split(None, 2)
+                    net = words[1].replace("\\", "")
+                    stripped = words[2] if len(words) > 2 else ""
+                elif not stripped.startswith("("):
+                    net = None
+                if net is None:
+                    continue
+                head = re.split(r"(?:^|\s)\+(?:\s|$)|;", stripped)
+                for name, pin in connection.findall(head[0]):
+                    if name.startswith("spare_"):
+                        nets.setdefault((name, pin), []).append(net)
+                if len(head) > 1:
+                    net = None
     if not units:
         raise Unreadable("DEF: no units")
-    return spares
+    if section or sections != {"COMPONENTS", "NETS"}:
+        raise Unreadable("DEF: the components or the nets are cut short or missing")
+    return spares, nets
 
 
 def check_spares(path, def_file):
     with open(path, newline="") as handle:
         rows = list(csv.DictReader(handle))
-    if not rows or set(rows[0]) != {"name", "cell", "x_um", "y_um", "orientation", "cluster"}:
+    if not rows or set(rows[0]) not in (LIST_COLUMNS, LIST_COLUMNS | {"used"}):
         raise Unreadable(f"spare list {path}: no rows or other columns")
     listed = {row["name"]: (row["cell"], float(row["x_um"]), float(row["y_um"]), row["orientation"]) for row in rows}
     problems = [f"spare list: {row['name']} not in its cluster {row['cluster']}"
                 for row in rows if not row["name"].startswith(row["cluster"] + "_")]
-    placed = def_spares(def_file)
+    placed, nets = def_spares(def_file)
     for name in sorted(set(placed) | set(listed)):
         if name not in listed:
             problems.append(f"spare list: {name} is in the DEF and not listed")
@@ -348,7 +377,28 @@ def check_spares(path, def_file):
             found = placed[name]
             if cell != found[0] or orientation != found[3] or abs(x - found[1]) > 0.001 or abs(y - found[2]) > 0.001:
                 problems.append(f"spare list: {name} listed as {listed[name]}, placed as {found}")
-    return problems, len(rows), len({row["cluster"] for row in rows})
+
+    # a list without the used column is of a layout that uses no spare
+    used = 0
+    for row in rows:
+        name = row["name"]
+        if name not in placed:
+            continue
+        if placed[name][0] not in SPARE_OUTPUTS:
+            raise Unreadable(f"spare list: {name} is a {placed[name][0]}, whose output pin is not known here")
+        driven = " ".join(sorted(nets.get((name, SPARE_OUTPUTS[placed[name][0]]), [])))
+        marked = row.get("used", "no")
+        if not marked:
+            problems.append(f"spare list: {name} has an empty used column")
+        elif marked == "no" and driven:
+            problems.append(f"spare list: {name} listed as unused, its output is on {driven} in the DEF")
+        elif marked != "no":
+            used += 1
+            if not driven:
+                problems.append(f"spare list: {name} listed as driving {marked}, its output is on no net in the DEF")
+            elif marked != driven:
+                problems.append(f"spare list: {name} listed as driving {marked}, its output is on {driven} in the DEF")
+    return problems, len(rows), len({row["cluster"] for row in rows}), used
 
 
 def pairs(values, option):
@@ -493,10 +543,10 @@ def main():
             problems.append("Liberty: the corners differ in which pins have which arcs")
 
         if args.spares and args.def_file:
-            found, count, clusters = check_spares(args.spares, args.def_file)
+            found, count, clusters, used = check_spares(args.spares, args.def_file)
             problems += found
-            read.append(f"spare list {args.spares}: {count} spares in {clusters} clusters, each against the DEF's "
-                        "cell, place and orientation")
+            read.append(f"spare list {args.spares}: {count} spares in {clusters} clusters, {used} of them used, "
+                        "each against the DEF's cell, place, orientation and output net")
         else:
             not_read.append("spare list: not read (needs the list and the DEF)")
 

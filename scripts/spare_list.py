@@ -9,7 +9,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from check_spares import CELL_LEFS, PDK_ROOT, SPARE_CELLS, Def, InputError, read_lefs, spares_of
+from check_spares import (CELL_LEFS, PDK_ROOT, SPARE_CELLS, Def, InputError, read_lefs, read_used, spares_of,
+                          used_spares)
 
 LIBERTY = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 CONTROL_UNITS = [("u_mbist", "MBIST controller"), ("u_tap", "TAP"), ("u_engine.u_sequencer", "sequencer"),
@@ -94,11 +95,21 @@ def percentile(values, share):
     return ordered[max(0, math.ceil(share / 100 * len(ordered)) - 1)]
 
 
+def rst_table(table):
+    widths = [max(len(row[index]) for row in table) for index in range(len(table[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(table[0], widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in table[1:]]
+    return lines + [rule]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("final_def")
     parser.add_argument("out_csv")
     parser.add_argument("--figures", metavar="OUT_RST")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spare pins connected by the ECO, one INSTANCE, PIN and NET a line")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the kit's cells and the SRAM)")
     parser.add_argument("--liberty", default=str(LIBERTY))
     args = parser.parse_args()
@@ -106,7 +117,8 @@ def main():
     try:
         cells = read_lefs(args.lef or CELL_LEFS)
         leakage, unit, corner = read_leakage(args.liberty, SPARE_CELLS)
-        design = Def(args.final_def, nets=False)
+        used = read_used(args.used) if args.used else None
+        design = Def(args.final_def, nets=used is not None)
     except InputError as error:
         print(error)
         return 2
@@ -129,6 +141,24 @@ def main():
     for cell in SPARE_CELLS:
         if not kinds[cell]:
             faults.append(f"no spare {cell} in the layout")
+
+    # output nets of the spares, which must agree with the used list
+    drives = {}
+    planned = {}
+    if used is not None and not unknown:
+        planned, found = used_spares(design, cells, used, args.used)
+        faults += found
+        net_of = defaultdict(list)
+        for net, connections in design.nets.items():
+            for connection in connections:
+                net_of[connection].append(net)
+        for name in sorted(spares):
+            outputs = cells[design.components[name].master].outputs
+            drives[name] = sorted({net for pin in outputs for net in net_of.get((name, pin), [])})
+            if name in planned and not drives[name]:
+                faults.append(f"{name} is used, its output is on no net")
+            elif name not in planned and drives[name]:
+                faults.append(f"{name} is not used, its output is on {' '.join(drives[name])}")
     if faults:
         for text in faults:
             print(text)
@@ -141,9 +171,13 @@ def main():
         component = design.components[name]
         rows.append([name, component.master, f"{design.um(component.x):.3f}", f"{design.um(component.y):.3f}",
                      component.orient, spares[name][0]])
-        points[component.master].append(centre(design, cells, component))
+        if used is not None:
+            rows[-1].append(" ".join(drives[name]) if name in planned else "no")
+        if name not in planned:
+            points[component.master].append(centre(design, cells, component))
     for cell in SPARE_CELLS:
-        grids[cell] = Grid(points[cell])
+        if points[cell]:
+            grids[cell] = Grid(points[cell])
 
     # standard cells: not spares, fillers, decaps, antenna, tap or tie cells, nor macros
     standard = []
@@ -169,51 +203,68 @@ def main():
 
     distances = {}
     for cell in SPARE_CELLS:
+        if cell not in grids:
+            distances[cell] = None
+            continue
         block = [grids[cell].nearest(x, y) for x, y in standard]
         registers = [grids[cell].nearest(x, y) for x, y in control]
         distances[cell] = (max(block), percentile(block, PERCENTILE), max(registers), percentile(registers, PERCENTILE))
 
     with open(args.out_csv, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["name", "cell", "x_um", "y_um", "orientation", "cluster"])
+        columns = ["name", "cell", "x_um", "y_um", "orientation", "cluster"]
+        writer.writerow(columns + ["used"] if used is not None else columns)
         writer.writerows(rows)
 
     clusters = len({cluster for cluster, _ in spares.values()})
     print(f"{len(rows)} spares in {clusters} clusters written to {args.out_csv}")
     print(f"{len(standard)} standard cells, {len(control)} of them in the control units")
+    taken = Counter(design.components[name].master for name in planned)
+    left = kinds - taken
     table = [["cell", "count", "area (um2)", "leakage (nW)", "block, largest (um)", f"block, {PERCENTILE}% (um)",
               "control, largest (um)", f"control, {PERCENTILE}% (um)"]]
+    if used is not None:
+        table[0][1:2] = ["left", "used"]
     for cell in SPARE_CELLS:
-        table.append([cell, f"{kinds[cell]:,}", f"{kinds[cell] * cells[cell].area:,.1f}",
-                      f"{kinds[cell] * leakage[cell]:,.2f}", *(f"{value:.1f}" for value in distances[cell])])
-    table.append(["all spares", f"{sum(kinds.values()):,}",
-                  f"{sum(kinds[cell] * cells[cell].area for cell in SPARE_CELLS):,.1f}",
-                  f"{sum(kinds[cell] * leakage[cell] for cell in SPARE_CELLS):,.2f}", "", "", "", ""])
+        counts = [f"{left[cell]:,}"] + ([f"{taken[cell]:,}"] if used is not None else [])
+        reach = [f"{value:.1f}" for value in distances[cell]] if distances[cell] else ["none left"] + [""] * 3
+        table.append([cell, *counts, f"{left[cell] * cells[cell].area:,.1f}", f"{left[cell] * leakage[cell]:,.2f}",
+                      *reach])
+    counts = [f"{sum(left.values()):,}"] + ([f"{sum(taken.values()):,}"] if used is not None else [])
+    table.append(["all spares", *counts, f"{sum(left[cell] * cells[cell].area for cell in SPARE_CELLS):,.1f}",
+                  f"{sum(left[cell] * leakage[cell] for cell in SPARE_CELLS):,.2f}", "", "", "", ""])
     for row in table:
         print("  ".join(row))
 
     if args.figures:
-        widths = [max(len(row[index]) for row in table) for index in range(len(table[0]))]
-        rule = "  ".join("=" * width for width in widths)
-        lines = [rule, "  ".join(text.ljust(width) for text, width in zip(table[0], widths)).rstrip(), rule]
-        lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in table[1:]]
-        lines.append(rule)
+        layout = (f"The layout ``{Path(args.final_def).name}`` holds {sum(kinds.values()):,} spare cells in "
+                  f"{clusters} clusters.")
+        sizes = ("Area is the LEF size of each cell. Leakage is the Liberty ``cell_leakage_power`` of the typical "
+                 f"corner ({corner}), read in {unit} and given in nW for the whole count.")
+        nearest = "the nearest spare of that cell"
+        if used is not None:
+            layout += f" The ECO uses {sum(taken.values()):,} of them, and {sum(left.values()):,} are left."
+            sizes += " Count, area and leakage are those of the spares left."
+            nearest = "the nearest spare of that cell left unused"
         names = ", ".join(f"``{prefix}`` ({title})" for prefix, title in CONTROL_UNITS)
         text = [
-            f"The layout ``{Path(args.final_def).name}`` holds {sum(kinds.values()):,} spare cells in "
-            f"{clusters} clusters.",
+            layout,
             "",
-            *lines,
+            *rst_table(table),
             "",
-            "Area is the LEF size of each cell. Leakage is the Liberty ``cell_leakage_power`` of the typical "
-            f"corner ({corner}), read in {unit} and given in nW for the whole count.",
+            sizes,
             "",
-            "Distances are straight lines from the centre of a standard cell to the centre of the nearest spare "
-            f"of that cell. The block figures take all {len(standard):,} placed standard cells. Spares, fillers "
+            f"Distances are straight lines from the centre of a standard cell to the centre of {nearest}. "
+            f"The block figures take all {len(standard):,} placed standard cells. Spares, fillers "
             "and decaps (LEF class SPACER), antenna, tap and tie cells and the SRAM macros are left out. "
             f"The control figures take the {len(control):,} cells under {names}. "
             f"The {PERCENTILE}% figure is the nearest-rank percentile.",
         ]
+        if used is not None:
+            usage = [["spare", "cell", "output nets"]]
+            usage += [[f"``{name}``", design.components[name].master, " ".join(f"``{net}``" for net in drives[name])]
+                      for name in sorted(planned)]
+            text += ["", "The spares used by the ECO, with the nets that their outputs drive:", "", *rst_table(usage)]
         Path(args.figures).write_text("\n".join(text) + "\n")
         print(f"figures written to {args.figures}")
     return 0
