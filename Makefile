@@ -28,7 +28,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 CI_CHECKS_125 := lock,design,bench
 
 .DELETE_ON_ERROR:
-PHONY_EXTRA := mbist-window own-checks record
+PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv
 .PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -207,6 +207,11 @@ ci:
 	sh tests/cases/run_bad_inputs.sh || failed="$$failed bad_inputs"; \
 	tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
 	tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
+	if $(MAKE) --no-print-directory eco-sources; then \
+		$(ECO_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset_eco"; \
+	else \
+		failed="$$failed eco_sources (status_reset not run)"; \
+	fi; \
 	if $(MAKE) --no-print-directory place; then \
 		$(MAKE) --no-print-directory equiv || failed="$$failed equivalence"; \
 		$(MAKE) --no-print-directory early || failed="$$failed early"; \
@@ -222,21 +227,119 @@ ci:
 	wait $$grade || failed="$$failed signoff_125"; \
 	cat $(BUILD)/signoff/ci_125.log; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, placement, equivalence, early sign-off at both grades, floorplan, pins and spares"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, status reset on the ECO's patched RTL, placement, equivalence, early sign-off at both grades, floorplan, pins and spares"
 
-# The whole sign-off: both grades on the layout built at 8.0 ns, then the
-# project's own checks on the same layout.
-OWN_LAYOUT := $(BUILD)
-OWN_SOURCES := .
-OWN_CONFIG_125 := $(CONFIG_125)
-OWN_SIGNOFF := build/signoff/$(TOP)
-OWN_SIGNOFF_125 := build/signoff/$(TOP)_125
+# Release 1.5: the metal-only ECO of the MBIST pass register on release 1.4's
+# routed layout, which make still builds as above. The RTL change is a patch
+# in eco/, applied to a copy of the sources; the layout change is the
+# metal-only ECO stage, with a plan derived from release 1.4's final DEF
+# before it runs.
+MBIST_ECO := $(BUILD)/mbist_eco
+ECO_SOURCES := $(MBIST_ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests tools model design.json design_125.json
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CONFIG_125 := signoff/$(TOP)_eco_125.toml
+ECO_START := $(BUILD)/final/$(TOP)
+SIGNOFF_ECO := signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+SIGNOFF_ECO_125 := signoff run $(ECO_CONFIG_125) -j $(SIGNOFF_JOBS)
+
+# the patched copy of the sources, with design files that name its RTL
+eco-sources:
+	rm -rf $(ECO_SOURCES).next
+	mkdir -p $(ECO_SOURCES).next
+	cp -r $(ECO_COPIED) $(ECO_SOURCES).next/
+	for patch in $(ECO_PATCHES); do \
+		(cd $(ECO_SOURCES).next && patch -s -p0 --no-backup-if-mismatch < $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	rm -rf $(ECO_SOURCES)
+	mv $(ECO_SOURCES).next $(ECO_SOURCES)
+	for design in design.json design_125.json; do \
+		python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+			$$design $(ECO_SOURCES) $(MBIST_ECO)/$$design || exit 1; \
+	done
+
+# synthesis of the patched RTL, which sign-off's equivalence compares the ECO's netlist with
+ECO_SYNTH := $(MBIST_ECO)/synth/synth.v
+
+$(STAMPS)/eco_synth: eco-sources
+	$(call stamp,$(ECO_RTL) $(SDC) $(SYNTH_SCRIPTS),$(SYNTH) $(SYNTH_VERSION))
+
+$(ECO_SYNTH): $(STAMPS)/eco_synth
+	rm -rf $(MBIST_ECO)/synth
+	mkdir -p $(MBIST_ECO)/synth
+	SYNTH_OUT=$(MBIST_ECO)/synth $(SYNTH) $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1 || { tail -20 $(LOGS)/eco_synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(LOGS)/eco_synth.log
+
+# the ECO stage: the start's wiring faults, the plan (with the sign-off
+# configurations and their goals), the metal-only change, the compare with the
+# start, the spare check with the used spares, and the GDS
+ECO_INPUTS := $(ECO_START).odb $(ECO_START).def $(BUILD)/scan_chains.txt scripts/mbist_eco_plan.py scripts/layout_netlist.py \
+	scripts/metal_eco_compare.py scripts/check_spares.py flow/metal_eco.tcl flow/spef_corners.tcl flow/wiring_faults.tcl \
+	flow/gds.py signoff/$(TOP)_eco.toml.in $(FLOW_COMMON)
+
+$(STAMPS)/mbist_eco: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR) $(PNR_VERSION))
+
+$(MBIST_ECO)/final/$(TOP).gds: $(STAMPS)/mbist_eco
+	rm -rf $(MBIST_ECO)/final $(MBIST_ECO)/plan.tsv $(MBIST_ECO)/changed_nets.txt
+	mkdir -p $(MBIST_ECO) $(LOGS)
+	$(FLOW_ENV) ODB_FILE=$(ECO_START).odb WIRING_FAULTS=$(MBIST_ECO)/start_wiring.txt $(PNR) flow/wiring_faults.tcl \
+		> $(LOGS)/mbist_eco_wiring.log 2>&1 || { tail -20 $(LOGS)/mbist_eco_wiring.log; exit 1; }
+	python3 scripts/mbist_eco_plan.py $(ECO_START).def $(MBIST_ECO) --wiring-faults $(MBIST_ECO)/start_wiring.txt \
+		--template signoff/$(TOP)_eco.toml.in --config 115=$(ECO_CONFIG) --config 125=$(ECO_CONFIG_125) \
+		> $(LOGS)/mbist_eco_plan.log 2>&1 || { cat $(LOGS)/mbist_eco_plan.log; exit 1; }
+	sed -n '/^connections/,/^left without/p' $(LOGS)/mbist_eco_plan.log
+	$(FLOW_ENV) ROUTE_THREADS=$(PNR_THREADS) METAL_ECO_DIR=$(MBIST_ECO) METAL_ECO_CLEAN_WIRING=1 ODB_FILE=$(ECO_START).odb \
+		$(PNR) flow/metal_eco.tcl > $(LOGS)/mbist_eco.log 2>&1 || { tail -20 $(LOGS)/mbist_eco.log; exit 1; }
+	grep '^metal_eco:' $(LOGS)/mbist_eco.log
+	python3 scripts/metal_eco_compare.py $(ECO_START).def $(MBIST_ECO)/final/$(TOP).def \
+		--changed $(MBIST_ECO)/changed_nets.txt --report $(MBIST_ECO)/compare.tsv
+	$(CHECK_SPARES) $(MBIST_ECO)/final/$(TOP).def --used $(MBIST_ECO)/used_spares.tsv
+	cp $(BUILD)/scan_chains.txt $(MBIST_ECO)/scan_chains.txt
+	RESULTS_DIR=$(MBIST_ECO) $(PYTHON_EXE) flow/gds.py > $(LOGS)/mbist_eco_gds.log 2>&1 || { tail -20 $(LOGS)/mbist_eco_gds.log; exit 1; }
+
+mbist-eco: $(MBIST_ECO)/final/$(TOP).gds $(ECO_SYNTH)
+
+# equivalence of the ECO's netlist with the patched RTL, which must fail against
+# release 1.4's RTL
+ECO_EQUIV := $(MBIST_ECO)/equiv
+eco-equiv: mbist-eco
+	@status=0; \
+	for against in patched release; do \
+		rtl="$(ECO_RTL)"; stages=$(MBIST_ECO)/synth/stages; \
+		if [ $$against = release ]; then rtl="$(RTL)"; stages=$(SYNTH_DIR)/stages; fi; \
+		rm -rf $(ECO_EQUIV)/$$against; mkdir -p $(ECO_EQUIV)/$$against/in; \
+		$(SYNTH_REFERENCE) --top $(TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+			--findings $(ECO_EQUIV)/$$against/in/ref.findings -o $(ECO_EQUIV)/$$against/in/ref.v $$rtl \
+			> $(LOGS)/eco_reference_$$against.log 2>&1 || { tail -20 $(LOGS)/eco_reference_$$against.log; exit 1; }; \
+		$(EQUIV_JOB) $(ECO_EQUIV)/$$against $(MBIST_ECO)/final/$(TOP).v $$stages $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(LIBERTY) || exit 1; \
+		(cd "$$(realpath $(ECO_EQUIV)/$$against)" && $(EQUIV) --config job.yaml > run.log 2>&1); result=$$?; \
+		tail -2 $(ECO_EQUIV)/$$against/run.log; \
+		if [ $$against = patched ] && [ $$result -ne 0 ]; then echo "ECO EQUIV FAIL: the ECO netlist against the patched RTL (exit $$result)"; status=1; fi; \
+		if [ $$against = release ] && [ $$result -eq 0 ]; then echo "ECO EQUIV FAIL: the ECO netlist passed against release 1.4's RTL"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ECO EQUIV PASS: equal to the patched RTL, not to release 1.4's"; fi; \
+	exit $$status
+
+# The whole sign-off: both grades of release 1.4 on its layout, built at
+# 8.0 ns, then both grades of the ECO on its layout, then the project's own
+# checks on the ECO's layout.
+OWN_LAYOUT := $(MBIST_ECO)
+OWN_SOURCES := $(ECO_SOURCES)
+OWN_CONFIG_125 := $(ECO_CONFIG_125)
+OWN_SIGNOFF := build/signoff/$(TOP)_eco
+OWN_SIGNOFF_125 := build/signoff/$(TOP)_eco_125
+OWN_SPARES_USED := $(MBIST_ECO)/used_spares.tsv
 MBIST_OUT := $(OWN_SIGNOFF_125)-mbist-window
 
-signoff: gds views
+signoff: gds views mbist-eco
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(SIGNOFF_125) || status=1; \
+	$(SIGNOFF_ECO) || status=1; \
+	$(SIGNOFF_ECO_125) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -244,6 +347,10 @@ signoff: gds views
 record: gds views
 	$(SIGNOFF) --record
 	$(SIGNOFF_125) --record
+
+record-eco: mbist-eco
+	$(SIGNOFF_ECO) --record
+	$(SIGNOFF_ECO_125) --record
 
 # Sign-off's power and drop on the March phase of the first MBIST run, whose
 # currents the electromigration check also judges.
@@ -261,9 +368,12 @@ own-checks: mbist-window
 	$(OWN_SOURCES)/tests/gate_tap/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_tap"; \
 	$(OWN_SOURCES)/tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
 	$(OWN_SOURCES)/tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
+	$(OWN_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset_rtl"; \
+	$(OWN_SOURCES)/tests/status_reset/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed status_reset"; \
 	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
-	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def || failed="$$failed spares"; \
+	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) || failed="$$failed spares"; \
+	sh tests/cases/spares_used_bad.sh $(MBIST_ECO)/final/$(TOP).def $(MBIST_ECO)/used_spares.tsv $(BUILD)/place.def || failed="$$failed spares_used_bad_input"; \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
 	python3 scripts/ir_check.py $(OWN_SIGNOFF_125) || failed="$$failed ir"; \
 	python3 scripts/em_check.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_SIGNOFF_125)/ir --mbist $(MBIST_OUT)/ir || failed="$$failed em"; \
@@ -322,7 +432,8 @@ handoff:
 	grep -E '^views:|WARNING|ERROR' $(HANDOFF_WORK)/views_*.log | sed 's|^$(HANDOFF_WORK)/||' >> $(HANDOFF_LOG)
 	cp $(OWN_LAYOUT)/final/$(TOP).gds $(OWN_LAYOUT)/scan_chains.txt $(HANDOFF)/
 	python3 scripts/pin_table.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/pins.rst >> $(HANDOFF_LOG) 2>&1 || { tail -1 $(HANDOFF_LOG); exit 1; }
-	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/spares.csv --figures $(HANDOFF)/spares.rst >> $(HANDOFF_LOG) 2>&1 || { tail -3 $(HANDOFF_LOG); exit 1; }
+	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/spares.csv --figures $(HANDOFF)/spares.rst \
+		$(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) >> $(HANDOFF_LOG) 2>&1 || { tail -3 $(HANDOFF_LOG); exit 1; }
 	tail -n +2 $(HANDOFF)/pins.rst > $(HANDOFF_WORK)/pins_layout.rst
 	tail -n +2 doc/pins.rst > $(HANDOFF_WORK)/pins_doc.rst
 	if cmp -s $(HANDOFF_WORK)/pins_layout.rst $(HANDOFF_WORK)/pins_doc.rst; then echo "pins: doc/pins.rst matches this layout"; \

@@ -117,6 +117,8 @@ expect 2 "power_split report without clock_power_mw" python3 scripts/power_split
 expect 1 "gate_activity with a collar gate held open" \
   tests/gate_activity/run.sh --work build/tests/gate_activity/bad --bad open=u_engine.gen_bank[3].u_bank.u_sram.u_collar_gate rtl
 expect 1 "collar_reset with the reset of bank 2's bist_fail lost" tests/collar_reset/run.sh --work build/tests/collar_reset/bad --bad lost-reset rtl
+# release 1.4's MBIST controller, whose pass bits a core reset clears before the TAP's copy
+expect 1 "status_reset on release 1.4's RTL" tests/status_reset/run.sh --work build/tests/status_reset/release rtl
 
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
