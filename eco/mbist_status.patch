@@ -8,9 +8,9 @@
        bus_clear <= 1'b0;
      end else begin
        bus_clear <= 1'b0;
-+      // done rises one edge after the pass bits are loaded and falls one edge
-+      // after FINISHED is left, from the registered state alone
-+      done <= state == FINISHED;
++      // done rises one edge after the pass bits are loaded, from the
++      // registered state, and falls with FINISHED's exit as before
++      done <= state == FINISHED && request_sync;
        case (state)
          IDLE: begin
            if (run_request) begin

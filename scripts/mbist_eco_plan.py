@@ -28,6 +28,7 @@ from layout_netlist import (CELL_LEF, LIBERTY, SRAM_LEF, Spares, distance, fanou
                             outputs_of, read_def)
 
 INVERTER = "sg13g2_inv_1"
+NOR2 = "sg13g2_nor2_1"
 SPARE = re.compile(r"^(spare_x\d+_y\d+)_(\w+)$")
 TIE_NET = re.compile(r"^spare_x\d+_y\d+_low_\d+$")
 MACROS = 14
@@ -38,6 +39,7 @@ PASS = "u_mbist.pass[{}]"
 DONE = "u_mbist.done"
 BUS_CLEAR = "u_mbist.bus_clear"
 STATE = "u_mbist.state[{}]"
+REQUEST = "u_mbist.u_request_sync.stage2"
 FINISHED = (1, 0, 0)  # state[2:0]
 
 # Registers that feed the cones, with their values in FINISHED: a number, or
@@ -355,33 +357,40 @@ def inverter_of(net):
     return None
 
 
-# free spare inverters, their pins clear of other nets' Metal2
-spare_cells = Spares(arguments.start, units, components, net_of, {INVERTER})
-free_inverters = []
+# free spare inverters and nor2s, their pins clear of other nets' Metal2
+SPARE_PINS = {INVERTER: ["A", "Y"], NOR2: ["A", "B", "Y"]}
+spare_cells = Spares(arguments.start, units, components, net_of, set(SPARE_PINS))
+free_spares = defaultdict(list)
 passed_over = []
 for name, (cell, location, _) in sorted(components.items()):
     match = SPARE.match(name)
-    if not match or cell != INVERTER:
+    if not match or cell not in SPARE_PINS:
         continue
-    tie = net_of.get((name, "A"), "")
-    if not TIE_NET.match(tie) or (name, "Y") in net_of:
+    inputs, output = SPARE_PINS[cell][:-1], SPARE_PINS[cell][-1]
+    if not all(TIE_NET.match(net_of.get((name, pin), "")) for pin in inputs) or (name, output) in net_of:
         continue
-    blocked = spare_cells.covered(name, ["A", "Y"])
+    blocked = spare_cells.covered(name, SPARE_PINS[cell])
     if blocked:
         passed_over.append(blocked)
         continue
-    free_inverters.append((name, location))
-say(f"free spare inverters: {len(free_inverters)}; {len(passed_over)} passed over with a pin under another net's Metal2")
+    free_spares[cell].append((name, location))
+free_inverters = free_spares[INVERTER]
+say(f"free spares: {len(free_inverters)} inverters, {len(free_spares[NOR2])} nor2; {len(passed_over)} passed over "
+    "with a pin under another net's Metal2")
 used = []
 edits = []
 
 
-def take_inverter(near, avoid):
-    choices = sorted((distance(location, near), name) for name, location in free_inverters
+def take_spare(cell, near, avoid):
+    choices = sorted((distance(location, near), name) for name, location in free_spares[cell]
                      if name not in avoid and distance(location, near) <= REACH_UM)
     if not choices:
-        fail(f"no free spare inverter within {REACH_UM:.0f} um of ({near[0]:.1f}, {near[1]:.1f})")
+        fail(f"no free spare {cell} within {REACH_UM:.0f} um of ({near[0]:.1f}, {near[1]:.1f})")
     return choices[0][1]
+
+
+def take_inverter(near, avoid):
+    return take_spare(INVERTER, near, avoid)
 
 
 def centre(points):
@@ -407,14 +416,25 @@ for inst, pin, sign in clear_pins:
     edits.append((inst, pin, target))
     say(f"clear: {inst}/{pin} from {net_of[(inst, pin)]} to {target} (from {source})")
 
-# done: the FINISHED decode of the state, or a spare inverter of its complement
-state_memo = {}
-finished_index = sum(bit << position for position, bit in enumerate(reversed(FINISHED)))
-finished_table = 1 << finished_index
-state_full = (1 << 8) - 1
-decodes = []
-near_state = set()
-frontier = list(state_nets)
+# done: FINISHED and the synchronized request, from a net that decodes it, a
+# spare inverter of its complement, or a spare nor2 of the two complements
+done_inputs = state_nets + [REQUEST]
+size = 1 << len(done_inputs)
+done_full = (1 << size) - 1
+
+
+def done_value(state, request):
+    return sum(1 << k for k in range(size)
+               if tuple((k >> done_inputs.index(STATE.format(b))) & 1 for b in (2, 1, 0)) == state
+               and ((k >> done_inputs.index(REQUEST)) & 1) == request)
+
+
+done_target = done_value(FINISHED, 1)
+not_finished = done_full ^ (done_value(FINISHED, 0) | done_value(FINISHED, 1))
+not_request = done_full ^ sum(1 << k for k in range(size) if (k >> done_inputs.index(REQUEST)) & 1)
+register_by_q(REQUEST)
+near_inputs = set(done_inputs)
+frontier = list(done_inputs)
 for _ in range(3):
     following = []
     for name in frontier:
@@ -422,34 +442,45 @@ for _ in range(3):
             if sequential(inst):
                 continue
             for out in outputs[master(inst)]:
-                if (inst, out) in net_of and net_of[(inst, out)] not in near_state:
-                    near_state.add(net_of[(inst, out)])
+                if (inst, out) in net_of and net_of[(inst, out)] not in near_inputs:
+                    near_inputs.add(net_of[(inst, out)])
                     following.append(net_of[(inst, out)])
     frontier = following
-for name in sorted(near_state):
+by_function = defaultdict(list)
+for name in sorted(near_inputs - set(done_inputs)):
     try:
-        if support(name) != set(state_nets):
+        if not support(name) <= set(done_inputs):
             continue
     except PlanError:
         continue
-    source = driver(name)
-    value = table(name, state_nets, {})
-    if value in (finished_table, state_full ^ finished_table) and len(loads(name)) + 1 <= limit:
-        decodes.append((value == finished_table, distance(components[source[0]][1], components[done_flop][1]), name))
-if not decodes:
-    fail("no net decodes FINISHED, or its complement, from the state register alone with room for a load")
-true_decode, _, decode = sorted(decodes, key=lambda item: (not item[0], item[1]))[0]
+    if len(loads(name)) + 1 > limit:
+        continue
+    by_function[table(name, done_inputs, {})].append(
+        (distance(components[driver(name)[0]][1], components[done_flop][1]), name))
 old_done = net_of[(done_flop, "D")]
-if true_decode:
+if by_function[done_target]:
+    decode = min(by_function[done_target])[1]
     edits.append((done_flop, "D", decode))
-    say(f"done: {done_flop}/D from {old_done} to the FINISHED decode {decode}")
-else:
-    near = centre([components[driver(decode)[0]][1], components[done_flop][1]])
-    spare = take_inverter(near, used)
+    say(f"done: {done_flop}/D from {old_done} to {decode}, which decodes FINISHED with the request")
+elif by_function[done_full ^ done_target]:
+    decode = min(by_function[done_full ^ done_target])[1]
+    spare = take_spare(INVERTER, centre([components[driver(decode)[0]][1], components[done_flop][1]]), used)
     used.append(spare)
     target = f"{spare}_out"
     edits += [(spare, "A", decode), (spare, "Y", target), (done_flop, "D", target)]
-    say(f"done: {done_flop}/D from {old_done} to {target}, {spare} inverting the complement decode {decode}")
+    say(f"done: {done_flop}/D from {old_done} to {target}, {spare} inverting {decode}")
+elif by_function[not_finished] and by_function[not_request]:
+    first = min(by_function[not_finished])[1]
+    second = min(by_function[not_request])[1]
+    spare = take_spare(NOR2, centre([components[driver(first)[0]][1], components[driver(second)[0]][1],
+                                     components[done_flop][1]]), used)
+    used.append(spare)
+    target = f"{spare}_out"
+    edits += [(spare, "A", first), (spare, "B", second), (spare, "Y", target), (done_flop, "D", target)]
+    say(f"done: {done_flop}/D from {old_done} to {target}, {spare} as nor2 of {first} (not FINISHED) "
+        f"and {second} (request low)")
+else:
+    fail("no net decodes FINISHED with the request, nor its complement, nor both complements with room for a load")
 
 # the reset pins: two groups of seven, each on the nearest spare inverter
 taken = set(used)
@@ -558,10 +589,11 @@ for index, flop in enumerate(pass_flops):
     if not expected_ok:
         fail(f"{flop}: the new data function is not DRAIN end ? ~bist_fail : (~bus_clear & pass) over {' '.join(order)}")
 done_d = net_of[(done_flop, "D")]
-if table(done_d, state_nets, {}) != finished_table or support(done_d) != set(state_nets):
-    fail(f"done's new data input {done_d} is not the FINISHED decode of {' '.join(state_nets)}")
+if support(done_d) != set(done_inputs) or table(done_d, done_inputs, {}) != done_target:
+    fail(f"done's new data input {done_d} is not FINISHED with the request over {' '.join(done_inputs)}")
 say("functions: each pass bit takes ~bist_fail at the DRAIN end (state 011, request, step 4), else 0 while "
-    "bus_clear is 1, else holds; done's data is state == 100; evaluated over every value of their inputs")
+    "bus_clear is 1, else holds; done's data is state == 100 with the request; evaluated over every value "
+    "of their inputs")
 
 # logic left without loads
 unloaded = []

@@ -34,9 +34,10 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 except = [
   "net3543",
   "_19495_",
-  "spare_x4_y2_low_1",
+  "spare_x5_y2_low_0",
   "_18893_",
-  "spare_x4_y2_inv_1_out",
+  "_08934_",
+  "spare_x5_y2_nor2_0_out",
   "_20265_",
   "spare_x4_y1_inv_0_out",
   "net3275",
@@ -67,4 +68,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 15
