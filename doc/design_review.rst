@@ -5,8 +5,9 @@ Passaic-MFR design review
 Every finding below was shown by a concrete case worked through the design.
 R1 to R11 were found on the first architecture, S1 to S6 on the revised
 one, G1 on the 125 MHz speed grade, E1 to E3 on the functional ECO of
-release 1.2, P1 to P3 on the power recovery of release 1.3 and M1 to M5 on the
-spare cells of release 1.4. Each fix is part of the
+release 1.2, P1 to P3 on the power recovery of release 1.3, M1 to M5 on the
+spare cells of release 1.4 and K1 to K3 on the metal-only ECO of release 1.5.
+Each fix is part of the
 specification, and each finding has a test or run that fails if the fault
 comes back.
 
@@ -135,8 +136,9 @@ comes back.
        to 0, which reads as a pass, while the TAP's synchronized done still
        rises.
      - high
-     - Pass bits cross instead. They are cleared at core reset and at the
-       start of a run and set only together with done.
+     - Pass bits cross instead. They are cleared at the start of a run and
+       loaded only at its end, one edge before done rises. Up to release 1.4
+       a core reset cleared them too (rows K1 to K3).
      - test=mbist: ``rst_n`` in each tck cycle of a status read, never a
        false pass
    * - S3
@@ -352,6 +354,90 @@ It was also claimed that each ECO configuration needs a locked limits file
 of its own name. Sign-off's lock check was run on such a configuration to
 test the claim, and no change is needed.
 
+Release 1.5 metal-only ECO
+==========================
+
+Release 1.5 takes the MBIST pass register off the core reset and makes done a
+register of the state decode with the synchronized request (specification,
+section MBIST), as a metal-only ECO on release 1.4's routed layout. The ECO
+changes 15 nets and uses two spare inverters and one spare ``nor2``. The
+review of that change found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A core reset from FINISHED, with the clear of the pass register decoded
+       from IDLE, the synchronized request and the arm. The reset reaches
+       ``state`` ahead of ``request_sync`` and ``armed`` while the controller
+       clock keeps running, so for part of a cycle the decode reads IDLE with
+       both still high, and a ``clk`` edge then clears the bits that the TAP
+       is about to copy. With done set at the load edge as in release 1.4, a
+       reset that meets that edge can raise done for one cycle over half
+       loaded pass bits, and the TAP's synchronizer can catch the pulse.
+     - high
+     - Every input of the pass register's data logic is constant in FINISHED
+       and through a reset from FINISHED. The clear is the registered
+       ``bus_clear`` (0 in FINISHED, reset to 0), and the load decodes DRAIN,
+       which a reset from 100 to 000 never passes through. Done is
+       registered from the decode of FINISHED and the synchronized request,
+       one edge after the load, so no edge at which a reset meets the load
+       can raise it.
+     - the ECO plan's register-by-register evaluation of the data cone of
+       each pass flip-flop and of done in FINISHED and through a reset from
+       FINISHED (``scripts/mbist_eco_plan.py``, see the run record of the
+       ECO, r27); ``tests/status_timed``, the timed simulation of the
+       ECO netlist with SDF of the extracted slow and fast corners, with the
+       reset swept in 100 ps steps across the load edge, the done edge and an
+       edge in FINISHED; ``tests/status_reset``, a zero-delay reset in each
+       ``clk`` cycle around done
+   * - K2
+     - A confirm window in the ``tck`` domain, which copies the pass bits and
+       discards them when done falls within two ``tck`` cycles. Between the
+       copy and its confirmation a status read shows pass bits with done
+       low, which the locked testbench's status poll fails. A window that
+       sets done and the pass bits together shows a false fail until the
+       discard.
+     - high
+     - The TAP is left as in release 1.4. The pass register holds its bits
+       through a core reset, so the copy on the rising edge of the
+       synchronized done is exact without a window. Done's data is FINISHED
+       with the synchronized request, so it rises one edge after the load and
+       falls at the same edge as in release 1.4, which the testbench's exit
+       probe checks.
+     - the locked testbench at both grades on the patched RTL and the ECO
+       netlist, through sign-off's bench and rtl checks of the ECO
+       configurations (r28)
+   * - K3
+     - A core reset arrives just before the load edge, and a collar's
+       ``bist_fail`` clears ahead of the controller's registers. The pass
+       register, still in DRAIN at that edge, takes a pass for a macro that
+       failed.
+     - medium
+     - Done cannot rise at the next edge, because the core reset's arrival
+       spread over the controller and the 14 collars is under one ``clk``
+       period less setup at both corners, and every leaf of the reset has
+       arrived by then. The next run clears the bits before done can rise
+       again, so the false pass is never copied.
+     - the reset's arrival spread at the slow and fast corners, see the run
+       record of the ECO (r27); ``tests/status_timed`` across the load
+       edge
+
+Two points were left to the layout. A reset buffer that drove only pass
+flip-flops stays in place with its output unloaded, since a metal-only change
+removes no cell. In this layout none did. The six reset leaf nets of the pass
+flip-flops keep other loads. The one cell left without loads is the
+``a21oi`` that computed done's old data input (``_40031_``). The router's
+recovery from a pin without access must not reroute untouched nets beyond
+sign-off's ``nets_rerouted`` goal. The ECO touched 15 nets, and the compare
+found no other net changed.
+
 Known weaknesses
 ================
 
@@ -363,6 +449,9 @@ specification, section TAP). The undefined MBIST request before ``trst_n``,
 for which the integration notes required ``trst_n`` at power-up, was also
 listed here. Release 1.2 replaces that requirement with the request arm,
 which ignores a request that is high when the core reset is released.
+A core reset one or two ``tck`` cycles after MBIST done, which cleared the
+pass bits before the TAP took its copy, was listed here too. Release 1.5
+mends it with a metal-only ECO (rows K1 to K3).
 
 * The bank-to-lane table shows that no bank is shared at four lanes. Only
   eight lanes share banks (1, 4, 7 and 10).
@@ -376,10 +465,6 @@ which ignores a request that is high when the core reset is released.
   The TAP's stimulus falls differently against ``clk`` at the shorter
   period. Branch coverage at 8.0 ns is 99.72%.
 
-* A core reset one or two ``tck`` cycles after MBIST done clears the pass
-  bits before the TAP takes its copy, so the status then reads done with
-  every macro failing. The testbench accepts this, since it is no false
-  pass, but a service tool sees a failed run.
 * Of the power recovery, only the part on the gates that the specification
   lists as functional (section Clock gating) is seen by the testbench; by
   run r17's estimate it is under 3.6 mW at 125 MHz. The rest rests on gates

@@ -363,6 +363,13 @@ run was made. After Test-Logic-Reset through TMS and a request written as 1,
 ``MBIST_STATUS`` reads 0 in every bit until that run finishes, and then done
 and the run's pass bits. Only a status read after that done is valid.
 
+The core's own pass bits have no reset and are unknown after power-up until a
+run clears them as it starts. No port shows them in that time. They reach
+only the data input of the pass copy, which is loaded only on the rising edge
+of the synchronized done, and after a core reset done rises only at the end
+of a run, which has cleared them. Until ``trst_n`` or a request written as 1
+the copies are undefined in any case, as given above.
+
 As IEEE 1149.1 has it, the request register is loaded on the falling edge of
 ``tck`` in Update-DR, and Test-Logic-Reset clears it on the falling edge of
 ``tck`` too. Every other TAP register changes on the rising edge, and
@@ -475,13 +482,15 @@ Reset       Minimum length                                         Reason
 * ``s_axis_tready`` rises within four ``clk`` cycles after ``rst_n`` rises,
   whatever the MBIST request. The first beat accepted after the reset is
   parsed as a header.
-* An MBIST run is abandoned and the core's done and pass bits are cleared.
-  The MBIST hold falls with the reset and the run is not started again, even
-  with the request still high. The stream is handled as after any core reset.
+* An MBIST run is abandoned and the core's done is cleared. The core's pass
+  bits keep their values, so a finished run's bits are still there for the
+  TAP's copy. The MBIST hold falls with the reset and the run is not started
+  again, even with the request still high. The stream is handled as after
+  any core reset.
 * The TAP is not affected. The request stays as it was, and the done and pass
   copies keep their values or, when the reset meets the done crossing, take
-  a done with cleared pass bits. A failing macro is never reported as
-  passing.
+  done with the run's pass bits. The table at the end of this section gives
+  ``MBIST_STATUS`` for each point of a run.
 
 After ``rst_n`` the core must see the MBIST request low before a 1 starts a
 run. The core takes its first sample of the request at the third ``clk``
@@ -497,8 +506,9 @@ A tester that pulses ``rst_n`` during a run with the request held at 1 sees
 ``s_axis_tready`` rise within four ``clk`` cycles of the release with no MBIST
 hold after it. ``ENGINE_STATUS`` bit 3 (MBIST hold) reads 0 and
 ``MBIST_CTRL`` still reads 1. ``MBIST_STATUS`` reads 0 in every bit when the
-reset came before done, and the run's done and pass bits when it came after.
-A new run starts only after the request has been written as 0 and then as 1.
+reset came before the TAP took done, and done with the run's pass bits when
+it came after. A new run starts only after the request has been written as 0
+and then as 1.
 
 ``trst_n`` alone puts the TAP into Test-Logic-Reset, selects BYPASS, drives
 ``tdo`` to 0, clears the request and clears the done and pass copies. Without
@@ -509,3 +519,35 @@ not affected. ``trst_n`` is not needed at power-up (section TAP).
 Both resets together have both sets of effects. Since the request is
 cleared, the core comes out of reset in functional mode whichever reset is
 released first.
+
+The table gives ``MBIST_STATUS`` after a reset at each point of a run
+requested with the copies cleared. The load edge is the ``clk`` edge at which
+the core loads its pass bits. Done rises one ``clk`` edge later. The TAP
+copies the pass bits once its two-flop synchronizer has passed done on, at
+the third rising ``tck`` edge after the rise or the fourth when the first
+stage resolves late.
+
+==================================================  ================================================
+Reset                                               ``MBIST_STATUS`` after the reset
+==================================================  ================================================
+``rst_n`` during the run, before done               0 in every bit, the run must be requested again
+``rst_n`` at the load edge                          0 in every bit, the run must be requested again
+``rst_n`` in FINISHED, before the TAP's             0 in every bit, or done with exactly the run's
+synchronizer has seen done                          pass bits when the synchronizer took done
+                                                    before the reset cleared it
+``rst_n`` at the copy, once the synchronizer has    done with exactly the run's pass bits
+seen done
+``rst_n`` after the copy                            done with exactly the run's pass bits
+``trst_n`` alone, at any point                      0 in every bit, and during a run the core
+                                                    leaves MBIST as if the request had been written
+                                                    as 0
+``rst_n`` and ``trst_n`` together                   0 in every bit
+==================================================  ================================================
+
+``MBIST_STATUS`` therefore reads either 0 in every bit or done with exactly
+the run's pass bits. It never shows pass bits with done low. A core reset
+leaves the core's pass bits as they are and never clears the copy, so once
+the TAP has taken done the status stays until ``trst_n`` or a request written
+as 1 clears it. Release 1.4 cleared the core's pass bits at core reset, and a
+reset one or two ``tck`` cycles after done then read done with every macro
+failing.

@@ -302,8 +302,11 @@ and hold at the slow and the fast (1.32 V, -40 C) corners.
 
 Signals cross between ``clk`` and ``tck`` in four places only. The MBIST
 request (tck to clk), MBIST done and the four engine status levels (clk to
-tck) pass through ``mfr_sync``. The pass bits are stable whenever done is
-high and are sampled only on the rising edge of the synchronized done. These
+tck) pass through ``mfr_sync``. The pass bits are loaded one ``clk`` edge
+before done rises, are not written again until the next run starts and keep
+their values through a core reset (section MBIST). They are therefore stable
+whenever done is high, and also under a short pulse of done that a core reset
+cuts. They are sampled only on the rising edge of the synchronized done. These
 paths are bounded to one functional ``clk`` period of the grade (8.695 or
 8.0 ns) without clock latency, in every mode, and hold is not checked across
 them.
@@ -318,19 +321,20 @@ Resets
 ``rst_n`` is the core reset. It asserts asynchronously and its release is
 synchronized to ``clk`` by two flip-flops. In ``test_mode`` the core reset
 comes straight from ``rst_n``. Every ``clk`` register has an asynchronous
-reset except the BIST enable and its copy. A core reset takes the memory
-enables low at once and the BIST enable low on the second ``clk`` edge after
-that, so each macro sees both memory enables low for a cycle before its BIST
-enable changes. ``rst_n`` must therefore be held low for at least three
-``clk`` cycles with the clock running.
+reset except the BIST enable, its copy and the MBIST pass register. A core
+reset takes the memory enables low at once and the BIST enable low on the
+second ``clk`` edge after that, so each macro sees both memory enables low for
+a cycle before its BIST enable changes. ``rst_n`` must therefore be held low
+for at least three ``clk`` cycles with the clock running.
 
 A core reset alone empties both snapshot banks, clears the engine pipeline
 and the result FIFO, sets the threshold to 0, clears the sticky error and
 marks the steering table not loaded. The SRAM contents are kept. An MBIST run
-in progress is abandoned and its pass bits are cleared. The run is not started
-again after the release while the request stays high, because the core reset
-also clears the request arm (section Request arm). The TAP and its copy of the
-MBIST status are unaffected.
+in progress is abandoned and done is cleared, while the pass bits keep their
+values (section MBIST). Release 1.4 cleared the pass bits too. The run is not
+started again after the release while the request stays high, because the
+core reset also clears the request arm (section Request arm). The TAP and its
+copy of the MBIST status are unaffected.
 
 ``trst_n`` resets the TAP directly, with no release synchronizer, so that the
 first ``tck`` edge after its release already follows TMS. TMS must be held
@@ -613,12 +617,12 @@ MBIST is controlled through the TAP with a four-phase handshake. The request
 crosses to ``clk``, and the core acts on it once armed (section Request
 arm). The core then raises the flush hold, waits until the engine and the
 buffer have stopped reading, takes the functional memory enables low, raises
-the BIST enable a cycle later and runs the groups. At the end it raises done
-together with one pass bit per macro and keeps both stable until the request
-falls. It then takes the memory enables low, drops the BIST enable a cycle
-later, and restores the functional enables and releases the hold a cycle
-after that. A request that falls during the run ends it the
-same way, without done.
+the BIST enable a cycle later and runs the groups. At the end it loads one
+pass bit per macro, raises done a cycle later and keeps both stable until the
+request falls. It then takes the memory enables low, drops the BIST enable
+a cycle later, and restores the functional enables and releases the hold a
+cycle after that. A request that falls during the run ends it the same way,
+without done.
 
 The exit is counted in ``clk`` edges from the edge at which the first
 synchronizer stage takes the fallen request:
@@ -655,13 +659,52 @@ hold falls, late resolution               under 7      60.9 ns       56.0 ns
 ``s_axis_tready`` rises, late resolution  under 8      69.6 ns       64.0 ns
 ========================================  ===========  ============  ============
 
-The pass bits are cleared at core reset and at the start of a run and are set
-only together with done. The TAP copies them on the rising edge of its
-synchronized done and reports only that copy. A core reset never clears the
-copy, and a request written as 1 does. Once the copy has been cleared, a
-status read during or after a core reset can show a finished run as failing,
-never a failing macro as passing. Before it has been cleared the copy is
-undefined (section TAP).
+The pass register holds one bit per macro and has no reset, so its value
+after power-up is unknown until the first run clears it. Two conditions write
+it and nothing else does. The registered ``bus_clear``, which is 1 for the
+cycle after the edge from IDLE to ENTER, 0 in FINISHED and reset to 0, clears
+it one edge into ENTER. At the edge that ends DRAIN (request seen, step 4) it
+takes the inverse of the collars' ``bist_fail``. Done is a register with a core reset whose data is FINISHED and the
+synchronized request, both registered. It rises at the edge after FINISHED is
+entered and falls at the edge that leaves FINISHED, as in release 1.4:
+
+=====  ===========================================================================
+Edge   Action at the end of a run
+=====  ===========================================================================
+1      sequencer leaves DRAIN for FINISHED, the pass bits are loaded
+2      done rises
+=====  ===========================================================================
+
+The TAP copies the pass bits on the rising edge of its synchronized done and
+reports only that copy. A core reset clears done but neither the pass bits
+nor the copy, and a request written as 1 clears the copy. A copy therefore
+always holds the bits of the run whose done it took. Before it has been
+cleared the copy is undefined (section TAP). Release 1.4 cleared the pass
+bits at core reset, so a reset in the ``tck`` cycles between done and the
+copy gave done with every macro failing.
+
+The core reset reaches the controller's registers at different times while
+the controller clock keeps running. Two rules keep a reset at the end of a run
+from reaching the copy with wrong bits:
+
+* Every input of the pass register's data logic is constant while the
+  controller is in FINISHED and while a controller in FINISHED is being
+  reset. The clear comes from the registered ``bus_clear``, never from a
+  decode of IDLE with the synchronized request and the arm. During a reset
+  from FINISHED such a decode can read IDLE with the request and the arm
+  still high for part of a cycle. The load decodes DRAIN, which a reset from
+  FINISHED (state 100 to 000) never passes through.
+* Done rises one ``clk`` edge after the pass bits are loaded, from a decode of
+  the registered state. A reset that meets the load edge therefore never
+  meets an edge at which done can rise, and a short pulse of done that the
+  TAP's synchronizer may catch always comes with settled pass bits.
+
+The second rule also covers a collar whose ``bist_fail`` clears ahead of the
+controller's registers just before the load edge. The pass bits can then take
+a false pass, but done cannot rise at the next edge because every leaf of the
+core reset has arrived by then. The reset's arrival spread over the controller
+and the 14 collars must stay under one ``clk`` period less setup at both
+corners. A run clears the bits before done can rise again.
 
 While the hold is high the ingress accepts nothing, every unscored snapshot
 is discarded, the engine pipeline is cleared and produces no result, and the
