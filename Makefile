@@ -375,6 +375,11 @@ own-checks: mbist-window
 	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) || failed="$$failed spares"; \
 	sh tests/cases/spares_used_bad.sh $(MBIST_ECO)/final/$(TOP).def $(MBIST_ECO)/used_spares.tsv $(BUILD)/place.def || failed="$$failed spares_used_bad_input"; \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
+	for corner in slow fast; do \
+		RESET_CORNER=$$corner CORE_PERIOD=8.0 DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_$$corner.spef \
+			openroad -exit -no_init -no_splash scripts/reset_arrival.tcl | grep -E '^reset_arrival|^RESET|cannot' || failed="$$failed reset_arrival_$$corner"; \
+	done; \
+	sh tests/cases/reset_arrival_bad.sh $(OWN_LAYOUT)/final || failed="$$failed reset_arrival_bad_input"; \
 	python3 scripts/ir_check.py $(OWN_SIGNOFF_125) || failed="$$failed ir"; \
 	python3 scripts/em_check.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_SIGNOFF_125)/ir --mbist $(MBIST_OUT)/ir || failed="$$failed em"; \
 	python3 scripts/worst_paths.py $(OWN_SIGNOFF)/timing || failed="$$failed worst_paths"; \

@@ -287,15 +287,24 @@ again while the request stays at 1. The request is then written as 0 and the
 procedure is repeated from step 2. Stream traffic does not need to stop for
 MBIST, but every snapshot not yet scored is lost.
 
+A core reset at the end of a run never turns it into a false fail. From
+release 1.5 the core keeps its pass bits through a core reset, so
+``MBIST_STATUS`` reads either 0 in every bit, when the reset came before the
+TAP had seen done and the run must be repeated, or done with exactly the
+run's pass bits (interface specification, section Resets). Release 1.4 read
+done with every macro failing after a reset one or two ``tck`` cycles after
+done.
+
 Hand-off
 ========
 
 ``make handoff`` writes the hand-off into ``build/passaic_mfr/handoff`` from
-the layout in ``build/passaic_mfr/final`` and reads every view back. It fails
-when a report of either grade's whole sign-off run or of the MBIST window's
-drop run is missing, when either whole run did not pass, or when any of the
-runs judged another layout. Sources that changed after the run are listed in
-``handoff.log``.
+the layout of release 1.5, the metal-only ECO in
+``build/passaic_mfr/mbist_eco/final``, and reads every view back. It fails
+when a report of either grade's whole sign-off run of the ECO or of the
+MBIST window's drop run is missing, when either whole run did not pass, or
+when any of the runs judged another layout. Sources that changed after the
+run are listed in ``handoff.log``.
 
 ==================================  =========================================================
 File                                Contents
@@ -311,7 +320,8 @@ File                                Contents
 ``_shift.sdc``, ``_mbist.sdc``      corner's clock tree
 ``pins.rst``                        the pin table of section Positions
 ``spares.csv``                      every spare gate and flip-flop with its cell, place,
-                                    orientation and cluster (section Spare cells)
+                                    orientation and cluster, and the nets that the
+                                    ECO's used spares drive (section Spare cells)
 ``spares.rst``                      the spare figures of section Spare cells
 ``reports/``                        timing, drop, grid, DRC and LVS reports of the whole
                                     sign-off runs, and the MBIST window's power and drop
@@ -391,6 +401,56 @@ series on ``u_mbist.bus_men`` and hung the cluster's flip-flop on a leaf of
 ``clk`` with its reset from the core reset. Eight nets were rerouted with
 447 um of wire added, every other net kept its wires, no cell changed, and
 sign-off's frozen, drc, lvs, equiv, timing and goals checks passed.
+
+Release 1.5's metal-only ECO
+----------------------------
+
+Release 1.5 is made by the stage above on release 1.4's routed database,
+which make still builds unchanged (``make mbist-eco``). The RTL change is
+``eco/mbist_status.patch``, which make applies to a copy of the sources in
+``build/passaic_mfr/mbist_eco/src``. The netlist change was derived from
+release 1.4's final netlist before the patch was written, and the patch
+follows it (specification, section MBIST):
+
+- The 14 pass flip-flops' ``RESET_B`` pins leave the core reset's leaf nets
+  for a constant 1 from the spare inverters ``spare_x4_y1_inv_0`` and
+  ``spare_x4_y1_inv_1``, seven pins each, whose inputs stay tied low.
+- The clear of their data logic moves from the decode of IDLE, the request
+  and the arm to the existing inverter of the ``bus_clear`` register's
+  output: one pin, ``_38864_/B``, moves from ``net3543`` to ``_19495_``.
+- Done's data input moves to ``spare_x5_y2_nor2_0``, a ``nor2`` of the
+  existing complements of FINISHED (``_18893_``) and of the synchronized
+  request (``_08934_``).
+- The ``a21oi`` that computed done's old data input (``_40031_``) stays in
+  place with its output unloaded. No reset buffer drove only pass
+  flip-flops.
+
+``scripts/mbist_eco_plan.py`` derives these connections from release 1.4's
+final DEF, checks the new data functions over every value of their inputs,
+counts the changed nets (15) and writes the ECO's sign-off configurations with
+their goals before the stage runs. The stage clears ``dont_touch`` on the
+three spares alone, routes the 15 nets, and keeps every other net's wires,
+every cell and the fill. The spares left, by kind:
+
+================  ====  ====  ==========  ============  ===============  ===============
+Cell              Left  Used  Area (um2)  Leakage (nW)  Farthest cell,   Farthest cell,
+                                                        block (95%)      control units (95%)
+================  ====  ====  ==========  ============  ===============  ===============
+``nand2_1``       90    0     653.2       7.31          189.6 (152.2)    170.6 (143.7)
+``nor2_1``        89    1     645.9       7.38          186.5 (152.2)    167.4 (141.2)
+``inv_1``         88    2     479.0       5.54          241.9 (164.2)    238.8 (202.8)
+``mux2_1``        45    0     816.5       11.09         188.9 (153.0)    166.2 (139.8)
+``a21oi_1``       45    0     408.2       5.15          189.2 (153.3)    163.6 (140.1)
+``o21ai_1``       45    0     408.2       5.70          190.8 (153.5)    164.9 (140.4)
+``xor2_1``        45    0     653.2       8.32          191.3 (153.3)    163.0 (139.4)
+``sdfrbpq_1``     32    0     2,032.1     23.06         272.9 (228.8)    249.5 (204.3)
+all spares        479   3     6,096.4     73.55
+================  ====  ====  ==========  ============  ===============  ===============
+
+The figures are ``scripts/spare_list.py --used``'s on the ECO's layout, with
+the distances to the nearest spare left unused; ``make handoff`` writes them
+again as ``spares.rst``. Cluster ``spare_x4_y1`` has no inverter left, so
+the largest distance to a free inverter grew from 187.3 to 241.9 um.
 
 Not checked
 ===========
