@@ -28,7 +28,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 CI_CHECKS_125 := lock,design,bench
 
 .DELETE_ON_ERROR:
-PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv
+PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv sdf status-timed
 .PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -321,6 +321,28 @@ eco-equiv: mbist-eco
 		if [ $$against = release ] && [ $$result -eq 0 ]; then echo "ECO EQUIV FAIL: the ECO netlist passed against release 1.4's RTL"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "ECO EQUIV PASS: equal to the patched RTL, not to release 1.4's"; fi; \
+	exit $$status
+
+# SDF of the ECO's layout, one session a corner, and the timed sweep of the
+# core reset across the end of an MBIST run on it (about an hour with four
+# simulations at once; not part of make signoff)
+SDF_CORNERS := slow fast
+SDF_LAYOUT := $(MBIST_ECO)
+$(SDF_LAYOUT)/sdf/stamp: $(SDF_LAYOUT)/final/$(TOP).gds flow/sdf.tcl $(SDC)
+	mkdir -p $(SDF_LAYOUT)/sdf $(LOGS)
+	for corner in $(SDF_CORNERS); do \
+		$(FLOW_ENV) SDF_CORNER=$$corner ODB_FILE=$(SDF_LAYOUT)/final/$(TOP).odb SPEF_FILE=$(SDF_LAYOUT)/final/$(TOP)_$$corner.spef \
+			SDF_FILE=$(SDF_LAYOUT)/sdf/$(TOP)_$$corner.sdf $(PNR) flow/sdf.tcl > $(LOGS)/sdf_$$corner.log 2>&1 || { tail -20 $(LOGS)/sdf_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+sdf: $(SDF_LAYOUT)/sdf/stamp
+
+status-timed: $(SDF_LAYOUT)/sdf/stamp
+	@status=0; \
+	for corner in $(SDF_CORNERS); do \
+		tests/status_timed/run.sh --work build/tests/status_timed_$$corner $(SDF_LAYOUT)/final/$(TOP).v $(SDF_LAYOUT)/sdf/$(TOP)_$$corner.sdf || status=1; \
+	done; \
 	exit $$status
 
 # The whole sign-off: both grades of release 1.4 on its layout, built at
