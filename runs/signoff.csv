@@ -44,3 +44,48 @@ passaic_mfr_125,snapshots_per_second,61035.2
 passaic_mfr_125,synth_cells,23654
 passaic_mfr_125,timed_endpoints,41193
 passaic_mfr_125,wire_length_um,2.10475e+06
+passaic_mfr_eco,bench_lanes,6
+passaic_mfr_eco,bench_latency_cycles,2068
+passaic_mfr_eco,bench_mbist_end_ns,237091
+passaic_mfr_eco,bench_mbist_start_ns,59928
+passaic_mfr_eco,bench_peak_end_ns,984630
+passaic_mfr_eco,bench_peak_start_ns,76455
+passaic_mfr_eco,bench_snapshot_cycles,2048
+passaic_mfr_eco,cell_area_um2,502850
+passaic_mfr_eco,core_area_um2,3.01583e+06
+passaic_mfr_eco,die_area_um2,3.17016e+06
+passaic_mfr_eco,excepted_endpoints,7934
+passaic_mfr_eco,exceptions,12
+passaic_mfr_eco,hold_slack_ns,0.110549
+passaic_mfr_eco,idle_latency_margin_cycles,20
+passaic_mfr_eco,max_delays_ns,8.695
+passaic_mfr_eco,period_ns,8.695
+passaic_mfr_eco,power_mw,38.2624
+passaic_mfr_eco,setup_slack_ns,1.11686
+passaic_mfr_eco,snapshot_work_cycles,12288
+passaic_mfr_eco,synth_cells,23700
+passaic_mfr_eco,timed_endpoints,41151
+passaic_mfr_eco,wire_length_um,2.1057e+06
+passaic_mfr_eco_125,bench_lanes,6
+passaic_mfr_eco_125,bench_latency_cycles,2068
+passaic_mfr_eco_125,bench_mbist_end_ns,218252
+passaic_mfr_eco_125,bench_mbist_start_ns,55328
+passaic_mfr_eco_125,bench_peak_end_ns,905960
+passaic_mfr_eco_125,bench_peak_start_ns,70376
+passaic_mfr_eco_125,bench_snapshot_cycles,2048
+passaic_mfr_eco_125,cell_area_um2,502850
+passaic_mfr_eco_125,core_area_um2,3.01583e+06
+passaic_mfr_eco_125,die_area_um2,3.17016e+06
+passaic_mfr_eco_125,excepted_endpoints,7934
+passaic_mfr_eco_125,exceptions,12
+passaic_mfr_eco_125,hold_slack_ns,0.110549
+passaic_mfr_eco_125,idle_latency_margin_cycles,20
+passaic_mfr_eco_125,max_delays_ns,8
+passaic_mfr_eco_125,period_ns,8
+passaic_mfr_eco_125,power_mw,41.592
+passaic_mfr_eco_125,setup_slack_ns,0.421859
+passaic_mfr_eco_125,snapshot_work_cycles,12288
+passaic_mfr_eco_125,snapshots_per_second,61035.2
+passaic_mfr_eco_125,synth_cells,23700
+passaic_mfr_eco_125,timed_endpoints,41151
+passaic_mfr_eco_125,wire_length_um,2.1057e+06
