@@ -302,25 +302,35 @@ $(MBIST_ECO)/final/$(TOP).gds: $(STAMPS)/mbist_eco
 
 mbist-eco: $(MBIST_ECO)/final/$(TOP).gds $(ECO_SYNTH)
 
-# equivalence of the ECO's netlist with the patched RTL, which must fail against
-# release 1.4's RTL
+# equivalence of the ECO's logic with the patched RTL, which must fail against
+# release 1.4's RTL. The checker proves the placed netlist, not the netlist
+# after the clock tree (it gives no answer on release 1.4's final netlist
+# either), so the plan is derived again from release 1.4's placed DEF, must
+# give the same connections, and is applied to the placed database; the
+# final netlist is proved by sign-off's equiv and rtl checks.
 ECO_EQUIV := $(MBIST_ECO)/equiv
 eco-equiv: mbist-eco
 	@status=0; \
+	rm -rf $(ECO_EQUIV); mkdir -p $(ECO_EQUIV)/placed; \
+	python3 scripts/mbist_eco_plan.py $(BUILD)/place.def $(ECO_EQUIV)/placed > $(LOGS)/eco_equiv_plan.log 2>&1 || { tail -3 $(LOGS)/eco_equiv_plan.log; exit 1; }; \
+	if ! cmp -s $(ECO_EQUIV)/placed/plan.tsv $(MBIST_ECO)/plan.tsv; then echo "ECO EQUIV FAIL: the plan on the placed DEF differs from the ECO's"; exit 1; fi; \
+	$(FLOW_ENV) ODB_FILE=$(BUILD)/place.odb METAL_ECO_PLAN=$(MBIST_ECO)/plan.tsv NETLIST=$(ECO_EQUIV)/placed/$(TOP).v \
+		$(PNR) flow/eco_netlist.tcl > $(LOGS)/eco_equiv_netlist.log 2>&1 || { tail -5 $(LOGS)/eco_equiv_netlist.log; exit 1; }; \
 	for against in patched release; do \
-		rtl="$(ECO_RTL)"; stages=$(MBIST_ECO)/synth/stages; \
-		if [ $$against = release ]; then rtl="$(RTL)"; stages=$(SYNTH_DIR)/stages; fi; \
-		rm -rf $(ECO_EQUIV)/$$against; mkdir -p $(ECO_EQUIV)/$$against/in; \
+		rtl="$(ECO_RTL)"; \
+		if [ $$against = release ]; then rtl="$(RTL)"; fi; \
+		mkdir -p $(ECO_EQUIV)/$$against/in; \
 		$(SYNTH_REFERENCE) --top $(TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
 			--findings $(ECO_EQUIV)/$$against/in/ref.findings -o $(ECO_EQUIV)/$$against/in/ref.v $$rtl \
 			> $(LOGS)/eco_reference_$$against.log 2>&1 || { tail -20 $(LOGS)/eco_reference_$$against.log; exit 1; }; \
-		$(EQUIV_JOB) $(ECO_EQUIV)/$$against $(MBIST_ECO)/final/$(TOP).v $$stages $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(LIBERTY) || exit 1; \
+		$(EQUIV_JOB) $(ECO_EQUIV)/$$against $(ECO_EQUIV)/placed/$(TOP).v $(SYNTH_DIR)/stages $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(LIBERTY) || exit 1; \
 		(cd "$$(realpath $(ECO_EQUIV)/$$against)" && $(EQUIV) --config job.yaml > run.log 2>&1); result=$$?; \
-		tail -2 $(ECO_EQUIV)/$$against/run.log; \
-		if [ $$against = patched ] && [ $$result -ne 0 ]; then echo "ECO EQUIV FAIL: the ECO netlist against the patched RTL (exit $$result)"; status=1; fi; \
-		if [ $$against = release ] && [ $$result -eq 0 ]; then echo "ECO EQUIV FAIL: the ECO netlist passed against release 1.4's RTL"; status=1; fi; \
+		echo "against the $$against RTL: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_EQUIV)/$$against/run.log | tail -1)"; \
+		if [ $$against = patched ] && [ $$result -ne 0 ]; then status=1; fi; \
+		if [ $$against = release ] && [ $$result -eq 0 ]; then status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "ECO EQUIV PASS: equal to the patched RTL, not to release 1.4's"; fi; \
+	if [ $$status -eq 0 ]; then echo "ECO EQUIV PASS: the ECO's connections on release 1.4's placed netlist equal the patched RTL, and not release 1.4's"; \
+	else echo "ECO EQUIV FAIL"; fi; \
 	exit $$status
 
 # SDF of the ECO's layout, one session a corner, and the timed sweep of the
@@ -392,6 +402,7 @@ own-checks: mbist-window
 	$(OWN_SOURCES)/tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
 	$(OWN_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset_rtl"; \
 	$(OWN_SOURCES)/tests/status_reset/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed status_reset"; \
+	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco_equiv"; \
 	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
 	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) || failed="$$failed spares"; \

@@ -559,7 +559,6 @@ try:
         lines, faults, order = reset_window(net_of[(flop, "D")])
         if faults:
             fail(f"{flop}: {'; '.join(faults)}")
-    argument_lines, _, pass_order = reset_window(net_of[(pass_flops[0], "D")])
 except PlanError as error:
     fail(str(error))
 say(f"after: no gate of the {MACROS} pass flops' data logic changes in FINISHED or through a reset from FINISHED")
@@ -621,10 +620,12 @@ say(f"tie nets losing a pin: {' '.join(ties_losing) or 'none'}")
 say(f"reset nets losing pins: {' '.join(reset_nets)}")
 say("left without loads (kept in place, output unloaded): " +
     (", ".join(f"{inst} ({cell}, {net})" for inst, cell, net in unloaded) or "none"))
-say("")
-say(f"reset-window argument for {pass_flops[0]} (the others alike):")
-for line in argument_lines:
-    say(f"  {line}")
+for flop in pass_flops:
+    lines, _, _ = reset_window(net_of[(flop, "D")])
+    say("")
+    say(f"reset-window argument for {flop}:")
+    for line in lines:
+        say(f"  {line}")
 try:
     done_lines, _, _ = reset_window(net_of[(done_flop, "D")])
 except PlanError as error:
