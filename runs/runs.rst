@@ -34,6 +34,9 @@ r22  e14a4d3  metal-only trial      n/a      0    +0.111  n/a       0    503,420
 r23  e14a4d3  release, clean, PASS  +0.381   0    +0.111  n/a       0    503,420  r23_release_1_4.rst
 r24  d70fc79  power and timing      +0.403   0    +0.111  n/a       0    502,850  r24_port_skew.rst
 r25  3db71a9  release, clean, PASS  +0.403   0    +0.111  n/a       0    502,850  r25_release_1_4.rst
+r26  2087881  ECO attempts          +0.422   0    +0.111  n/a       0    502,850  r26_mbist_eco_attempts.rst
+r27  2087881  ECO, whole, PASS      +0.422   0    +0.111  n/a       0    502,850  r27_mbist_eco.rst
+r28  9913645  release, clean, PASS  +0.422   0    +0.111  n/a       0    502,850  r28_release_1_5.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
