@@ -8,6 +8,48 @@ SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
 figures are those of its release run, which builds the layout and signs it
 off from that commit.
 
+Release 1.5
+===========
+
+Release 1.5 is a metal-only ECO of release 1.4's routed layout that keeps a
+core reset at the end of an MBIST run from turning a finished run into a
+false fail. Release 1.4 cleared the pass bits at core reset, so a reset one
+or two ``tck`` cycles after done read done with every macro failing. The
+cells, their places, the fill and every base layer are release 1.4's; 15
+nets are routed again and three spare cells are used.
+
+Changes
+-------
+
+* The MBIST controller's pass register has no core reset. It is cleared by
+  the registered ``bus_clear`` one edge into a run and loaded at the end of
+  DRAIN, and nothing else writes it. Done is a register of FINISHED with the
+  synchronized request, so it rises one edge after the load and falls as
+  before (specification, section MBIST). ``MBIST_STATUS`` reads either 0 in
+  every bit or done with exactly the run's pass bits after a core reset at
+  any point (interface specification, section Resets).
+* The RTL change is ``eco/mbist_status.patch``, applied by make to a copy
+  of the sources; ``rtl/`` stays as release 1.4's, and make still builds
+  release 1.4's layout exactly.
+* The layout change is ``make mbist-eco``: a plan derived from release
+  1.4's final DEF, the metal-only ECO stage, the compare with the start and
+  the spare check with the used spares. The 14 pass flip-flops' reset pins
+  take a constant 1 from two spare inverters, the clear of their data logic
+  moves to the inverted output of ``bus_clear`` (one pin), and done's data
+  input moves to a spare ``nor2``.
+* Sign-off configurations ``signoff/passaic_mfr_eco.toml`` and
+  ``signoff/passaic_mfr_eco_125.toml`` with a ``[frozen]`` table from
+  release 1.4's final DEF and goals of 0 cells changed and 15 nets
+  rerouted. ``make signoff`` runs all four configurations and the own
+  checks on the ECO's layout, and ``make handoff`` writes the views from
+  it, with the used spares marked in the spare list.
+* New tests: ``tests/status_reset`` (a core reset in each ``clk`` cycle
+  around done, on RTL or netlist; it fails on release 1.4 and passes on
+  the ECO), ``tests/status_timed`` with ``make sdf`` (the reset swept in
+  100 ps steps with the SDF of each corner), ``scripts/reset_arrival.tcl``
+  (the core reset's arrival spread and recovery and removal), and the spare
+  check's and reset arrival's bad inputs.
+
 Release 1.4
 ===========
 
