@@ -46,21 +46,29 @@ if {[catch {
   }
   read_sdc [given_file SDC_FILE constraints/passaic_mfr.sdc]
   read_spef [given_file SPEF_FILE]
-  # outputs of unused spare cells are on no net, so they have nothing to annotate
+  # Outputs of unused spare cells are on no net, and an output that a
+  # metal-only change left without loads is alone on its net, so neither has
+  # anything to annotate. Every other unannotated driver fails the check.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set unannotated 0
   set spare_outputs 0
+  set unloaded {}
   foreach line [split $annotation "\n"] {
     if {[regexp {^\s*(\S+/\S+)\s*$} $line -> pin]} {
       incr unannotated
-      if {[string match spare_* $pin] && [get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL}} {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {[string match spare_* $pin] && $net in {"" NULL}} {
         incr spare_outputs
+      } elseif {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] == 1} {
+        lappend unloaded $pin
       }
     }
   }
-  puts "parasitics: $unannotated drivers unannotated, $spare_outputs of them unused spare outputs"
+  puts "parasitics: $unannotated drivers unannotated, $spare_outputs of them unused spare outputs,\
+    [llength $unloaded] outputs without loads[expr {[llength $unloaded] ? " ([join $unloaded {, }])" : ""}]"
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> count] || $count != $unannotated
-      || $unannotated != $spare_outputs || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+      || $unannotated != $spare_outputs + [llength $unloaded]
+      || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
     puts -nonewline $annotation
     error "the parasitics leave nets unannotated"
   }

@@ -99,14 +99,22 @@ if {$step eq "netlist"} {
         ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       error "readback: no annotation count for $spef"
     }
-    # outputs of unused spare cells are on no net, so they have nothing to annotate
+    # Outputs of unused spare cells are on no net, and an output that a
+    # metal-only change left without loads is alone on its net, so neither
+    # has anything to annotate.
     set spare_outputs 0
+    set unloaded 0
     foreach line [split $annotation "\n"] {
-      if {[regexp {^\s*(spare_\S+/\S+)\s*$} $line -> pin] && [get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL}} {
-        incr spare_outputs
+      if {[regexp {^\s*(\S+/\S+)\s*$} $line -> pin]} {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {[string match spare_* $pin] && $net in {"" NULL}} {
+          incr spare_outputs
+        } elseif {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] == 1} {
+          incr unloaded
+        }
       }
     }
-    puts "readback: SPEF $corner annotated, [expr {$unannotated - $spare_outputs}] drivers unannotated, $partial partially, $spare_outputs unused spare outputs on no net"
+    puts "readback: SPEF $corner annotated, [expr {$unannotated - $spare_outputs - $unloaded}] drivers unannotated, $partial partially, $spare_outputs unused spare outputs on no net, $unloaded outputs without loads"
   }
   exit
 }
