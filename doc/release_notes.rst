@@ -50,6 +50,40 @@ Changes
   (the core reset's arrival spread and recovery and removal), and the spare
   check's and reset arrival's bad inputs.
 
+Results
+-------
+
+Release 1.5 is commit 7a37e8e. Release run r28 cloned commit 9913645 and ran
+``make signoff`` with an empty build folder in 2 h 26 min: release 1.4's
+layout came out equal to run r25's, and all four configurations gave
+``SIGNOFF PASS`` with every goal and the record. The own checks failed on
+the clock check's annotation rule, which took the output that the ECO
+leaves without loads for a missing annotation; 7a37e8e counts it apart, and
+the own checks then passed on the same build. The hand-off is given in the
+README's status.
+
+================================  ==========================  ====================  ====================
+Figure                            Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+workload power (typical)          43.2 and 47.0 mW at most    38.26 mW              41.59 mW
+cell area                         504,672 um2 at most         502,850 um2           502,850 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.117 ns             +0.422 ns
+hold slack, fast corner           at least 0                  +0.111 ns             +0.111 ns
+port skew, functional mode        2% of the period            0.136 ns              0.136 ns
+cells changed by the ECO          0                           0                     0
+nets rerouted by the ECO          15 at most                  15                    15
+lines and branches covered        90%                         100%, 100%            100%, 99.72%
+mutants caught                    85% all, 70% control        28/30, 17/20          28/30, 17/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+A core reset at each ``clk`` cycle around done, and in 100 ps steps across
+the load edge, the done edge and an edge in FINISHED at the slow and fast
+corners, reads ``MBIST_STATUS`` as 0 or as done with the true pass bits on
+the ECO; on release 1.4 the same tests read done with every macro failing
+(runs r27 and r28). The control mutant 110 now survives sign-off, as it did
+once in run r23.
+
 Release 1.4
 ===========
 

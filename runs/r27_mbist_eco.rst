@@ -92,14 +92,14 @@ timed) gave the arrival of the asserting core reset at the reset pins of
 the MBIST controller (49 registers; the 14 pass bits have none) and of the
 14 collars' fail flags, and the recovery and removal slack of its release:
 
-=======  ==========================  ==========================  ========  =================  ===========  ==========
-Corner   Controller, earliest to     Collars, earliest to        Spread    Bound at 8.0 ns    Recovery     Removal
-         latest (ns)                 latest (ns)                           (period less       worst (ns)   worst (ns)
-                                                                           setup)
-=======  ==========================  ==========================  ========  =================  ===========  ==========
-slow     3.026 to 6.725              3.073 to 6.655              3.699     7.640              +2.583       +1.511
-fast     1.153 to 2.572              1.176 to 2.567              1.419     7.860              +6.222       +0.552
-=======  ==========================  ==========================  ========  =================  ===========  ==========
+=======  ==========================  ==========================  ========  ===============  ===============  ===========
+Corner   Controller, earliest to     Collars, earliest to        Spread    Bound, 8.0 ns    Recovery worst   Removal
+         latest (ns)                 latest (ns)                           (period less     (ns), 115 and    worst (ns)
+                                                                           setup)           125 MHz
+=======  ==========================  ==========================  ========  ===============  ===============  ===========
+slow     3.026 to 6.725              3.073 to 6.655              3.699     7.640            +2.583, +1.888   +1.511
+fast     1.153 to 2.572              1.176 to 2.567              1.419     7.860            +6.222, +5.527   +0.552
+=======  ==========================  ==========================  ========  ===============  ===============  ===========
 
 The spread is the latest late arrival less the earliest early arrival over
 all 63 pins, with sign-off's derates, and it stays under one period less
@@ -132,25 +132,25 @@ Stage and compare
                      0 listed nets unchanged, 0 components differ, supply nets equal
   SPARES PASS (3 spares used, sg13g2_inv_1 2, sg13g2_nor2_1 1)
 
-=========================  ====  ==========  ==========  ========
-Net                        Pins  Before um   After um    Gained
-=========================  ====  ==========  ==========  ========
-``_08934_``                9     58.23       198.50      +140.27
-``_18893_``                4     8.94        138.70      +129.76
-``_19495_``                4     239.64      679.77      +440.13
-``_20265_``                1     3.48        0.00        -3.48
-``net2664``                5     100.74      91.98       -8.76
-``net2789``                5     124.87      97.92       -26.95
-``net2798``                3     204.48      137.10      -67.38
-``net2978``                4     143.24      133.80      -9.44
-``net3095``                5     56.52       28.80       -27.72
-``net3275``                8     96.48       74.42       -22.06
-``net3543``                2     801.03      353.54      -447.49
-``spare_x4_y1_inv_0_out``  8     0.00        207.24      +207.24
-``spare_x4_y1_inv_1_out``  8     0.00        131.64      +131.64
-``spare_x5_y2_low_0``      7     33.72       32.28       -1.44
-``spare_x5_y2_nor2_0_out`` 2     0.00        513.02      +513.02
-=========================  ====  ==========  ==========  ========
+==========================  ====  ==========  ==========  ========
+Net                         Pins  Before um   After um    Gained
+==========================  ====  ==========  ==========  ========
+``_08934_``                 9     58.23       198.50      +140.27
+``_18893_``                 4     8.94        138.70      +129.76
+``_19495_``                 4     239.64      679.77      +440.13
+``_20265_``                 1     3.48        0.00        -3.48
+``net2664``                 5     100.74      91.98       -8.76
+``net2789``                 5     124.87      97.92       -26.95
+``net2798``                 3     204.48      137.10      -67.38
+``net2978``                 4     143.24      133.80      -9.44
+``net3095``                 5     56.52       28.80       -27.72
+``net3275``                 8     96.48       74.42       -22.06
+``net3543``                 2     801.03      353.54      -447.49
+``spare_x4_y1_inv_0_out``   8     0.00        207.24      +207.24
+``spare_x4_y1_inv_1_out``   8     0.00        131.64      +131.64
+``spare_x5_y2_low_0``       7     33.72       32.28       -1.44
+``spare_x5_y2_nor2_0_out``  2     0.00        513.02      +513.02
+==========================  ====  ==========  ==========  ========
 
 Sign-off of the ECO
 -------------------
@@ -166,20 +166,20 @@ on Metal1 to Metal5 and their vias). Equiv (against synthesis of the
 patched RTL), rtl (against the patched RTL), crossings, bench, gatesim,
 coverage and mutants passed at both grades.
 
-=====================  ===========  ===========  ===========  ===========
-Figure                 115 MHz r25  115 MHz ECO  125 MHz r25  125 MHz ECO
-=====================  ===========  ===========  ===========  ===========
-setup func/mbist slow  +1.098       +1.117       +0.403       +0.422
-setup shift slow       +2.230       +2.229       +1.535       +1.534
-hold, fast             +0.111       +0.111       +0.111       +0.111
-power (mW)             38.260       38.262       41.590       41.592
-clock latency (ns)     1.606        1.607        1.606        1.607
-clock skew (ns)        0.326        0.325        0.326        0.325
-wire (um)              2,104,751    2,105,699    2,104,751    2,105,699
-vias                   223,172      223,222      223,172      223,222
-lines, branches        100, 100     100, 100     100, 99.72   100, 99.72
-mutants all, control   28/30, 18/20 28/30, 17/20 28/30, 18/20 28/30, 17/20
-=====================  ===========  ===========  ===========  ===========
+=====================  ============  ============  ============  ============
+Figure                 115 MHz r25   115 MHz ECO   125 MHz r25   125 MHz ECO
+=====================  ============  ============  ============  ============
+setup func/mbist slow  +1.098        +1.117        +0.403        +0.422
+setup shift slow       +2.230        +2.229        +1.535        +1.534
+hold, fast             +0.111        +0.111        +0.111        +0.111
+power (mW)             38.260        38.262        41.590        41.592
+clock latency (ns)     1.606         1.607         1.606         1.607
+clock skew (ns)        0.326         0.325         0.326         0.325
+wire (um)              2,104,751     2,105,699     2,104,751     2,105,699
+vias                   223,172       223,222       223,172       223,222
+lines, branches        100, 100      100, 100      100, 99.72    100, 99.72
+mutants all, control   28/30, 18/20  28/30, 17/20  28/30, 18/20  28/30, 17/20
+=====================  ============  ============  ============  ============
 
 The worst setup path is the same in both (``u_engine.gen_lane[2].u_lane.done``
 to ``u_engine.u_magnitude.root_i[24]``); it gained 19 ps, as ``net3543``
