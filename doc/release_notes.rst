@@ -59,8 +59,8 @@ layout came out equal to run r25's, and all four configurations gave
 ``SIGNOFF PASS`` with every goal and the record. The own checks failed on
 the clock check's annotation rule, which took the output that the ECO
 leaves without loads for a missing annotation; 7a37e8e counts it apart, and
-the own checks then passed on the same build. The hand-off is given in the
-README's status.
+the own checks then passed on the same build. After the ECO's sign-off was
+run again on that build, ``make handoff`` read back every view.
 
 ================================  ==========================  ====================  ====================
 Figure                            Limit                       115 MHz               125 MHz

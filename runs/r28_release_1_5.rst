@@ -22,7 +22,7 @@ Configuration                         Verdict
 ``passaic_mfr_eco`` (1.5, 115)        SIGNOFF PASS, 31 checks (12 goals, record 25 of 25)
 ``passaic_mfr_eco_125`` (1.5, 125)    SIGNOFF PASS, 31 checks (12 goals, record 25 of 25)
 own checks on the ECO                 FAIL at 9913645 (clock: one unannotated driver); PASS at 7a37e8e
-hand-off                              stopped at its first step (see Not checked)
+hand-off                              first try stopped (see Not checked); after the ECO's sign-off was run again, readback passed
 ====================================  ======================================================================
 
 The own checks failed on one rule: the own clock check found an unannotated
@@ -156,7 +156,15 @@ Not checked
   the ECO again (the plan script had changed since 9913645) and wrote its
   GDS anew. The new GDS differs from the one that the sign-off runs judged
   only in the file's date records (the DEF is the same, ``fb8e3381771e``),
-  but the hand-off refuses reports of another GDS, as it should.
+  but the hand-off refuses reports of another GDS, as it should. Both ECO
+  configurations were then run whole again on this build at 7a37e8e
+  (``SIGNOFF PASS``, 31 checks each, the same figures), with the MBIST
+  window (40.13 mW), and ``make handoff`` wrote every view from the ECO's
+  layout and read each back: GDS, netlist, SPEF per corner (0 drivers
+  unannotated; 479 unused spare outputs on no net and one output without
+  loads counted apart), SDC per mode, Liberty per corner, LEF, and the spare
+  list (482 spares, 3 used, each against the DEF's cell, place and output
+  net): ``readback passed``, in 4,273 s with the sign-off runs.
 - The own checks ran at 7a37e8e on this build, with sign-off's MBIST window
   run of 9913645 (``make -o mbist-window``); the sign-off runs were not
   repeated at 7a37e8e, whose changes reach no sign-off input.
