@@ -525,7 +525,7 @@ set_propagated_clock [all_clocks]
 # timing repair
 # Hold is repaired with 0.1 ns in hand, because the SRAM inputs lost about half
 # of it once the routed wires were extracted.
-set hold_margin 0.1
+set hold_margin $cts_hold_margin
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # scan_in, below the +0.108 ns of the layout before them, so 0.11 ns is
 # repaired. The 0.15 ns used before placed three times the buffers.
 set setup_margin 0.3
-set hold_margin 0.11
+set hold_margin $eco_hold_margin
 global_route -start_incremental
 
 # slew with a margin

@@ -135,13 +135,38 @@ dict for {name place} $sram_of {
   puts [format "floorplan: %-45s %s slot %d %-5s %s at (%.2f, %.2f)" $name $row $slot $level $orient $x $y]
 }
 
+# gaps between neighbouring tiles of a row, kept for the routes between the
+# channels and the band where the settings give them a density limit
+if {[info exists gap_max_density]} {
+  foreach row {north south} {
+    set slots {}
+    dict for {name place} $sram_of {
+      lassign $place macro_row slot
+      if {$macro_row eq $row} {
+        set inst [dict get $macros $name]
+        set box [$inst getBBox]
+        dict set slots $slot [list [um [$box xMin]] [um [$box xMax]]]
+        dict lappend bottoms $row [um [$box yMin]]
+        dict lappend tops $row [um [$box yMax]]
+      }
+    }
+    set row_bottom [tcl::mathfunc::min {*}[dict get $bottoms $row]]
+    set row_top [tcl::mathfunc::max {*}[dict get $tops $row]]
+    foreach slot {0 1 2} {
+      set next [expr {$slot + 1}]
+      if {![dict exists $slots $slot] || ![dict exists $slots $next]} {
+        continue
+      }
+      set gap [list [lindex [dict get $slots $slot] 1] $row_bottom [lindex [dict get $slots $next] 0] $row_top]
+      create_blockage -region $gap -max_density $gap_max_density
+      puts [format "floorplan: %s gap (%.2f, %.2f) to (%.2f, %.2f), cells at most %s%%" $row {*}$gap $gap_max_density]
+    }
+  }
+}
+
 # monitor keep-out
-lassign $keepout_centre keepout_x keepout_y
-set keepout_x1 [expr {$keepout_x * $die_width - $keepout_width / 2}]
-set keepout_y1 [expr {$keepout_y * $die_height - $keepout_height / 2}]
-set keepout_x2 [expr {$keepout_x1 + $keepout_width}]
-set keepout_y2 [expr {$keepout_y1 + $keepout_height}]
-set keepout [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+set keepout [keepout_box]
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 create_blockage -region $keepout
 foreach layer $keepout_layers {
   create_obstruction -region $keepout -layer $layer
@@ -243,10 +268,11 @@ puts [format "floorplan: lane region (%.2f, %.2f) to (%.2f, %.2f), %d cells %.0f
   {*}$lane_box [dict size $lane_cells] $lane_area]
 
 # pins
-# Every signal pin stands where release 1.0 has it: flow/pins.tcl, generated
-# from that layout by scripts/pin_placement.py, places each one by position.
+# Every signal pin stands where the layout's pin file (settings) puts it:
+# release 1.4's flow/pins.tcl, generated from release 1.0's layout by
+# scripts/pin_placement.py, or a file derived from it for another outline.
 # The side of each pin group (settings) stays as a check of the floorplan.
-source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/$pin_file
 set unplaced {}
 foreach port [$block getBTerms] {
   if {[$port getSigType] ne "POWER" && [$port getSigType] ne "GROUND" && [$port getFirstPinPlacementStatus] eq "NONE"} {
@@ -254,7 +280,7 @@ foreach port [$block getBTerms] {
   }
 }
 if {[llength $unplaced] > 0} {
-  error "floorplan: [llength $unplaced] pins have no place in flow/pins.tcl: [lrange $unplaced 0 4]"
+  error "floorplan: [llength $unplaced] pins have no place in flow/$pin_file: [lrange $unplaced 0 4]"
 }
 
 write_db $results/floorplan.odb

@@ -59,6 +59,10 @@ if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
 # The map puts pin shapes on datatype 2 and their labels on 25, where the kit's
-# decks look for them, so no pin layer is copied.
-layout.write(gds_file)
+# decks look for them, so no pin layer is copied. The date records are written
+# as zero, so that a rebuild of the same layout gives the same file.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: {gds_file} from {def_file}, {len(names)} cells below {design}")

@@ -11,20 +11,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strap sizes
-# TopMetal1 at 6 um carries 54 mA within 60% of the LEF limit, over twice one
-# supply pin's share (21 mA) at 1.25 times an estimated 100 mW peak. Metal5 at
-# 3 um carries 3.6 mA, and each macro has five straps a rail against 5.7 mA at
-# 1.25 times its MBIST current.
-set rail_width 0.44
-set top1_width 6.0
-set top1_spacing 4.0
-set top2_width 4.0
-set top2_spacing 4.0
-set top2_pitch 75.6
-set metal5_width 3.0
-set metal5_spacing 3.0
-set metal5_pitch 40.0
+# strap sizes: the layout's settings
 
 # TopMetal1 pairs stand just outside both sides of the keep-out, so two
 # pitches span the keep-out, the gaps and one pair. The offset is counted to
@@ -35,7 +22,7 @@ set keepout_gap 3.0
 set pair_width [expr {2 * $top1_width + $top1_spacing}]
 set top1_pitch [expr {([lindex $keepout_size 0] + 2 * $keepout_gap + $pair_width) / 2}]
 set die [$block getDieArea]
-set keepout_x1 [expr {[lindex $keepout_centre 0] * [um [$die xMax]] - [lindex $keepout_size 0] / 2}]
+set keepout_x1 [lindex [keepout_box] 0]
 set west_pair [expr {$keepout_x1 - $keepout_gap - $pair_width + $top1_width / 2 - $core_x}]
 set top1_offset [expr {round(100 * ($west_pair - floor($west_pair / $top1_pitch) * $top1_pitch)) / 100.0}]
 puts [format "pdn: TopMetal1 %.1f um pairs every %.2f um from %.2f um" $pair_width $top1_pitch $top1_offset]

@@ -14,8 +14,8 @@ set_propagated_clock [all_clocks]
 
 # global route
 # A crowded Metal2 slows the detailed router badly on this kit, so Metal2 and
-# Metal3 keep most of their tracks for pin access.
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal3 keep most of their tracks for pin access (Metal2's share: settings).
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $results/congestion.rpt -verbose
@@ -26,7 +26,7 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 # again here: that repair buffered the reset tree and cost the recovery paths
 # 0.8 ns.
 set setup_margin 0.2
-set hold_margin 0.1
+set hold_margin $route_hold_margin
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

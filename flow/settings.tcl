@@ -3,9 +3,13 @@
 set die_area {0 0 2101.92 1508.22}
 set core_area {20.16 22.68 2081.76 1485.54}
 set core_utilization 0.52
+set utilization_tolerance 0.02
+set aspect_tolerance 0.05
 set aspect_ratio 1.4
 set keepout_size {140.0 110.0}
 set keepout_centre {0.40 0.55}
+# the keep-out's centre as shares of the die (release 1.4) or of the core
+set keepout_frame die
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set tile_gap 90.0
 set tile_channel 100.0
@@ -14,6 +18,8 @@ set lane_density 0.55
 set west_pins {s_axis_*}
 set east_pins {m_axis_*}
 set south_pins {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in* scan_out*}
+# the pin places, in the flow folder
+set pin_file pins.tcl
 
 # placement
 set place_density 0.6
@@ -23,6 +29,8 @@ set clock_dont_use {sg13g2_buf_16 sg13g2_inv_16}
 
 # routing
 set signal_layers Metal1-Metal5
+# share of Metal2 that global routing leaves for pin access
+set metal2_adjustment 0.65
 
 # spare cells
 set spare_control_units {u_mbist u_tap u_engine.u_sequencer u_ingress u_engine.u_argmax u_result_fifo}
@@ -30,3 +38,25 @@ set spare_control_units {u_mbist u_tap u_engine.u_sequencer u_ingress u_engine.u
 # scan
 set scan_chains 8
 set sync_first_stage stage1
+
+# power grid
+# TopMetal1 at 6 um carries 54 mA within 60% of the LEF limit, over twice one
+# supply pin's share (21 mA) at 1.25 times an estimated 100 mW peak. Metal5 at
+# 3 um carries 3.6 mA, and each macro has five straps a rail against 5.7 mA at
+# 1.25 times its MBIST current. TopMetal1 pairs stand just outside both sides
+# of the keep-out (flow/pdn.tcl).
+set rail_width 0.44
+set top1_width 6.0
+set top1_spacing 4.0
+set top2_width 4.0
+set top2_spacing 4.0
+set top2_pitch 75.6
+set metal5_width 3.0
+set metal5_spacing 3.0
+set metal5_pitch 40.0
+
+# hold margins of the repairs after the clock tree, on the global routes and
+# in the closing ECO (the reasons stand in each stage's script)
+set cts_hold_margin 0.1
+set route_hold_margin 0.1
+set eco_hold_margin 0.11

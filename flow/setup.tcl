@@ -5,7 +5,8 @@ proc env_or_default {name value} {
   return $value
 }
 
-source [file dirname [info script]]/settings.tcl
+# the layout's settings: release 1.4's unless LAYOUT_SETTINGS names another
+source [env_or_default LAYOUT_SETTINGS [file dirname [info script]]/settings.tcl]
 
 set design [env_or_default DESIGN_NAME passaic_mfr]
 set platform [env_or_default PLATFORM_DIR [env_or_default FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
@@ -66,4 +67,27 @@ proc um {value} {
 
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the monitor keep-out {x1 y1 x2 y2} in microns: its size centred at the
+# settings' shares of the die or of the core
+proc keepout_box {} {
+  global keepout_size keepout_centre keepout_frame die_area core_area
+  lassign $keepout_size width height
+  lassign $keepout_centre share_x share_y
+  if {$keepout_frame eq "core"} {
+    lassign $core_area x0 y0 x1 y1
+  } elseif {$keepout_frame eq "die"} {
+    lassign $die_area x0 y0 x1 y1
+  } else {
+    error "settings: keepout_frame is $keepout_frame, not die or core"
+  }
+  set left [expr {$x0 + $share_x * ($x1 - $x0) - $width / 2}]
+  set bottom [expr {$y0 + $share_y * ($y1 - $y0) - $height / 2}]
+  if {$keepout_frame eq "core"} {
+    # on the 5 nm manufacturing grid, so that the rails cut at its edges stay on it
+    set left [expr {round($left * 200) / 200.0}]
+    set bottom [expr {round($bottom * 200) / 200.0}]
+  }
+  return [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
 }

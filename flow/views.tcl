@@ -5,7 +5,8 @@ proc env_or_default {name value} {
   return $value
 }
 
-source [file dirname [info script]]/settings.tcl
+# the layout's settings: release 1.4's unless LAYOUT_SETTINGS names another
+source [env_or_default LAYOUT_SETTINGS [file dirname [info script]]/settings.tcl]
 
 set design [env_or_default DESIGN_NAME passaic_mfr]
 set platform [env_or_default PLATFORM_DIR [env_or_default FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
