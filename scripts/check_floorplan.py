@@ -1,5 +1,14 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets.
+
+The targets come from the layout's settings (--settings): utilization within
+utilization_tolerance of core_utilization, the aspect within aspect_tolerance
+of aspect_ratio (or, where aspect_tolerance_rows is set, the die's height
+within that many rows of its width over aspect_ratio), the die's area at most
+die_area_max where that is set, the keep-out centred at keepout_centre as
+shares of the die or of the core (keepout_frame), and the pins where the
+layout's pin file (pin_file) puts them.
+"""
 
 import argparse
 import os
@@ -11,7 +20,6 @@ ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
 SRAM_LEF = (Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
             / "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef")
-UTILIZATION_TOLERANCE = 0.02
 FACING_ORIENT = {"N": "FS", "FS": "N"}
 SPARE_PREFIX = "spare_"
 TIE_LOW = "sg13g2_tielo"
@@ -219,21 +227,40 @@ def check_utilization(report, floorplan, macros, sites, settings):
     width, height = (float(value) for value in settings["keepout_size"].split())
     utilization = (cell_area + macro_area) / (core_area - width * height)
     target = float(settings["core_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
     report.figure("utilization_pct", f"{100 * utilization:.2f}",
-                  abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"{100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
-    die = floorplan.die
-    aspect = (die[2] - die[0]) / (die[3] - die[1])
-    report.figure("aspect_ratio", f"{aspect:.3f}", abs(aspect - float(settings["aspect_ratio"])) < 0.05,
-                  f"{settings['aspect_ratio']} +- 0.05")
+                  abs(utilization - target) <= tolerance + 1e-9,
+                  f"{100 * target:g} +- {100 * tolerance:g}")
+    die = [floorplan.um(value) for value in floorplan.die]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    wanted = float(settings["aspect_ratio"])
+    if "aspect_tolerance_rows" in settings:
+        rows = float(settings["aspect_tolerance_rows"])
+        off = abs(height - width / wanted) / row_height
+        report.figure("aspect_ratio", f"{aspect:.5f} (height {off:.2f} rows from width / {wanted:g})",
+                      off <= rows, f"{wanted:g}, height within {rows:g} row of width / {wanted:g}")
+    else:
+        tolerance = float(settings["aspect_tolerance"])
+        report.figure("aspect_ratio", f"{aspect:.3f}", abs(aspect - wanted) < tolerance,
+                      f"{wanted:g} +- {tolerance:g}")
+    if "die_area_max" in settings:
+        limit = float(settings["die_area_max"])
+        report.figure("die_area_um2", f"{width * height:.0f}", width * height <= limit, f"at most {limit:.0f}")
 
 
 def keepout_box(design, settings):
     width, height = (float(value) for value in settings["keepout_size"].split())
     share_x, share_y = (float(value) for value in settings["keepout_centre"].split())
-    die = [design.um(value) for value in design.die]
-    centre_x = die[0] + share_x * (die[2] - die[0])
-    centre_y = die[1] + share_y * (die[3] - die[1])
+    frame = settings.get("keepout_frame", "die")
+    if frame == "core":
+        frame_box = [float(value) for value in settings["core_area"].split()]
+    elif frame == "die":
+        frame_box = [design.um(value) for value in design.die]
+    else:
+        raise ValueError(f"keepout_frame is {frame}, not die or core")
+    centre_x = frame_box[0] + share_x * (frame_box[2] - frame_box[0])
+    centre_y = frame_box[1] + share_y * (frame_box[3] - frame_box[1])
     return (centre_x - width / 2, centre_y - height / 2, centre_x + width / 2, centre_y + height / 2)
 
 
@@ -508,7 +535,7 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--floorplan-def", help="floorplan with the scan netlist (default: scan.def beside the placed DEF)")
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
-    parser.add_argument("--pins", default=str(ROOT / "flow/pins.tcl"), help="the pin placement file")
+    parser.add_argument("--pins", help="the pin placement file (default: the settings' pin_file in flow/)")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
@@ -520,6 +547,7 @@ def main():
     for lef in lefs:
         read_lef(lef, macros, sites)
     settings = read_settings(args.settings)
+    pins = args.pins or str(Path(args.settings).parent / settings["pin_file"])
     placed = Def(args.placed_def)
     floorplan = Def(floorplan_def)
     unknown = sorted({master for design in (placed, floorplan) for master, _ in design.components.values()
@@ -532,7 +560,7 @@ def main():
     check_utilization(report, floorplan, macros, sites, settings)
     check_keepout(report, placed, macros, settings)
     check_pins(report, placed, settings)
-    check_pin_file(report, placed, args.pins)
+    check_pin_file(report, placed, pins)
     check_supply_pins(report, placed)
     check_macros(report, placed, macros)
     check_chains(report, placed, macros, settings)

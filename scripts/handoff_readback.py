@@ -154,7 +154,9 @@ def def_outline(path):
                 numbers = tuple(int(word) for word in words if word.lstrip("-").isdigit())
                 if len(numbers) != 4 or words[1] not in ("LAYER", "PLACEMENT"):
                     raise Unreadable(f"{path}: blockage not read: {line.strip()}")
-                blockages.setdefault(numbers, []).append(words[2] if words[1] == "LAYER" else "PLACEMENT")
+                # a partial blockage (a density limit, such as a gap between tiles) is no keep-out
+                kind = words[2] if words[1] == "LAYER" else ("PARTIAL" if "PARTIAL" in words else "PLACEMENT")
+                blockages.setdefault(numbers, []).append(kind)
     if die is None or units is None:
         raise Unreadable(f"{path}: no DIEAREA or UNITS")
     holes = [box for box, layers in blockages.items() if "PLACEMENT" in layers]

@@ -6,7 +6,7 @@ EDGES = ["west", "south", "east", "north"]
 PIN_START = re.compile(r"^- (\S+)$")
 PIN_LAYER = re.compile(r"^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$")
 PIN_PLACE = re.compile(r"^\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)$")
-BLOCKAGE = re.compile(r"^- (LAYER (\S+)|PLACEMENT) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$")
+BLOCKAGE = re.compile(r"^- (LAYER (\S+)|PLACEMENT(?: \+ PARTIAL (\S+))?) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$")
 STRIPE = re.compile(r"(?:\+ ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
 
 
@@ -37,8 +37,11 @@ def read_def(path):
                 match = BLOCKAGE.match(text)
                 if not match:
                     raise Unparsed(f"{path}:{number}: blockage not read: {text}")
-                box = tuple(int(value) for value in match.groups()[2:])
-                blockages.setdefault(box, []).append(match.group(2) or "placement")
+                box = tuple(int(value) for value in match.groups()[3:])
+                # a partial blockage (a density limit, such as a gap between
+                # tiles) is no keep-out
+                kind = match.group(2) or ("partial" if match.group(3) else "placement")
+                blockages.setdefault(box, []).append(kind)
             elif section == "SPECIALNETS":
                 if text.startswith("- "):
                     net = text.split()[1]
