@@ -1,22 +1,44 @@
 include tools/tools.mk
 
 TOP := passaic_mfr
-BUILD := build/$(TOP)
+SDC := constraints/$(TOP).sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Two layouts of the block: release 1.4's (LAYOUT=release, the default), on
+# which release 1.5's metal-only ECO is made, and the compact derivative of
+# release 1.6 (LAYOUT=compact, or the compact-* targets below). Each has its
+# settings, build folder and sign-off configurations. The derivative is built
+# from the patched copy of the sources (release 1.5's function), so that rtl/
+# and release 1.4's build stay as they are.
+LAYOUT ?= release
+ifeq ($(LAYOUT),release)
+LAYOUT_NAME := $(TOP)
+SETTINGS := flow/settings.tcl
+SOURCES :=
+RTL := $(RTL_FILES)
+else ifeq ($(LAYOUT),compact)
+LAYOUT_NAME := $(TOP)_compact
+SETTINGS := flow/settings_compact.tcl
+SOURCES := build/$(LAYOUT_NAME)/src
+RTL := $(addprefix $(SOURCES)/,$(RTL_FILES))
+else
+$(error LAYOUT is release or compact, not $(LAYOUT))
+endif
+BUILD := build/$(LAYOUT_NAME)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-CONFIG := signoff/$(TOP).toml
-CONFIG_125 := signoff/$(TOP)_125.toml
-SDC := constraints/$(TOP).sdc
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONFIG := signoff/$(LAYOUT_NAME).toml
+CONFIG_125 := signoff/$(LAYOUT_NAME)_125.toml
+COMPACT := $(MAKE) --no-print-directory LAYOUT=compact
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# A whole run goes alone on the machine with eight threads; CI runs two at
-# once with four each.
-SIGNOFF_JOBS := 8
+# A whole run alone on the machine takes eight threads; CI and make signoff
+# run them side by side with four each.
+SIGNOFF_JOBS ?= 8
 CI_JOBS := 4
 SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 SIGNOFF_125 := signoff run $(CONFIG_125) -j $(SIGNOFF_JOBS)
@@ -28,7 +50,9 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 CI_CHECKS_125 := lock,design,bench
 
 .DELETE_ON_ERROR:
-PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv sdf status-timed
+PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv sdf status-timed sources \
+	release-defs signoff-lane-115 signoff-lane-125 signoff-lane-compact handoff-views \
+	hold-margin densities
 .PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -53,6 +77,11 @@ endef
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
+# the derivative's patched copy of the sources
+ifneq ($(SOURCES),)
+$(STAMPS)/synth: sources
+endif
+
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPTS),$(SYNTH) $(SYNTH_VERSION))
 
@@ -65,11 +94,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 
 # layout stages
-FLOW_COMMON := $(SDC) flow/setup.tcl flow/settings.tcl
-FLOW_ENV := RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC)
+FLOW_COMMON := $(SDC) flow/setup.tcl $(SETTINGS)
+FLOW_ENV := RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC) LAYOUT_SETTINGS=$(SETTINGS)
+PIN_FILE := flow/$(shell sed -n 's/^set pin_file //p' $(SETTINGS))
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_FILE) $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(FLOW_ENV) NETLIST=$(SYNTH_NETLIST) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
@@ -189,7 +219,7 @@ early: $(BUILD)/place.odb
 	$(CI_SIGNOFF_125) --early $(BUILD)/place.def --out $(BUILD)/signoff/early_125
 
 check-floorplan: $(BUILD)/place.odb
-	python3 scripts/check_floorplan.py $(BUILD)/place.def
+	python3 scripts/check_floorplan.py $(BUILD)/place.def --settings $(SETTINGS)
 
 # CI: every step runs, and a failed one is named in the last line
 # The two sign-off runs take most of the time and read only the sources, so
@@ -222,12 +252,19 @@ ci:
 	else \
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
 	fi; \
+	if $(COMPACT) place; then \
+		$(COMPACT) early || failed="$$failed compact_early"; \
+		$(COMPACT) check-floorplan || failed="$$failed compact_floorplan"; \
+		sh tests/cases/floorplan_outline_bad.sh $(BUILD)/place.def build/$(TOP)_compact/place.def || failed="$$failed floorplan_outline_bad_input"; \
+	else \
+		failed="$$failed compact_place (its early and floorplan checks not run)"; \
+	fi; \
 	wait $$main || failed="$$failed signoff"; \
 	cat $(BUILD)/signoff/ci.log; \
 	wait $$grade || failed="$$failed signoff_125"; \
 	cat $(BUILD)/signoff/ci_125.log; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, status reset on the ECO's patched RTL, placement, equivalence, early sign-off at both grades, floorplan, pins and spares"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, status reset on the ECO's patched RTL, placement, equivalence, early sign-off at both grades, floorplan, pins and spares; the derivative's placement, early sign-off at both grades and floorplan, and the floorplan check on each layout under the other's settings"
 
 # Release 1.5: the metal-only ECO of the MBIST pass register on release 1.4's
 # routed layout, which make still builds as above. The RTL change is a patch
@@ -238,27 +275,37 @@ MBIST_ECO := $(BUILD)/mbist_eco
 ECO_SOURCES := $(MBIST_ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests tools model design.json design_125.json
-ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_CONFIG_125 := signoff/$(TOP)_eco_125.toml
 ECO_START := $(BUILD)/final/$(TOP)
 SIGNOFF_ECO := signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 SIGNOFF_ECO_125 := signoff run $(ECO_CONFIG_125) -j $(SIGNOFF_JOBS)
 
-# the patched copy of the sources, with design files that name its RTL
-eco-sources:
-	rm -rf $(ECO_SOURCES).next
-	mkdir -p $(ECO_SOURCES).next
-	cp -r $(ECO_COPIED) $(ECO_SOURCES).next/
+# a patched copy of the sources in folder $(1), with design files in folder
+# $(2) that name its RTL
+define patched_copy
+	rm -rf $(1).next
+	mkdir -p $(1).next
+	cp -r $(ECO_COPIED) $(1).next/
 	for patch in $(ECO_PATCHES); do \
-		(cd $(ECO_SOURCES).next && patch -s -p0 --no-backup-if-mismatch < $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
+		(cd $(1).next && patch -s -p0 --no-backup-if-mismatch < $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	rm -rf $(ECO_SOURCES)
-	mv $(ECO_SOURCES).next $(ECO_SOURCES)
+	rm -rf $(1)
+	mv $(1).next $(1)
 	for design in design.json design_125.json; do \
 		python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-			$$design $(ECO_SOURCES) $(MBIST_ECO)/$$design || exit 1; \
+			$$design $(1) $(2)/$$design || exit 1; \
 	done
+endef
+
+# the ECO's patched copy of the sources
+eco-sources:
+	$(call patched_copy,$(ECO_SOURCES),$(MBIST_ECO))
+
+# the derivative's (LAYOUT=compact)
+sources:
+	$(if $(SOURCES),$(call patched_copy,$(SOURCES),$(BUILD)),@echo "sources: release 1.4 builds from rtl/")
 
 # synthesis of the patched RTL, which sign-off's equivalence compares the ECO's netlist with
 ECO_SYNTH := $(MBIST_ECO)/synth/synth.v
@@ -336,8 +383,21 @@ eco-equiv: mbist-eco
 # SDF of the ECO's layout, one session a corner, and the timed sweep of the
 # core reset across the end of an MBIST run on it (about an hour with four
 # simulations at once; not part of make signoff)
+# On the derivative (LAYOUT=compact) the sweep runs at 8.0 ns, its layout's
+# period, over one period around each edge (4 ns each side of the reset
+# arrivals' spread).
 SDF_CORNERS := slow fast
+ifeq ($(LAYOUT),release)
 SDF_LAYOUT := $(MBIST_ECO)
+STATUS_TIMED_ARGS :=
+STATUS_TIMED_WORK := build/tests/status_timed
+else
+SDF_LAYOUT := $(BUILD)
+STATUS_TIMED_ARGS := --period 8000 --margin 4000
+STATUS_TIMED_WORK := build/tests/$(LAYOUT)_status_timed
+endif
+# the two corners run side by side, each with this many simulations at once
+STATUS_TIMED_JOBS := 4
 $(SDF_LAYOUT)/sdf/stamp: $(SDF_LAYOUT)/final/$(TOP).gds flow/sdf.tcl $(SDC)
 	mkdir -p $(SDF_LAYOUT)/sdf $(LOGS)
 	for corner in $(SDF_CORNERS); do \
@@ -349,31 +409,100 @@ $(SDF_LAYOUT)/sdf/stamp: $(SDF_LAYOUT)/final/$(TOP).gds flow/sdf.tcl $(SDC)
 sdf: $(SDF_LAYOUT)/sdf/stamp
 
 status-timed: $(SDF_LAYOUT)/sdf/stamp
-	@status=0; \
+	@mkdir -p build/tests; status=0; pids=""; \
 	for corner in $(SDF_CORNERS); do \
-		tests/status_timed/run.sh --work build/tests/status_timed_$$corner $(SDF_LAYOUT)/final/$(TOP).v $(SDF_LAYOUT)/sdf/$(TOP)_$$corner.sdf || status=1; \
+		tests/status_timed/run.sh --work $(STATUS_TIMED_WORK)_$$corner --jobs $(STATUS_TIMED_JOBS) $(STATUS_TIMED_ARGS) \
+			$(SDF_LAYOUT)/final/$(TOP).v $(SDF_LAYOUT)/sdf/$(TOP)_$$corner.sdf > $(STATUS_TIMED_WORK)_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(SDF_CORNERS); do tail -5 $(STATUS_TIMED_WORK)_$$corner.log; done; \
 	exit $$status
 
-# The whole sign-off: both grades of release 1.4 on its layout, built at
-# 8.0 ns, then both grades of the ECO on its layout, then the project's own
-# checks on the ECO's layout.
+# The hold margin of the layout's closing ECO against its clock tree: the
+# clock arrivals at the slow and fast corners of the final extraction, and the
+# hold-critical register pairs at the fast corner (scripts/hold_margin.py).
+HOLD_MARGIN := $(BUILD)/hold_margin
+ECO_HOLD_MARGIN = $(shell sed -n 's/^set eco_hold_margin //p' $(SETTINGS))
+hold-margin: $(BUILD)/final/$(TOP).odb
+	rm -rf $(HOLD_MARGIN)
+	mkdir -p $(HOLD_MARGIN)
+	for corner in slow fast; do \
+		CORNER=$$corner DEF_FILE=$(BUILD)/final/$(TOP).def SPEF_FILE=$(BUILD)/final/$(TOP)_$$corner.spef SDC_FILE=$(SDC) \
+			ARRIVAL_FILE=$(HOLD_MARGIN)/$$corner.tsv PAIRS_FILE=$$( [ $$corner = fast ] && echo $(HOLD_MARGIN)/pairs.tsv ) \
+			openroad -exit -no_init -no_splash scripts/skew_corners.tcl > $(HOLD_MARGIN)/$$corner.log 2>&1 || { tail -3 $(HOLD_MARGIN)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/hold_margin.py $(HOLD_MARGIN)/slow.tsv $(HOLD_MARGIN)/fast.tsv $(HOLD_MARGIN)/pairs.tsv --setting $(ECO_HOLD_MARGIN)
+
+# densities of the band and the lane region on release 1.4's placed layout,
+# as measured and as scaled to the derivative's band, and on the derivative's
+BAND_SCALE := 624600
+densities:
+	python3 scripts/band_density.py build/$(TOP)/place.def --scale $(BAND_SCALE)
+	python3 scripts/band_density.py build/$(TOP)_compact/place.def
+
+# The whole sign-off of the three layouts, each built at 8.0 ns: both grades
+# of release 1.4 on its layout, both grades of release 1.5's ECO of it, and
+# both grades of the derivative, with the project's own checks on the ECO's
+# layout and on the derivative's. It first checks that releases 1.4 and 1.5
+# rebuilt to the final DEFs of their release runs. Three lanes run side by
+# side with four threads a sign-off run: the 115 MHz runs of release 1.4 and
+# the ECO, their 125 MHz runs, and the derivative's two runs and own checks;
+# the ECO's own checks follow once both of its runs have ended. Each lane
+# writes its log to build/signoff/lane_*.log.
+ifeq ($(LAYOUT),release)
 OWN_LAYOUT := $(MBIST_ECO)
 OWN_SOURCES := $(ECO_SOURCES)
 OWN_CONFIG_125 := $(ECO_CONFIG_125)
 OWN_SIGNOFF := build/signoff/$(TOP)_eco
 OWN_SIGNOFF_125 := build/signoff/$(TOP)_eco_125
 OWN_SPARES_USED := $(MBIST_ECO)/used_spares.tsv
+OWN_EQUIV := eco-equiv
+else
+OWN_LAYOUT := $(BUILD)
+OWN_SOURCES := $(SOURCES)
+OWN_CONFIG_125 := $(CONFIG_125)
+OWN_SIGNOFF := build/signoff/$(LAYOUT_NAME)
+OWN_SIGNOFF_125 := build/signoff/$(LAYOUT_NAME)_125
+OWN_SPARES_USED :=
+OWN_EQUIV := equiv
+endif
 MBIST_OUT := $(OWN_SIGNOFF_125)-mbist-window
+LANE_JOBS := 4
+LANES := build/signoff
 
+# the final DEFs of releases 1.4 and 1.5 as their release runs wrote them
+release-defs:
+	sha256sum -c signoff/release_defs.sha256
+
+signoff-lane-115:
+	@status=0; $(SIGNOFF) || status=1; $(SIGNOFF_ECO) || status=1; exit $$status
+
+signoff-lane-125:
+	@status=0; $(SIGNOFF_125) || status=1; $(SIGNOFF_ECO_125) || status=1; exit $$status
+
+signoff-lane-compact:
+	@status=0; $(SIGNOFF) || status=1; $(SIGNOFF_125) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+ifeq ($(LAYOUT),release)
 signoff: gds views mbist-eco
-	@status=0; \
-	$(SIGNOFF) || status=1; \
-	$(SIGNOFF_125) || status=1; \
-	$(SIGNOFF_ECO) || status=1; \
-	$(SIGNOFF_ECO_125) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(COMPACT) gds views
+	@status=0; mkdir -p $(LANES); \
+	$(MAKE) --no-print-directory release-defs || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-115 > $(LANES)/lane_115.log 2>&1 & lane_115=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-125 > $(LANES)/lane_125.log 2>&1 & lane_125=$$!; \
+	$(COMPACT) SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-compact > $(LANES)/lane_compact.log 2>&1 & lane_compact=$$!; \
+	wait $$lane_115 || status=1; wait $$lane_125 || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) own-checks > $(LANES)/lane_eco_own.log 2>&1 || status=1; \
+	wait $$lane_compact || status=1; \
+	for lane in 115 125 eco_own compact; do echo "== lane $$lane"; grep -E '^(SIGNOFF|OWN CHECKS|PASS|FAIL)' $(LANES)/lane_$$lane.log; done; \
+	if [ $$status -eq 0 ]; then echo "RELEASE SIGN-OFF PASS: six configurations, own checks on the ECO and on the derivative"; \
+	else echo "RELEASE SIGN-OFF FAIL: see $(LANES)/lane_*.log"; fi; \
 	exit $$status
+else
+signoff: gds views
+	$(MAKE) --no-print-directory signoff-lane-compact
+endif
 
 # after a change that moves the main figures: the whole run, written to runs/signoff.csv
 record: gds views
@@ -402,11 +531,11 @@ own-checks: mbist-window
 	$(OWN_SOURCES)/tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
 	$(OWN_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset_rtl"; \
 	$(OWN_SOURCES)/tests/status_reset/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed status_reset"; \
-	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco_equiv"; \
+	$(MAKE) --no-print-directory $(OWN_EQUIV) || failed="$$failed $(OWN_EQUIV)"; \
 	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
-	python3 scripts/check_floorplan.py $(BUILD)/place.def || failed="$$failed floorplan"; \
+	python3 scripts/check_floorplan.py $(BUILD)/place.def --settings $(SETTINGS) || failed="$$failed floorplan"; \
 	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) || failed="$$failed spares"; \
-	sh tests/cases/spares_used_bad.sh $(MBIST_ECO)/final/$(TOP).def $(MBIST_ECO)/used_spares.tsv $(BUILD)/place.def || failed="$$failed spares_used_bad_input"; \
+	$(if $(OWN_SPARES_USED),sh tests/cases/spares_used_bad.sh $(MBIST_ECO)/final/$(TOP).def $(MBIST_ECO)/used_spares.tsv $(BUILD)/place.def || failed="$$failed spares_used_bad_input";) \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
 	for corner in slow fast; do \
 		RESET_CORNER=$$corner CORE_PERIOD=8.0 DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_$$corner.spef \
@@ -418,6 +547,10 @@ own-checks: mbist-window
 	python3 scripts/worst_paths.py $(OWN_SIGNOFF)/timing || failed="$$failed worst_paths"; \
 	python3 scripts/worst_paths.py $(OWN_SIGNOFF_125)/timing || failed="$$failed worst_paths_125"; \
 	python3 scripts/monitor_density.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_SIGNOFF_125)/power/instances.tsv || failed="$$failed monitor"; \
+	$(if $(SOURCES),$(MAKE) --no-print-directory hold-margin || failed="$$failed hold_margin"; \
+	sh tests/cases/hold_margin_bad.sh $(HOLD_MARGIN) || failed="$$failed hold_margin_bad_input"; \
+	sh tests/cases/floorplan_outline_bad.sh build/$(TOP)/place.def $(BUILD)/place.def || failed="$$failed floorplan_outline_bad_input"; \
+	$(MAKE) --no-print-directory densities || failed="$$failed densities";) \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS on $(OWN_LAYOUT)"
 
@@ -452,12 +585,20 @@ metal-eco-signoff: metal-eco
 # It builds nothing of the layout. The views are written from $(OWN_LAYOUT)/final,
 # and the target fails unless the last whole sign-off run passed on that layout.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_WORK := build/handoff_work$(if $(SOURCES),_$(LAYOUT))
+PIN_DOC := doc/pins$(if $(SOURCES),_$(LAYOUT)).rst
 HANDOFF_LOG := $(HANDOFF)/handoff.log
 HANDOFF_TEST_MODES := shift mbist
 
 .PHONY: handoff
-handoff:
+ifeq ($(LAYOUT),release)
+handoff: handoff-views
+	$(COMPACT) handoff-views
+else
+handoff: handoff-views
+endif
+
+handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	python3 scripts/handoff_reports.py $(OWN_LAYOUT)/final $(TOP) $(HANDOFF)/reports --whole $(OWN_SIGNOFF) --whole $(OWN_SIGNOFF_125) --window $(MBIST_OUT) > $(HANDOFF_LOG) 2>&1 || { cat $(HANDOFF_LOG); exit 1; }
@@ -473,9 +614,9 @@ handoff:
 	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/spares.csv --figures $(HANDOFF)/spares.rst \
 		$(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) >> $(HANDOFF_LOG) 2>&1 || { tail -3 $(HANDOFF_LOG); exit 1; }
 	tail -n +2 $(HANDOFF)/pins.rst > $(HANDOFF_WORK)/pins_layout.rst
-	tail -n +2 doc/pins.rst > $(HANDOFF_WORK)/pins_doc.rst
-	if cmp -s $(HANDOFF_WORK)/pins_layout.rst $(HANDOFF_WORK)/pins_doc.rst; then echo "pins: doc/pins.rst matches this layout"; \
-	else echo "pins: doc/pins.rst differs from this layout, write it again with scripts/pin_table.py"; fi >> $(HANDOFF_LOG)
+	tail -n +2 $(PIN_DOC) > $(HANDOFF_WORK)/pins_doc.rst
+	if cmp -s $(HANDOFF_WORK)/pins_layout.rst $(HANDOFF_WORK)/pins_doc.rst; then echo "pins: $(PIN_DOC) matches this layout"; \
+	else echo "pins: $(PIN_DOC) differs from this layout, write it again with scripts/pin_table.py"; fi >> $(HANDOFF_LOG)
 	python3 scripts/handoff_readback.py --pnr '$(PNR)' --work $(HANDOFF_WORK)/readback \
 		--def $(OWN_LAYOUT)/final/$(TOP).def --spares $(HANDOFF)/spares.csv --arrivals $(OWN_SIGNOFF)/report.json \
 		--lef $(HANDOFF)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v --gds $(HANDOFF)/$(TOP).gds \
@@ -488,6 +629,7 @@ handoff:
 # so that each stays under 200 kB
 PICTURE_WIDTH := 600
 PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(BUILD)/final/$(TOP).def
+PICTURE_PREFIX := $(if $(SOURCES),$(LAYOUT)_)
 
 .PHONY: pictures
 pictures: gds
@@ -496,7 +638,7 @@ pictures: gds
 		name=$${item%%:*}; def=$${item#*:}; \
 		QT_QPA_PLATFORM=offscreen DEF_FILE=$$def IMAGE_FILE=$(BUILD)/pictures/$$name.png IMAGE_WIDTH=$(PICTURE_WIDTH) \
 			openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$$name.log 2>&1 || { tail -5 $(LOGS)/picture_$$name.log; exit 1; }; \
-		convert $(BUILD)/pictures/$$name.png -colors 48 PNG8:doc/images/$$name.png || exit 1; \
+		convert $(BUILD)/pictures/$$name.png -colors 48 PNG8:doc/images/$(PICTURE_PREFIX)$$name.png || exit 1; \
 	done
 	ls -l doc/images
 
