@@ -48,7 +48,7 @@ except = [
   "net2789",
   "net3095",
 ]
-reason = "the nets that the ECO reconnects and routes again: the pass flops' reset pins leave the core reset leaves for two spare inverters' constant 1, the clear of their data logic moves to the bus_clear register's inverted output, done's data input moves to a spare inverter of the FINISHED decode, and a net that the release router left with a wiring loop is routed again"
+reason = "the nets that the ECO reconnects and routes again: the core reset leaves that lose the pass flops' reset pins, and the outputs of the two spare inverters that now hold those pins at constant 1; the clear of the pass register's data logic, moved from its old net to the bus_clear register's inverted output; done's data input, moved from its old net to a spare nor2 of the existing complements of FINISHED and of the synchronized request, with that nor2's input tie net and its output. No other net is routed again: the one wiring loop that release 1.4's router left (net218) is held and carried as it is"
 
 [[goal]]
 figure = "cells_added"
