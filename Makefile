@@ -64,6 +64,12 @@ export CORE_PERIOD
 
 all: gds views
 
+# any target of the derivative from the default layout: make compact-gds, ...
+ifeq ($(LAYOUT),release)
+compact-%: FORCE
+	$(COMPACT) $*
+endif
+
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # their hashes and its command, and is rewritten only when that text differs, so
 # its date moves only then.
