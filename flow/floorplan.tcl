@@ -136,7 +136,9 @@ dict for {name place} $sram_of {
 }
 
 # gaps between neighbouring tiles of a row, kept for the routes between the
-# channels and the band where the settings give them a density limit
+# channels and the band where the settings give them a density limit. The
+# legalizer keeps every cell out of such a blockage; global placement honours
+# the limit.
 if {[info exists gap_max_density]} {
   foreach row {north south} {
     set slots {}
@@ -150,8 +152,15 @@ if {[info exists gap_max_density]} {
         dict lappend tops $row [um [$box yMax]]
       }
     }
-    set row_bottom [tcl::mathfunc::min {*}[dict get $bottoms $row]]
-    set row_top [tcl::mathfunc::max {*}[dict get $tops $row]]
+    # from the row's inner edge to the core's edge, so that the rows beyond
+    # the tiles' outer ends are kept too
+    if {$row eq "north"} {
+      set row_bottom [tcl::mathfunc::min {*}[dict get $bottoms $row]]
+      set row_top $core_top
+    } else {
+      set row_bottom $core_y
+      set row_top [tcl::mathfunc::max {*}[dict get $tops $row]]
+    }
     foreach slot {0 1 2} {
       set next [expr {$slot + 1}]
       if {![dict exists $slots $slot] || ![dict exists $slots $next]} {

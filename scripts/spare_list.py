@@ -20,6 +20,11 @@ POWER_UNITS = {"1pW": 1e-3, "10pW": 1e-2, "100pW": 1e-1, "1nW": 1.0, "10nW": 10.
                "1uW": 1e3, "1mW": 1e6}
 PERCENTILE = 95
 MIN_GRID_UM = 20.0
+# the spare grid's rule: every standard cell within this reach of a cluster
+# (its nearest spare gate) and of a spare flip-flop, in a straight line
+CLUSTER_REACH_UM = 200.0
+FLOP_REACH_UM = 300.0
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
 
 
 def read_leakage(path, names):
@@ -112,6 +117,9 @@ def main():
                         help="spare pins connected by the ECO, one INSTANCE, PIN and NET a line")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the kit's cells and the SRAM)")
     parser.add_argument("--liberty", default=str(LIBERTY))
+    parser.add_argument("--reach", action="store_true",
+                        help=f"fail unless every standard cell is within {CLUSTER_REACH_UM:.0f} um of a spare gate "
+                             f"and {FLOP_REACH_UM:.0f} um of a spare flip-flop (unused ones, with --used)")
     args = parser.parse_args()
 
     try:
@@ -219,6 +227,21 @@ def main():
     clusters = len({cluster for cluster, _ in spares.values()})
     print(f"{len(rows)} spares in {clusters} clusters written to {args.out_csv}")
     print(f"{len(standard)} standard cells, {len(control)} of them in the control units")
+    if args.reach:
+        gates = [point for cell in SPARE_CELLS if cell != SPARE_FLOP for point in points[cell]]
+        if not gates or not points[SPARE_FLOP]:
+            print("SPARE REACH FAIL: no spare gate or no spare flip-flop left")
+            return 1
+        gate_grid, flop_grid = Grid(gates), grids[SPARE_FLOP]
+        to_gate = max((gate_grid.nearest(x, y), (x, y)) for x, y in standard)
+        to_flop = max((flop_grid.nearest(x, y), (x, y)) for x, y in standard)
+        print(f"reach: farthest standard cell {to_gate[0]:.1f} um from a spare gate at ({to_gate[1][0]:.1f}, "
+              f"{to_gate[1][1]:.1f}) (limit {CLUSTER_REACH_UM:.0f}), {to_flop[0]:.1f} um from a spare flip-flop at "
+              f"({to_flop[1][0]:.1f}, {to_flop[1][1]:.1f}) (limit {FLOP_REACH_UM:.0f})")
+        if to_gate[0] > CLUSTER_REACH_UM or to_flop[0] > FLOP_REACH_UM:
+            print("SPARE REACH FAIL")
+            return 1
+        print("SPARE REACH PASS")
     taken = Counter(design.components[name].master for name in planned)
     left = kinds - taken
     table = [["cell", "count", "area (um2)", "leakage (nW)", "block, largest (um)", f"block, {PERCENTILE}% (um)",

@@ -67,10 +67,11 @@ def read_lef(path):
 
 
 def read_floorplan(path):
-    """Rows, die and lane region of a floorplan DEF, in um."""
+    """Rows, regions and partial placement blockages of a floorplan DEF, in um."""
     units = None
     rows = []
     regions = {}
+    partial = []
     die = None
     row_pattern = re.compile(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;")
     try:
@@ -80,6 +81,11 @@ def read_floorplan(path):
     in_regions = False
     for line in lines:
         stripped = line.strip()
+        if stripped.startswith("- PLACEMENT + PARTIAL "):
+            match = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
+            if not match:
+                raise InputError(f"{path}: unparsed blockage: {stripped}")
+            partial.append([int(value) for value in match.groups()])
         if stripped.startswith("UNITS DISTANCE MICRONS"):
             units = float(stripped.split()[3])
         elif stripped.startswith("DIEAREA"):
@@ -105,7 +111,12 @@ def read_floorplan(path):
     scale = 1.0 / units
     rows = [(x0 * scale, y * scale, x1 * scale, step * scale) for x0, y, x1, step in rows]
     regions = {name: [value * scale for value in box] for name, box in regions.items()}
-    return rows, regions
+    partial = [[value * scale for value in box] for box in partial]
+    return rows, regions, partial
+
+
+def inside_any(x, y, boxes):
+    return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
 
 
 def samples(rows):
@@ -153,8 +164,10 @@ def grid(rows, columns, lines, core):
     return points
 
 
-def refine(points, places, rounds=6):
-    """Move each point, along the rows, to the centre of the row points it serves."""
+def refine(points, places, allowed, rounds=6):
+    """Move each point, along the rows, to the centre of the row points it serves.
+
+    A point moves only to a row point where a cluster may stand (allowed)."""
     keys = list(points)
     for _ in range(rounds):
         centres = numpy.array([points[key] for key in keys])
@@ -167,7 +180,7 @@ def refine(points, places, rounds=6):
             low = served.min(axis=0)
             high = served.max(axis=0)
             inside = (places[:, 0] >= low[0]) & (places[:, 0] <= high[0]) & \
-                     (places[:, 1] >= low[1]) & (places[:, 1] <= high[1])
+                     (places[:, 1] >= low[1]) & (places[:, 1] <= high[1]) & allowed
             candidates = places[inside][::max(1, int(inside.sum() / 250))]
             step = max(1, len(served) // 400)
             reach = numpy.hypot(candidates[:, None, 0] - served[None, ::step, 0],
@@ -178,10 +191,16 @@ def refine(points, places, rounds=6):
     return points
 
 
-def plan(rows, lef):
+def plan(rows, lef, partial=()):
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
             max(r[1] for r in rows) + 3.78)
+    # A partial placement blockage (a gap between tiles kept for routing) holds
+    # no cell once legalized, a spare's neither, so its rows are neither
+    # reached nor given a grid point.
+    rows = [row for row in rows if not inside_any((row[0] + row[2]) / 2, row[1], partial)]
     places = samples(rows)
+    cluster_rows = rows
+    allowed = numpy.ones(len(places), dtype=bool)
 
     # fewest clusters that reach every row point
     # A plain grid leaves points stuck in the tile channels, so a grid that
@@ -192,10 +211,10 @@ def plan(rows, lef):
     for count, columns, lines in shapes:
         if best and count > best[0]:
             break
-        points = grid(rows, columns, lines, core)
+        points = grid(cluster_rows, columns, lines, core)
         reach = nearest_distance(places, points.values()).max()
         if target < reach <= 1.5 * target:
-            points = refine(points, places)
+            points = refine(points, places, allowed)
             reach = nearest_distance(places, points.values()).max()
         if reach <= target and (not best or reach < best[1]):
             best = (count, reach, columns, lines, points)
@@ -246,8 +265,8 @@ def main():
         for _, master in GATES + [FLOP, (None, TIE)]:
             if master not in lef or lef[master]["size"] is None:
                 raise InputError(f"{CELL_LEF}: no cell {master}")
-        rows, regions = read_floorplan(args.floorplan_def)
-        core, columns, lines, points, flops, reach, flop_reach = plan(rows, lef)
+        rows, regions, partial = read_floorplan(args.floorplan_def)
+        core, columns, lines, points, flops, reach, flop_reach = plan(rows, lef, partial)
     except InputError as error:
         print(f"spare plan: {error}", file=sys.stderr)
         sys.exit(1)
@@ -268,7 +287,7 @@ def main():
             out.write(f"spare_x{column}_y{line} {x:.2f} {y:.2f} {int(bool(flop))} {flop or '-'} {inside}\n")
 
     print(f"spare plan: core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}), "
-          f"{len(rows)} row segments")
+          f"{len(rows)} row segments" + (f", no cluster in {len(partial)} partial placement blockages" if partial else ""))
     print(f"spare plan: {columns} x {lines} grid, pitch {(core[2] - core[0]) / columns:.1f} x "
           f"{(core[3] - core[1]) / lines:.1f} um, {len(points)} clusters, farthest row point "
           f"{reach:.1f} um from a cluster (target {CLUSTER_REACH_UM:.0f})")
