@@ -541,6 +541,10 @@ own-checks: mbist-window
 	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def --settings $(SETTINGS) || failed="$$failed floorplan"; \
 	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) || failed="$$failed spares"; \
+	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_LAYOUT)/spare_reach.csv --reach $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) \
+		> $(OWN_LAYOUT)/spare_reach.txt 2>&1 || failed="$$failed spare_reach"; \
+	grep -E '^reach:|^SPARE REACH' $(OWN_LAYOUT)/spare_reach.txt || tail -3 $(OWN_LAYOUT)/spare_reach.txt; \
+	sh tests/cases/spare_reach_bad.sh $(OWN_LAYOUT)/final/$(TOP).def || failed="$$failed spare_reach_bad_input"; \
 	$(if $(OWN_SPARES_USED),sh tests/cases/spares_used_bad.sh $(MBIST_ECO)/final/$(TOP).def $(MBIST_ECO)/used_spares.tsv $(BUILD)/place.def || failed="$$failed spares_used_bad_input";) \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
 	for corner in slow fast; do \

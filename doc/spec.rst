@@ -1071,6 +1071,227 @@ in both grades and are judged at the power with ``clk`` at 8.0 ns, which
 covers 115 MHz. The clock tree limits of section Clock tree also hold in
 both grades.
 
+Compact derivative
+==================
+
+Release 1.6 adds a second layout of the block for a chip whose floorplan
+gives it a smaller slot: the same function, pins, macros and tiles in an
+outline of at most 2,700,000 um2, 15% less than release 1.4's
+3,170,157 um2, still 1.4 times as wide as it is tall. It is a new base-mask
+design, so it carries release 1.5's function (section MBIST: the pass
+register without core reset). Every other rule of this specification holds
+for it, at both speed grades, and it is closed at 8.0 ns as release 1.4 is.
+The figures of this section are estimates made before its first placement,
+set against the frozen figures of its settings and floorplan.
+
+The derivative is built from the patched copy of the sources that release
+1.5's metal-only ECO already makes (release 1.4's RTL with the pass-register
+patch). The RTL of the repository therefore stays release 1.4's, release
+1.4's layout rebuilds from it unchanged and release 1.5's ECO of it too, and
+no reversed patch is needed. The two layouts share every flow script. Each
+has its own settings (outline, tile gap, keep-out frame, pin file, densities,
+strap sizes, hold margins), build folder and sign-off configurations.
+
+Outline
+-------
+
+At aspect 1.4 a die of at most 2,700,000 um2 is at most 1,388.7 um tall.
+With release 1.4's margins (20.16 um at the sides, 22.68 um at the top and
+bottom) that leaves 1,343.3 um, or 355 rows of 3.78 um. The width is 1.4
+times the die's height, with the core snapped to the 0.48 um site.
+
+=============================================  ==============  ==============
+Item                                           Estimate        Frozen
+=============================================  ==============  ==============
+rows of 3.78 um                                355             355
+core width by height                           1,901.8 x       1,901.76 x
+                                               1,341.9 um      1,341.90 um
+die                                            1,942.2 x       1,942.08 x
+                                               1,387.3 um      1,387.26 um
+die area                                       at most         2,694,170 um2
+                                               2,700,000 um2
+aspect                                         1.4             1.39994 (0.02
+                                                               rows from 1.4)
+core less the keep-out                         2.537 mm2       2,536,572 um2
+standard cells with scan flops, floorplan      0.432 mm2       0.432 mm2
+14 macros                                      1.116 mm2       1.116 mm2
+utilization (section Outline's definition)     61.0%           61.02%
+=============================================  ==============  ==============
+
+By the definition of section Outline (cells with scan flops at the
+floorplan, macros, over the core less the keep-out) the derivative starts at
+61.0%. Counted with the cells of the finished layout (about 0.50 mm2, with
+the spares, the tree and the repairs) the same outline is at about 63.5%.
+The 52% sized release 1.4's outline. The derivative's outline is set by the
+chip's slot instead, so the floorplan check reads each layout's figures from
+its settings: release 1.4 keeps 52 +- 2% and an aspect of 1.4 +- 0.05, and
+the derivative is held to a die of at most 2,700,000 um2, an aspect of 1.4
+within one row of height, and 61.0 +- 1% by the definition above. Each
+layout fails the check under the other's settings.
+
+Tiles, band and keep-out
+------------------------
+
+The tiles keep their size (416.64 x 482.68 um, a 100 um channel) and their
+10 um halo. Four slots take 1,666.56 um of the 1,901.76 um core width, which
+leaves 235.2 um for three gaps and two ends. The gap is 71.0 um and each end
+11.1 um, so a tile's halo ends 1.1 um inside the core. The slots start at
+31.20, 518.88, 1,006.56 and 1,494.24 um on the die. The two rows and their
+halos take 2 x (482.68 + 20) = 1,005.36 um of the height and leave a band
+of 336.5 um (526.42 to 863.18 um on the die, with the macros on the row
+grid), against 457.7 um.
+
+The keep-out is centred at 40% of the width and 55% of the height of the
+core, (760.70, 738.05) um from its lower-left corner. On the die it spans
+710.865 to 850.865 um in x and 705.725 to 815.725 um in y, its corners on the
+5 nm manufacturing grid so that the rails cut at its edges stay on it. It
+leaves 47.5 um to the north row's halo and 179.3 um to the south row's.
+
+A narrower outline does not fit: four tiles at aspect 1.4 need a core about
+1,850 um wide for gaps of about 50 um, which already gives 2.44 mm2.
+
+Band and lane region
+--------------------
+
+The tile channels, the gaps and the empty south slot keep their logic, so
+the saving falls on the band, whose free area (less the keep-out) falls from
+928,236 to about 624,600 um2, by a factor of 0.673. The densities of release
+1.4's placed layout (scripts/band_density.py, run c1) scale by 1/0.673 =
+1.486 if the band's content stays in it:
+
+=================================  ===========  ===========  ==================
+Area of release 1.4's placement    Cells        Density      Scaled to the
+                                                             derivative's band
+=================================  ===========  ===========  ==================
+band                               333,997 um2  36.0%        53.5%
+lane region                        222,975 um2  56.0%        83.2%
+band outside the lane region       111,021 um2  20.9%        31.1%
+core (less macros, halos and       472,530 um2  27.6%
+keep-out)
+=================================  ===========  ===========  ==================
+
+A lane region shrunk with the band would reach 83%, which no legalizer
+closes and no router passes, so the region keeps its density of 0.55, and
+with it its area: the lane cells' 219,400 um2 at 0.55 and the keep-out,
+about 414,200 um2. Only 47.5 um remain north of the keep-out, so the region
+spans the whole band from the south row's halo to the north row's and grows
+sideways to 1,231 um (165.3 to 1,396.5 um on the die), taking the 179 um
+south of the keep-out. The rest of the band then holds about 95,000 um2 of
+cells in 227,400 um2, about 42%, below the band mean of 53.5%. The placer's
+density target of 0.6 is kept: it is above the lane region's 0.56 and the
+band's mean, and release 1.4 placed at the same margin over its lane region.
+The empty south slot was not needed for the lane region.
+
+The gaps between tiles are the only way out of the end tiles' channels,
+whose outer ends now face the core edge 1.1 um beyond their halo, and they
+are 51 um wide between halos against 70 um. The first placement (run c1)
+put 26% of cell area into the gap between T5 and T6 (release 1.4: 3.6%),
+and global routing overflowed there and in the north gaps (2,580 tracks over
+the adjusted capacity, against 317 in release 1.4). The gaps therefore carry
+partial placement blockages of 10%, and global routing leaves Metal2 half of
+its tracks for pin access (0.5) in place of 0.65: each gap carries about 200
+vertical routes beside the north row's lower macros, and at 0.65 its Metal2
+and Metal4 gave 178 tracks. With both, global routing is over the adjusted
+capacity by 136 tracks, all with free tracks beneath (run c4).
+
+Pins
+----
+
+Pin names, sides, layers, sizes and order are release 1.4's, and each pin
+moves with its edge (scripts/pin_shift.py, which writes the derivative's pin
+file from release 1.4's). West and east pins move by half the change of the
+die's height, -60.48 um on the 0.42 um track, so that the stream stays at
+mid-height of the west edge; east pins also move with the east edge, by
+-159.84 um. South pins move with the left edge of the empty south slot, by
+-70.56 um on the 0.48 um track, so that clock, TAP and scan stay in the
+south window.
+
+Power
+-----
+
+The grid keeps its layers, its rules and its five TopMetal2 taps a rail,
+three on the north edge and two on the south, at 20, 50 and 80% and at 30
+and 70% of the die's width (each VSS tap 5% further east). The straps are
+sized from the workload's power at 125 MHz, about 42 mW, or 35 mA a rail at
+1.2 V and 44 mA at 1.25 times, 8.8 mA through each tap. The straps beside
+the keep-out come first: a TopMetal1 pair stands 3 um outside each side of
+the keep-out, and the pitch of 81 um (two pitches span the keep-out, the two
+3 um gaps and one pair) gives 23 pairs over the core, against 25, each
+6 um strap carrying at most 54 mA within 60% of the LEF limit, six times a
+tap's current. TopMetal2 keeps 4 um straps at 75.6 um (17 over the core,
+against 19), and Metal5 3 um straps at 40 um over each macro, whose MBIST
+current does not change. The narrower core raises the current of each strap
+by about a tenth, well inside its limit, so the widths and pitches stay; the
+limits of section Power are judged on the derivative's sign-off at 1.6% drop
+and 0.48 of the LEF limit at the workload's power, per segment, in the
+workload and MBIST windows.
+
+Clock tree and hold repair
+--------------------------
+
+The tree keeps the rules of section Clock tree. The closing ECO's hold
+margin is taken from the tree itself (scripts/hold_margin.py on the
+extracted layout): of the 3,453 register pairs within 0.25 ns of hold at the
+fast corner, the launch-to-capture skew changes between the slow and the
+fast corner by -0.121 to +0.087 ns, so the margin is 0.09 ns, against
+release 1.4's 0.11 ns. The tree's skew is 0.376 ns at the slow corner and
+0.144 ns at the fast one.
+
+Hold repair may use the kit's buffers ``buf_1``, ``buf_2`` and ``buf_4`` and
+its delay cells ``dlygate4sd1_1``, ``dlygate4sd2_1`` and ``dlygate4sd3_1``,
+which the repair chooses among, and no other cell. Its budget is the
+cell-area goal less the rest of the layout. Release 1.3 had 494,767 um2 of
+cells without spares; the derivative's spares take 6,031 um2 with their
+ties, so it starts near 500,800 um2 and about 3,900 um2 remain for the
+repairs that the new placement brings beyond release 1.3's, or about 530
+``buf_1``. Counted on the derivative's layout, every cell but the hold
+buffers takes 491,260 um2, so the hold buffers of all stages may take at most
+13,400 um2 (release 1.4: 11,550 um2 in 1,128 hold buffers, 514 of them in
+the closing ECO).
+
+Spare cells
+-----------
+
+The spare grid is computed again from the derivative's floorplan with
+release 1.4's mix and rules:
+
+===================================  ============  ============
+Figure                               Estimate      Frozen
+===================================  ============  ============
+grid                                 none          9 x 4, 211.3 x 335.5 um
+clusters                             about 36      36
+clusters in the lane region          none          7
+spare flip-flops                     about 25      28
+farthest row point from a cluster    under 200 um  185.0 um
+farthest row point from a flop       under 300 um  287.4 um
+area, all spare and tie cells        about 5,500   6,031 um2
+                                     um2
+area limit                           7,400 um2     7,400 um2
+===================================  ============  ============
+
+Sign-off
+--------
+
+The derivative is signed off twice, at 115 and 125 MHz, by the
+configurations ``passaic_mfr_compact`` and ``passaic_mfr_compact_125``,
+which include the limits of their grade with a goal of a die of at most
+2,700,000 um2 in place of release 1.4's outline window. Every other goal of
+the grades holds: snapshot interval, idle latency, 61,000 snapshots per
+second at 125 MHz, power at most 43.2 and 47.0 mW, and cell area at most
+504,672 um2. The project's own checks judge it as they judge release 1.4
+and its ECO: floorplan and scan, clock insertion and skew, drop and
+electromigration per segment in the workload and MBIST windows, the monitor
+ring's density, the spare grid and list, port skew, the core reset's
+arrival spread over the MBIST controller and the 14 collars at both corners,
+and the hold margin. On its final netlist the locked testbench (through
+sign-off's bench check), the status reset test, the scan shift simulation
+through every chain, the four-state check and the gate-level MBIST and TAP
+simulations must pass, and the equivalence checker proves its placed
+netlist equal to its RTL. The timed sweep of the core reset across the end
+of an MBIST run (section MBIST) runs on its
+netlist at 8.0 ns with slow and fast SDF, over one ``clk`` period around
+each edge, outside the sign-off run.
+
 References
 ==========
 
