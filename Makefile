@@ -426,18 +426,21 @@ status-timed: $(SDF_LAYOUT)/sdf/stamp
 
 # The hold margin of the layout's closing ECO against its clock tree: the
 # clock arrivals at the slow and fast corners of the final extraction, and the
-# hold-critical register pairs at the fast corner (scripts/hold_margin.py).
+# hold-critical register pairs at the fast corner with its parasitics and with
+# the nominal extraction (scripts/hold_margin.py).
 HOLD_MARGIN := $(BUILD)/hold_margin
 ECO_HOLD_MARGIN = $(shell sed -n 's/^set eco_hold_margin //p' $(SETTINGS))
 hold-margin: $(BUILD)/final/$(TOP).odb
 	rm -rf $(HOLD_MARGIN)
 	mkdir -p $(HOLD_MARGIN)
-	for corner in slow fast; do \
-		CORNER=$$corner DEF_FILE=$(BUILD)/final/$(TOP).def SPEF_FILE=$(BUILD)/final/$(TOP)_$$corner.spef SDC_FILE=$(SDC) \
-			ARRIVAL_FILE=$(HOLD_MARGIN)/$$corner.tsv PAIRS_FILE=$$( [ $$corner = fast ] && echo $(HOLD_MARGIN)/pairs.tsv ) \
-			openroad -exit -no_init -no_splash scripts/skew_corners.tcl > $(HOLD_MARGIN)/$$corner.log 2>&1 || { tail -3 $(HOLD_MARGIN)/$$corner.log; exit 1; }; \
+	for run in slow:slow:slow fast:fast:fast nominal:fast:typ; do \
+		name=$${run%%:*}; corner=$${run#*:}; corner=$${corner%%:*}; spef=$${run##*:}; \
+		CORNER=$$corner DEF_FILE=$(BUILD)/final/$(TOP).def SPEF_FILE=$(BUILD)/final/$(TOP)_$$spef.spef SDC_FILE=$(SDC) \
+			ARRIVAL_FILE=$(HOLD_MARGIN)/$$name.tsv PAIRS_FILE=$$( [ $$corner = fast ] && echo $(HOLD_MARGIN)/$${name}_pairs.tsv ) \
+			openroad -exit -no_init -no_splash scripts/skew_corners.tcl > $(HOLD_MARGIN)/$$name.log 2>&1 || { tail -3 $(HOLD_MARGIN)/$$name.log; exit 1; }; \
 	done
-	python3 scripts/hold_margin.py $(HOLD_MARGIN)/slow.tsv $(HOLD_MARGIN)/fast.tsv $(HOLD_MARGIN)/pairs.tsv --setting $(ECO_HOLD_MARGIN)
+	python3 scripts/hold_margin.py $(HOLD_MARGIN)/slow.tsv $(HOLD_MARGIN)/fast.tsv $(HOLD_MARGIN)/fast_pairs.tsv \
+		$(HOLD_MARGIN)/nominal_pairs.tsv --setting $(ECO_HOLD_MARGIN)
 
 # densities of the band and the lane region on release 1.4's placed layout,
 # as measured and as scaled to the derivative's band, and on the derivative's

@@ -209,6 +209,21 @@ foreach row [$block getRows] {
   }
 }
 
+# Row segments narrower than the settings' min_row_width, such as the slivers
+# between a tile's halo and the core edge, hold no cluster of spares and
+# hardly a cell, and are removed.
+if {[info exists min_row_width]} {
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < [dbu $min_row_width]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts [format "floorplan: %d row segments narrower than %.1f um removed" $removed $min_row_width]
+}
+
 # lane cells
 # A flat netlist names only the registers, so the gates of the lanes are found
 # by walking back from the lane registers to the next register or port.

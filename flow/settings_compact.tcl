@@ -21,6 +21,9 @@ set lane_density 0.55
 # The tiles' 51 um between halos carry the routes from the end tiles' channels,
 # whose outer ends face the core edge, so the placer keeps them nearly free.
 set gap_max_density 10
+# The tiles' halos end 1.1 um inside the core at its west and east edges, and
+# the rows there are slivers of two sites.
+set min_row_width 20.0
 set west_pins {s_axis_*}
 set east_pins {m_axis_*}
 set south_pins {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in* scan_out*}
@@ -68,8 +71,10 @@ set metal5_pitch 40.0
 # in the closing ECO (the reasons stand in each stage's script)
 set cts_hold_margin 0.1
 set route_hold_margin 0.1
-# The closing ECO's margin is the largest change, from the slow to the fast
-# corner, of the clock skew between the launching and capturing registers of a
-# hold-critical path on this layout's tree (scripts/hold_margin.py, run c4):
-# +0.087 ns, so 0.09 ns.
-set eco_hold_margin 0.09
+# The closing ECO's margin is measured on this layout (scripts/hold_margin.py,
+# make hold-margin): the largest swing, over the hold-critical register pairs,
+# of the launch-to-capture skew at the fast corner against the slow corner's
+# skew scaled by the corners' ratio (+0.031 ns), and the largest loss of hold
+# slack from the ECO's nominal extraction to the fast corner's parasitics
+# (+0.020 ns), so 0.06 ns (run c11).
+set eco_hold_margin 0.06

@@ -5,7 +5,8 @@
 # Each line of ARRIVAL_FILE: sink pin, arrival of the rising clock edge in ns.
 # With PAIRS_FILE, it also writes, for every register input within HOLD_WINDOW
 # ns (default 0.25) of its hold requirement at this corner, the clock pins of
-# the worst hold path's launching and capturing registers and its slack.
+# the worst hold path's launching and capturing registers, its slack and the
+# register input.
 # It exits 2 when an input is missing or a sink has no arrival.
 proc env_or {name value} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -78,7 +79,7 @@ if {[catch {
       if {[llength $launch_clock] != 1 || [llength $capture_clock] != 1} {
         continue
       }
-      puts $out "[get_full_name $launch_clock]\t[get_full_name $capture_clock]\t[format %.4f $slack]"
+      puts $out "[get_full_name $launch_clock]\t[get_full_name $capture_clock]\t[format %.4f $slack]\t[get_full_name $pin]"
       incr pairs
     }
     close $out

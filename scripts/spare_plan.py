@@ -119,6 +119,28 @@ def inside_any(x, y, boxes):
     return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
 
 
+def outside(rows, boxes):
+    """The row segments less their parts inside the boxes, cut at whole sites."""
+    result = []
+    for x0, y, x1, step in rows:
+        pieces = [(x0, x1)]
+        for box in boxes:
+            if not box[1] <= y < box[3]:
+                continue
+            cut = []
+            for start, end in pieces:
+                if end <= box[0] or start >= box[2]:
+                    cut.append((start, end))
+                    continue
+                if start < box[0]:
+                    cut.append((start, x0 + math.floor((box[0] - x0) / step + 1e-9) * step))
+                if end > box[2]:
+                    cut.append((x0 + math.ceil((box[2] - x0) / step - 1e-9) * step, end))
+            pieces = cut
+        result.extend((start, y, end, step) for start, end in pieces if end - start >= step)
+    return result
+
+
 def samples(rows):
     """Points along the rows where a cell can stand."""
     points = []
@@ -197,7 +219,7 @@ def plan(rows, lef, partial=()):
     # A partial placement blockage (a gap between tiles kept for routing) holds
     # no cell once legalized, a spare's neither, so its rows are neither
     # reached nor given a grid point.
-    rows = [row for row in rows if not inside_any((row[0] + row[2]) / 2, row[1], partial)]
+    rows = outside(rows, partial)
     places = samples(rows)
     cluster_rows = rows
     allowed = numpy.ones(len(places), dtype=bool)

@@ -6,7 +6,7 @@
 here=$(dirname "$0")
 check="python3 $here/../../scripts/hold_margin.py"
 dir=${1:-$here/../../build/passaic_mfr_compact/hold_margin}
-for file in slow.tsv fast.tsv pairs.tsv; do
+for file in slow.tsv fast.tsv fast_pairs.tsv nominal_pairs.tsv; do
   if [ ! -s "$dir/$file" ]; then
     echo "hold_margin_bad: no $dir/$file"
     exit 1
@@ -14,7 +14,7 @@ for file in slow.tsv fast.tsv pairs.tsv; do
 done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-$check "$dir/slow.tsv" "$dir/fast.tsv" "$dir/pairs.tsv" --setting 0.00 > "$work/low.txt"
+$check "$dir/slow.tsv" "$dir/fast.tsv" "$dir/fast_pairs.tsv" "$dir/nominal_pairs.tsv" --setting 0.00 > "$work/low.txt"
 status=$?
 if [ $status -ne 1 ] || ! grep -q '^HOLD MARGIN FAIL' "$work/low.txt"; then
   cat "$work/low.txt"
@@ -22,9 +22,9 @@ if [ $status -ne 1 ] || ! grep -q '^HOLD MARGIN FAIL' "$work/low.txt"; then
   exit 1
 fi
 tail -1 "$work/low.txt"
-printf 'no_such_register/CLK\tno_other_register/CLK\t0.1\n' >> "$work/pairs.tsv"
-cat "$dir/pairs.tsv" "$work/pairs.tsv" > "$work/all_pairs.tsv"
-$check "$dir/slow.tsv" "$dir/fast.tsv" "$work/all_pairs.tsv" > "$work/missing.txt"
+printf 'no_such_register/CLK\tno_other_register/CLK\t0.1\tno_other_register/D\n' >> "$work/pairs.tsv"
+cat "$dir/fast_pairs.tsv" "$work/pairs.tsv" > "$work/all_pairs.tsv"
+$check "$dir/slow.tsv" "$dir/fast.tsv" "$work/all_pairs.tsv" "$dir/nominal_pairs.tsv" > "$work/missing.txt"
 status=$?
 if [ $status -ne 2 ]; then
   cat "$work/missing.txt"
