@@ -1188,11 +1188,14 @@ are 51 um wide between halos against 70 um. The first placement (run c1)
 put 26% of cell area into the gap between T5 and T6 (release 1.4: 3.6%),
 and global routing overflowed there and in the north gaps (2,580 tracks over
 the adjusted capacity, against 317 in release 1.4). The gaps therefore carry
-partial placement blockages of 10%, and global routing leaves Metal2 half of
-its tracks for pin access (0.5) in place of 0.65: each gap carries about 200
-vertical routes beside the north row's lower macros, and at 0.65 its Metal2
-and Metal4 gave 178 tracks. With both, global routing is over the adjusted
-capacity by 136 tracks, all with free tracks beneath (run c4).
+partial placement blockages of 10% from the row's inner edge to the core
+edge, which the legalizer keeps free of cells, and global routing leaves
+Metal2 half of its tracks for pin access (0.5) in place of 0.65: each gap
+carries about 200 vertical routes beside the north row's lower macros, and
+at 0.65 its Metal2 and Metal4 gave 178 tracks. With both, global routing is
+over the adjusted capacity by 52 tracks, all with free tracks beneath (run
+c11). The row segments of two sites between the end tiles' halos and the
+core edge are removed, since they hold no cluster of spares.
 
 Pins
 ----
@@ -1216,38 +1219,49 @@ sized from the workload's power at 125 MHz, about 42 mW, or 35 mA a rail at
 1.2 V and 44 mA at 1.25 times, 8.8 mA through each tap. The straps beside
 the keep-out come first: a TopMetal1 pair stands 3 um outside each side of
 the keep-out, and the pitch of 81 um (two pitches span the keep-out, the two
-3 um gaps and one pair) gives 23 pairs over the core, against 25, each
-6 um strap carrying at most 54 mA within 60% of the LEF limit, six times a
-tap's current. TopMetal2 keeps 4 um straps at 75.6 um (17 over the core,
-against 19), and Metal5 3 um straps at 40 um over each macro, whose MBIST
-current does not change. The narrower core raises the current of each strap
-by about a tenth, well inside its limit, so the widths and pitches stay; the
-limits of section Power are judged on the derivative's sign-off at 1.6% drop
-and 0.48 of the LEF limit at the workload's power, per segment, in the
-workload and MBIST windows.
+3 um gaps and one pair) gives 51 TopMetal1 straps over the die, against 53,
+each 6 um strap carrying at most 54 mA within 60% of the LEF limit, six
+times a tap's current. TopMetal2 keeps 4 um straps at 75.6 um (36 over the
+die, against 38), and Metal5 3 um straps at 40 um over each macro, whose
+MBIST current does not change. With fewer straps over the same current each
+carries a few percent more, well inside its limit, so the widths and pitches
+stay. The limits of section Power are judged on the derivative's sign-off at
+1.6% drop and 0.48 of the LEF limit at the workload's power, per segment, in
+the workload and MBIST windows.
 
 Clock tree and hold repair
 --------------------------
 
-The tree keeps the rules of section Clock tree. The closing ECO's hold
-margin is taken from the tree itself (scripts/hold_margin.py on the
-extracted layout): of the 3,453 register pairs within 0.25 ns of hold at the
-fast corner, the launch-to-capture skew changes between the slow and the
-fast corner by -0.121 to +0.087 ns, so the margin is 0.09 ns, against
-release 1.4's 0.11 ns. The tree's skew is 0.376 ns at the slow corner and
-0.144 ns at the fast one.
+The tree keeps the rules of section Clock tree. It is built and balanced at
+the slow corner, and hold is judged at the fast corner, where every delay is
+shorter by about the ratio of the corners' mean insertion delays (0.387).
+The closing ECO's hold margin is measured on the extracted layout
+(scripts/hold_margin.py, ``make hold-margin``) in two parts. The first is the
+swing of the tree between its corners: over the 3,483 register pairs within
+0.25 ns of hold at the fast corner, the launch-to-capture skew at the fast
+corner less the slow corner's skew scaled by 0.387 lies between -0.034 and
++0.031 ns. The second is the loss of hold slack from the nominal extraction
+that the ECO repairs on to the fast corner's parasitics that sign-off reads,
+at most +0.020 ns at those register inputs. The margin is their sum rounded
+up, 0.06 ns, against release 1.4's 0.11 ns, and the own checks fail when the
+layout's setting is below the measured figure. The tree's skew is 0.570 ns
+at the slow corner and 0.206 ns at the fast one, so the raw change of a
+pair's skew between the corners (up to +0.161 ns) is mostly the corners'
+common speed-up, which the repair sees at the fast corner; taken as the
+margin it asked for 1,977 hold buffers in the closing ECO and broke the
+cell-area goal (run c9).
 
 Hold repair may use the kit's buffers ``buf_1``, ``buf_2`` and ``buf_4`` and
 its delay cells ``dlygate4sd1_1``, ``dlygate4sd2_1`` and ``dlygate4sd3_1``,
 which the repair chooses among, and no other cell. Its budget is the
 cell-area goal less the rest of the layout. Release 1.3 had 494,767 um2 of
-cells without spares; the derivative's spares take 6,031 um2 with their
-ties, so it starts near 500,800 um2 and about 3,900 um2 remain for the
-repairs that the new placement brings beyond release 1.3's, or about 530
-``buf_1``. Counted on the derivative's layout, every cell but the hold
-buffers takes 491,260 um2, so the hold buffers of all stages may take at most
-13,400 um2 (release 1.4: 11,550 um2 in 1,128 hold buffers, 514 of them in
-the closing ECO).
+cells without spares; the derivative's spares take 4,777 um2 with their
+ties, so it starts near 499,500 um2 and about 5,100 um2 remain for the
+repairs that the new placement brings beyond release 1.3's, or about 700
+``buf_1``. Counted on the derivative's layout (run c11), every cell but the
+hold buffers takes 489,527 um2, so the hold buffers of all stages may take
+at most 15,100 um2 (release 1.4: 11,550 um2 in 1,128 hold buffers, 514 of
+them in the closing ECO).
 
 Spare cells
 -----------
@@ -1255,19 +1269,28 @@ Spare cells
 The spare grid is computed again from the derivative's floorplan with
 release 1.4's mix and rules:
 
-===================================  ============  ============
+===================================  ============  ==============
 Figure                               Estimate      Frozen
-===================================  ============  ============
-grid                                 none          9 x 4, 211.3 x 335.5 um
-clusters                             about 36      36
-clusters in the lane region          none          7
-spare flip-flops                     about 25      28
-farthest row point from a cluster    under 200 um  185.0 um
-farthest row point from a flop       under 300 um  287.4 um
-area, all spare and tie cells        about 5,500   6,031 um2
+===================================  ============  ==============
+grid                                 none          7 x 4, 271.7 x
+                                                   335.5 um
+clusters                             none          28
+clusters in the lane region          none          5
+spare flip-flops                     about 25      23
+farthest row point from a cluster    under 200 um  182.9 um
+farthest row point from a flop       under 300 um  290.0 um
+area, all spare and tie cells        about 5,500   4,777 um2
                                      um2
 area limit                           7,400 um2     7,400 um2
-===================================  ============  ============
+===================================  ============  ==============
+
+The grid's points keep out of the gaps' blockages, whose rows the legalizer
+leaves empty, and the rows there are not counted. On the finished layout the
+farthest standard cell is 173.8 um from a spare gate and 294.8 um from a
+spare flip-flop, which the own checks hold to 200 and 300 um
+(``scripts/spare_list.py --reach``). A first plan that counted the gaps' rows
+left a cluster 70 um from its point and a cell 212.5 um from a spare gate
+(run c5).
 
 Sign-off
 --------

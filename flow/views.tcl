@@ -89,7 +89,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 
-set blockages [$block getBlockages]
+# partial blockages (density limits, such as the gaps between tiles that a
+# layout keeps for routing) are no keep-out
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density <= 0 || $density >= 100} {
+    lappend blockages $blockage
+  }
+}
 if {[llength $blockages] != 1} {
   error "views: [llength $blockages] placement blockages, expected the monitor keep-out alone"
 }
