@@ -438,6 +438,89 @@ recovery from a pin without access must not reroute untouched nets beyond
 sign-off's ``nets_rerouted`` goal. The ECO touched 15 nets, and the compare
 found no other net changed.
 
+Release 1.6 compact derivative
+==============================
+
+Release 1.6 adds a second layout of the block in an outline of at most
+2,700,000 um2 for a chip with a smaller slot, carrying release 1.5's
+function (specification, section Compact derivative). The review of its plan
+found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan check held every layout to release 1.4's 52% starting
+       utilization. At aspect 1.4 a die of at most 2,700,000 um2 has 355
+       rows and 2,536,572 um2 of core less the keep-out, so the derivative
+       starts at 61.0% by the specification's definition (about 63.5%
+       counted with the finished layout's cells); the check would have
+       failed it in CI and in every release run.
+     - high
+     - The check reads each layout's outline and utilization from that
+       layout's settings. Release 1.4 keeps 52 +- 2% and an aspect of
+       1.4 +- 0.05. The derivative is held to a die of at most 2,700,000 um2,
+       an aspect of 1.4 within one row of height, and 61.0 +- 1%.
+     - ``scripts/check_floorplan.py`` on both layouts in CI and in the own
+       checks; ``tests/cases/floorplan_outline_bad.sh``, which runs release
+       1.4's placed layout under the derivative's settings (utilization and
+       die area fail) and the derivative's under release 1.4's (utilization
+       fails)
+   * - C2
+     - The band shrinks by a third (free area 928,236 to about 624,600 um2),
+       so its density rises about 1.5 times, and only 47.5 um remain
+       between the keep-out and the north row's halo. A lane region shrunk
+       with the band would reach 83%.
+     - medium
+     - Release 1.4's placed densities were measured and scaled by 1/0.673
+       before the first placement (band 36.0% to 53.5%, lane region 56.0% to
+       83.2%). The lane region keeps its density of 0.55 and its area,
+       spans the whole band height (the 179 um south of the keep-out
+       included) and grows sideways to 1,231 um; the placer keeps 0.6. The
+       empty south slot was not needed. The first placement filled the gap
+       between T5 and T6 to 26% and overflowed global routing in the gaps;
+       the gaps carry partial blockages of 10% to the core edge, and global
+       routing leaves Metal2 half of its tracks. The spare grid keeps out of
+       the gaps and is held to its reach on the finished layout.
+     - ``scripts/band_density.py`` (``make densities``) on both placed
+       layouts; the global-route congestion of each attempt (run r29); the
+       monitor ring's density check and ``scripts/spare_list.py --reach``
+       on the derivative (``tests/cases/spare_reach_bad.sh``)
+   * - C3
+     - The cell-area goal (504,672 um2) leaves little room for repair, and
+       the hold buffers had no budget: release 1.4's new placement added
+       316 hold buffers in its closing ECO.
+     - medium
+     - The specification states the cells that hold repair may use (the
+       kit's ``buf_1``, ``buf_2``, ``buf_4`` and ``dlygate4sd1_1`` to
+       ``dlygate4sd3_1``) and their budget (15,100 um2 over all stages on the
+       derivative). The closing ECO's hold margin is measured on the tree:
+       the swing of hold-critical pairs' launch-to-capture skew between the
+       slow and fast corners beyond the corners' common ratio (+0.031 ns),
+       and the loss of hold slack from the ECO's nominal extraction to the
+       fast corner's parasitics (+0.020 ns), 0.06 ns in place of release
+       1.4's 0.11 ns. The raw slow-to-fast change (+0.161 ns) was tried and
+       broke the cell-area goal.
+     - the derivative's ``cell_area_um2`` goal at both grades;
+       ``make hold-margin`` in the derivative's own checks, which fails when
+       the layout's margin is below the measured one
+       (``tests/cases/hold_margin_bad.sh``); the hold-buffer count, kinds and
+       area in the release record against release 1.4's
+   * - C4
+     - The timed sweep over one period around each edge, at both corners,
+       does not fit in the five-hour release run.
+     - medium
+     - The sweep stays outside ``make signoff``
+       (``make compact-status-timed``), with both corners side by side.
+     - the sweep's record on the derivative's netlist at 8.0 ns, slow and
+       fast, with its window, run count, time per run and cores
+
 Known weaknesses
 ================
 
