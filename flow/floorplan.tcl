@@ -176,6 +176,9 @@ if {[info exists gap_max_density]} {
 # monitor keep-out
 set keepout [keepout_box]
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+# The kit's cells draw up to 0.24 um beyond their sides, so the rows beside
+# the keep-out may stop short of it by the settings' keepout_row_margin.
+set row_margin [expr {[info exists keepout_row_margin] ? $keepout_row_margin : 0.0}]
 create_blockage -region $keepout
 foreach layer $keepout_layers {
   create_obstruction -region $keepout -layer $layer
@@ -198,11 +201,11 @@ foreach row [$block getRows] {
   set row_y [$box yMin]
   set row_end [$box xMax]
   odb::dbRow_destroy $row
-  set west_sites [expr {([dbu $keepout_x1] - $row_x) / $pitch}]
+  set west_sites [expr {([dbu $keepout_x1] - [dbu $row_margin] - $row_x) / $pitch}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $row_site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
   }
-  set east_x [expr {$row_x + (([dbu $keepout_x2] - $row_x + $pitch - 1) / $pitch) * $pitch}]
+  set east_x [expr {$row_x + (([dbu $keepout_x2] + [dbu $row_margin] - $row_x + $pitch - 1) / $pitch) * $pitch}]
   set east_sites [expr {($row_end - $east_x) / $pitch}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $pitch

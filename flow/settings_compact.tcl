@@ -14,6 +14,10 @@ set keepout_centre {0.40 0.55}
 # the keep-out's centre as shares of the die (release 1.4) or of the core
 set keepout_frame core
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+# The kit's cells draw up to 0.24 um beyond their sides; the rows east of the
+# keep-out started 0.175 um from it, and the cells' wells reached into it
+# (hand-off read-back of layout c11), so the rows keep this far away.
+set keepout_row_margin 0.24
 set tile_gap 71.0
 set tile_channel 100.0
 set macro_halo 10.0
