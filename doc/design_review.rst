@@ -499,13 +499,13 @@ found the following.
      - medium
      - The specification states the cells that hold repair may use (the
        kit's ``buf_1``, ``buf_2``, ``buf_4`` and ``dlygate4sd1_1`` to
-       ``dlygate4sd3_1``) and their budget (15,100 um2 over all stages on the
+       ``dlygate4sd3_1``) and their budget (14,200 um2 over all stages on the
        derivative). The closing ECO's hold margin is measured on the tree:
        the swing of hold-critical pairs' launch-to-capture skew between the
-       slow and fast corners beyond the corners' common ratio (+0.031 ns),
+       slow and fast corners beyond the corners' common ratio (+0.034 ns),
        and the loss of hold slack from the ECO's nominal extraction to the
-       fast corner's parasitics (+0.020 ns), 0.06 ns in place of release
-       1.4's 0.11 ns. The raw slow-to-fast change (+0.161 ns) was tried and
+       fast corner's parasitics (+0.019 ns), 0.06 ns in place of release
+       1.4's 0.11 ns. The raw slow-to-fast change (+0.161 ns on one tree) was tried and
        broke the cell-area goal.
      - the derivative's ``cell_area_um2`` goal at both grades;
        ``make hold-margin`` in the derivative's own checks, which fails when

@@ -1193,9 +1193,11 @@ edge, which the legalizer keeps free of cells, and global routing leaves
 Metal2 half of its tracks for pin access (0.5) in place of 0.65: each gap
 carries about 200 vertical routes beside the north row's lower macros, and
 at 0.65 its Metal2 and Metal4 gave 178 tracks. With both, global routing is
-over the adjusted capacity by 52 tracks, all with free tracks beneath (run
-c11). The row segments of two sites between the end tiles' halos and the
-core edge are removed, since they hold no cluster of spares.
+over the adjusted capacity by 211 tracks, all with free tracks beneath
+(run c12; release 1.4: 317). The row segments of two sites between the end
+tiles' halos and the core edge are removed, since they hold no cluster of
+spares, and the rows beside the keep-out stop 0.24 um short of it, since the
+kit's cells draw that far beyond their sides.
 
 Pins
 ----
@@ -1234,22 +1236,22 @@ Clock tree and hold repair
 
 The tree keeps the rules of section Clock tree. It is built and balanced at
 the slow corner, and hold is judged at the fast corner, where every delay is
-shorter by about the ratio of the corners' mean insertion delays (0.387).
+shorter by about the ratio of the corners' mean insertion delays (0.389).
 The closing ECO's hold margin is measured on the extracted layout
 (scripts/hold_margin.py, ``make hold-margin``) in two parts. The first is the
-swing of the tree between its corners: over the 3,483 register pairs within
+swing of the tree between its corners: over the 3,447 register pairs within
 0.25 ns of hold at the fast corner, the launch-to-capture skew at the fast
-corner less the slow corner's skew scaled by 0.387 lies between -0.034 and
-+0.031 ns. The second is the loss of hold slack from the nominal extraction
+corner less the slow corner's skew scaled by 0.389 lies between -0.034 and
++0.034 ns. The second is the loss of hold slack from the nominal extraction
 that the ECO repairs on to the fast corner's parasitics that sign-off reads,
-at most +0.020 ns at those register inputs. The margin is their sum rounded
+at most +0.019 ns at those register inputs. The margin is their sum rounded
 up, 0.06 ns, against release 1.4's 0.11 ns, and the own checks fail when the
-layout's setting is below the measured figure. The tree's skew is 0.570 ns
-at the slow corner and 0.206 ns at the fast one, so the raw change of a
-pair's skew between the corners (up to +0.161 ns) is mostly the corners'
-common speed-up, which the repair sees at the fast corner; taken as the
-margin it asked for 1,977 hold buffers in the closing ECO and broke the
-cell-area goal (run c9).
+layout's setting is below the measured figure. The tree's skew is 0.393 ns
+at the slow corner and 0.181 ns at the fast one (run c12), and the raw
+change of a pair's skew between the corners (up to +0.138 ns here, +0.161 ns
+on the tree of run c8) is mostly the corners' common speed-up, which the
+repair sees at the fast corner; taken as the margin it asked for 1,977 hold
+buffers in the closing ECO and broke the cell-area goal (run c9).
 
 Hold repair may use the kit's buffers ``buf_1``, ``buf_2`` and ``buf_4`` and
 its delay cells ``dlygate4sd1_1``, ``dlygate4sd2_1`` and ``dlygate4sd3_1``,
@@ -1258,9 +1260,9 @@ cell-area goal less the rest of the layout. Release 1.3 had 494,767 um2 of
 cells without spares; the derivative's spares take 4,777 um2 with their
 ties, so it starts near 499,500 um2 and about 5,100 um2 remain for the
 repairs that the new placement brings beyond release 1.3's, or about 700
-``buf_1``. Counted on the derivative's layout (run c11), every cell but the
-hold buffers takes 489,527 um2, so the hold buffers of all stages may take
-at most 15,100 um2 (release 1.4: 11,550 um2 in 1,128 hold buffers, 514 of
+``buf_1``. Counted on the derivative's layout (run c12), every cell but the
+hold buffers takes 490,401 um2, so the hold buffers of all stages may take
+at most 14,200 um2 (release 1.4: 11,550 um2 in 1,128 hold buffers, 514 of
 them in the closing ECO).
 
 Spare cells
@@ -1277,7 +1279,7 @@ grid                                 none          7 x 4, 271.7 x
 clusters                             none          28
 clusters in the lane region          none          5
 spare flip-flops                     about 25      23
-farthest row point from a cluster    under 200 um  182.9 um
+farthest row point from a cluster    under 200 um  187.9 um
 farthest row point from a flop       under 300 um  290.0 um
 area, all spare and tie cells        about 5,500   4,777 um2
                                      um2
@@ -1286,7 +1288,7 @@ area limit                           7,400 um2     7,400 um2
 
 The grid's points keep out of the gaps' blockages, whose rows the legalizer
 leaves empty, and the rows there are not counted. On the finished layout the
-farthest standard cell is 173.8 um from a spare gate and 294.8 um from a
+farthest standard cell is 180.1 um from a spare gate and 293.3 um from a
 spare flip-flop, which the own checks hold to 200 and 300 um
 (``scripts/spare_list.py --reach``). A first plan that counted the gaps' rows
 left a cluster 70 um from its point and a cell 212.5 um from a spare gate

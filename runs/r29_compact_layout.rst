@@ -9,9 +9,10 @@ cell densities of the band, the lane region and the gaps
 own slack, and the spare reach. Attempts c1 to c4 ran on the working tree
 before the derivative's settings were first committed (00ec30b, whose
 settings are c5's); c6 to c11 ran in a second checkout of the same tree with
-one change each, and c11 is commit b1df7c4. The one whole sign-off run
-among them (c5, 125 MHz) is recorded below; the figures in the table are
-the flow's own.
+one change each; c11 is commit b1df7c4 and c12, the released layout,
+commit cddf468. The whole sign-off runs among
+them (c5 at 125 MHz, c11 at both grades) are recorded below; the figures in
+the table are the flow's own.
 
 Before the first placement
 --------------------------
@@ -44,6 +45,7 @@ c9   c8 and an ECO hold margin of 0.17 ns (raw skew       52          +0.39     
      change)
 c10  c8 and 0.04 ns                                       52          +0.41     +0.08    497,766     173.8 / 294.8
 c11  c8 and 0.06 ns (swing and extraction gap)            52          +0.40     +0.09    498,412     173.8 / 294.8
+c12  c11 and the rows 0.24 um from the keep-out           211         +0.38     +0.09    498,916     180.1 / 293.3
 ===  ===================================================  ==========  ========  =======  ==========  ============
 
 c1. Global routing was 2,580 tracks over the adjusted capacity (Metal2
@@ -111,22 +113,37 @@ margin on that layout was 0.06 ns, and ``make hold-margin`` failed it. At
 (8,885 um2: 402 ``buf_1``, 7 ``buf_2``, 2 ``buf_4``, 42 ``dlygate4sd1_1``, 77
 ``dlygate4sd2_1``, 254 ``dlygate4sd3_1``), and the hold margin check passed.
 The final DEF of c11 is ``7ce41bb1d43d...``, the same in the main build.
+Both whole sign-off runs of c11 with ``--record`` passed (115 MHz: setup
++1.083 ns, 38.74 mW; 125 MHz: +0.388 ns, 42.11 mW; hold +0.093 ns; 498,410
+um2; 29 checks each), and the own checks passed on it. The hand-off's
+read-back then failed on its GDS: 30 instances reached into the keep-out,
+by 65 nm. The rows east of the keep-out began 0.175 um from its edge, and
+the kit's cells draw 0.24 um beyond their sides (the fill cells' wells).
+Release 1.4's rows keep 0.27 um and more from its keep-out.
 
-c11 in figures
+c12. The derivative's rows keep 0.24 um from the keep-out
+(``keepout_row_margin``); the east rows move by one site. The tree came out
+at 0.393 ns of skew, the ECO placed 148 hold buffers (756 in all, 8,515
+um2), the hold margin measured 0.034 + 0.019 ns and passed at 0.06 ns, and
+no instance of the GDS reaches into the keep-out. Its final DEF is
+``b328597d8806...``. The records of c11 were written again for c12 (run
+r30).
+
+c12 in figures
 --------------
 
 =================================  ==================  ==================
-Figure                             c11                 release 1.4 (r25)
+Figure                             c12                 release 1.4 (r25)
 =================================  ==================  ==================
 die                                1,942.08 x          2,101.92 x
                                    1,387.26 um         1,508.22 um
 utilization, floorplan             61.02%              51.58%
-band density (placed)              46.7%               36.0%
+band density (placed)              46.8%               36.0%
 lane region density (placed)       55.9%               56.0%
 gaps' density (placed)             0.0%                3.6 to 30.5%
-south slot density (placed)        25.7%               5.2%
-global route over capacity         52 tracks           317 tracks
+south slot density (placed)        25.5%               5.2%
+global route over capacity         211 tracks          317 tracks
 spare clusters, flip-flops         28, 23              45, 32
 spare and tie area                 4,777 um2           7,327 um2
-hold buffers, closing ECO / all    125 / 784           514 / 1,128
+hold buffers, closing ECO / all    148 / 756           514 / 1,128
 =================================  ==================  ==================
