@@ -452,6 +452,72 @@ the distances to the nearest spare left unused; ``make handoff`` writes them
 again as ``spares.rst``. Cluster ``spare_x4_y1`` has no inverter left, so
 the largest distance to a free inverter grew from 187.3 to 241.9 um.
 
+Compact derivative (release 1.6)
+================================
+
+Release 1.6 is a second layout of the block for a chip whose slot is
+smaller: release 1.5's function (the MBIST pass register without core
+reset) in an outline of 1,942.08 x 1,387.26 um (2,694,170 um2, at most
+2,700,000 um2), 15% less than release 1.4's, at aspect 1.4
+(specification, section Compact derivative). It is a new base-mask design
+with its own hand-off; release 1.5 stays the hand-off for the larger slot.
+
+==================================  ======================================  ======================================
+Item                                Release 1.5 (release 1.4's layout)      Compact derivative
+==================================  ======================================  ======================================
+outline                             2,101.92 x 1,508.22 um                  1,942.08 x 1,387.26 um
+core                                (20.16, 22.68) to (2,081.76, 1,485.54)  (20.16, 22.68) to (1,921.92, 1,364.58)
+tiles, gap between them             7 tiles, 90 um                          7 tiles, 71 um, kept free of cells
+monitor keep-out                    (770.77, 774.52) to (910.77, 884.52),   (710.865, 705.725) to (850.865,
+                                    off the 5 nm grid                       815.725), on the 5 nm grid
+west and east pins                  Metal3, at mid-height                   the same, 60.48 um lower
+south pins                          Metal4, in the second slot's window     the same, 70.56 um further west
+supply taps                         TopMetal2, 3 north and 2 south a rail   the same, at the same shares of the
+                                                                            width
+spare clusters, flip-flops          45, 32 (479 spares left after the ECO)  28, 23 (303 spares)
+==================================  ======================================  ======================================
+
+What does not change: the ports, their names, directions, sides, layers,
+widths and order; the clocks, resets, modes and constraints (the SDC files
+are those of release 1.5's hand-off); the eight scan chains of 469
+flip-flops and their ports; MBIST and the TAP; the macros, their
+orientation and their tiles; the supply scheme, five TopMetal2 taps a rail
+and no supply on the signal layers; and the set of hand-off views. What
+changes is every place in the outline: the pins, the taps, the tiles, the
+keep-out, the cells and the straps, and with them the timing, power and
+parasitics figures below. The derivative's pin and tap places stand in
+section Positions of the compact derivative.
+
+Supply and power
+----------------
+
+VDD and VSS each enter at five TopMetal2 pins, as in release 1.5, at 20, 50
+and 80% of the width on the north edge and 30 and 70% on the south edge,
+each VSS pin 5% of the width further east. The chip grid must connect to
+all ten. Sign-off drew at the typical corner on the derivative's layout
+(run r31, the release run):
+
+==========================  ==============  ==============
+Window                      115 MHz grade   125 MHz grade
+==========================  ==============  ==============
+workload's peak             38.82 mW        42.20 mW
+MBIST                       not run         40.50 mW
+==========================  ==============  ==============
+
+The project's drop check gave 0.60% on VDD and 0.61% on VSS at 1.25 times
+the 125 MHz workload power (0.48% and 0.49% at the workload's power), and
+the worst electromigration ratio was 0.468 in the workload window and
+0.460 in the MBIST window, against 0.6 at 1.25 times the current.
+
+Hand-off of the derivative
+--------------------------
+
+``make handoff`` also writes the derivative's views into
+``build/passaic_mfr_compact/handoff`` from its layout in
+``build/passaic_mfr_compact/final``, and reads each back: the same files as
+release 1.5's (section Hand-off), from the derivative's whole sign-off runs
+of both grades and its MBIST window run. Its spare list has no used spares.
+
 Not checked
 ===========
 
@@ -476,3 +542,8 @@ Positions
 =========
 
 .. include:: pins.rst
+
+Positions of the compact derivative
+===================================
+
+.. include:: pins_compact.rst

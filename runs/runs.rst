@@ -37,6 +37,10 @@ r25  3db71a9  release, clean, PASS  +0.403   0    +0.111  n/a       0    502,850
 r26  2087881  ECO attempts          +0.422   0    +0.111  n/a       0    502,850  r26_mbist_eco_attempts.rst
 r27  2087881  ECO, whole, PASS      +0.422   0    +0.111  n/a       0    502,850  r27_mbist_eco.rst
 r28  9913645  release, clean, PASS  +0.422   0    +0.111  n/a       0    502,850  r28_release_1_5.rst
+r29  cddf468  derivative c1 to c12  +0.38    0    +0.09   211       0    498,916  r29_compact_layout.rst
+r30  b1df7c4  derivative c11, PASS  +0.388   0    +0.093  52        0    498,410  r30_compact_signoff.rst
+r31  613bbe2  release, clean, PASS  +0.360   0    +0.095  211       0    498,911  r31_release_1_6.rst
+r32  cddf468  derivative sweep      n/a      n/a  n/a     n/a       n/a  n/a      r32_compact_sweep.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
@@ -48,4 +52,6 @@ database; its router works incrementally and gives no overflow figure. Rows r03
 and r04 give the flow's own timing on its nominal extraction with
 capacitance scaled by 12%; r05 and r06 are sign-off's, on its own
 extraction. n/a marks a figure that the stage does not produce; r22 ran at
-115 MHz only (setup +1.078 ns).
+115 MHz only (setup +1.078 ns). From r29 on, the rows are the compact derivative's (release 1.6), with
+the flow's own figures in r29 and release 1.4's and 1.5's in the records
+of r31.
