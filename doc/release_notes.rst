@@ -8,6 +8,84 @@ SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
 figures are those of its release run, which builds the layout and signs it
 off from that commit.
 
+Release 1.6
+===========
+
+Release 1.6 adds a second layout of the block, the compact derivative, for
+a chip whose slot is smaller: release 1.5's function, pins, macros and tiles
+in an outline of 1,942.08 x 1,387.26 um (2,694,170 um2, 15% less than
+release 1.4's), still 1.4 times as wide as tall, signed off at both grades.
+It is a new base-mask design. Releases 1.4 and 1.5 are unchanged: make
+builds their layouts to the final DEFs of runs r25 and r28, and checks that.
+
+Changes
+-------
+
+* The derivative is built from the patched copy of the sources (release
+  1.4's RTL with ``eco/mbist_status.patch``), so that ``rtl/`` and release
+  1.4's build stay as they are. ``LAYOUT=compact`` (or any ``compact-*``
+  target) builds it into ``build/passaic_mfr_compact`` with its own settings,
+  ``flow/settings_compact.tcl``; the flow scripts are shared, and every
+  figure of an outline that they held (keep-out frame, pin file, strap sizes,
+  hold margins, Metal2's share in global routing) is read from the layout's
+  settings.
+* Floorplan: 355 rows, tiles 71 um apart, the keep-out at 40% and 55% of the
+  core on the 5 nm grid, pins moved with their edges
+  (``scripts/pin_shift.py``, ``flow/pins_compact.tcl``), the gaps between
+  tiles kept free of cells by partial blockages for the routes out of the
+  channels, Metal2 at 0.5 in global routing, rows 0.24 um from the keep-out
+  and none narrower than 20 um. The lane region keeps its density and grows
+  sideways (specification, section Compact derivative).
+* The floorplan check reads each layout's outline, utilization, die-area
+  limit and aspect rule from its settings, and is run on each layout under
+  the other's settings as a bad input.
+* The closing ECO's hold margin is measured on the layout
+  (``scripts/skew_corners.tcl``, ``scripts/hold_margin.py``, ``make
+  hold-margin``): 0.06 ns on the derivative. The spare plan keeps clusters
+  out of the gaps and cuts rows at them, and ``scripts/spare_list.py
+  --reach`` holds every cell to 200 um of a spare gate and 300 um of a spare
+  flip-flop on the finished layout.
+* Sign-off configurations ``signoff/passaic_mfr_compact.toml`` and
+  ``_125.toml`` with the locked limits of the derivative (a die of at most
+  2,700,000 um2). ``make signoff`` checks release 1.4's and 1.5's DEFs,
+  builds all three layouts and runs the six sign-offs in three lanes of four
+  threads, with the own checks on the ECO's layout and the derivative's.
+  ``make handoff`` writes and reads back both hand-offs.
+* The GDS is written with zero date records, so a rebuild of a layout gives
+  the same file. The views leave partial blockages out of the keep-out, and
+  release 1.5's ``[frozen]`` reason says what its ECO changed.
+* CI also places the derivative and runs its early sign-off and floorplan
+  checks.
+
+Results
+-------
+
+Release 1.6 is commit 613bbe2. Release run r31 cloned it and ran ``make
+signoff`` with an empty build folder: releases 1.4 and 1.5 came out with
+the final DEFs of runs r25 and r28, and all six configurations gave
+``SIGNOFF PASS`` with every goal and the record; the own checks passed on
+the derivative's layout and on the ECO's, and ``make handoff`` read back
+both hand-offs (``make signoff`` in 2 h 8 min 11 s, ``make handoff`` in 37 s).
+
+================================  ==========================  ====================  ====================
+Figure of the derivative          Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+die area                          2,700,000 um2 at most       2,694,170 um2         2,694,170 um2
+workload power (typical)          43.2 and 47.0 mW at most    38.82 mW              42.20 mW
+cell area                         504,672 um2 at most         498,911 um2           498,911 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.055 ns             +0.360 ns
+hold slack, fast corner           at least 0                  +0.095 ns             +0.095 ns
+snapshots per second              61,000 at 125 MHz           56,157                61,035
+lines and branches covered        90%                         100%, 100%            100%, 99.72%
+mutants caught                    85% all, 70% control        28/30, 17/20          28/30, 17/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+The timed sweep of the core reset on the derivative's netlist at 8.0 ns
+passed at both corners (440 and 372 steps, run r32). The derivative places
+756 hold buffers (148 in its closing ECO, against release 1.4's 514) and
+takes 4,777 um2 of spares in 28 clusters.
+
 Release 1.5
 ===========
 
