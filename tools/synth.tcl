@@ -4,11 +4,20 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # slow corner and wires of the kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# SYNTH_MACROS names the layout's SRAM macros (the 512x32 alone by default)
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+    set macros $::env(SYNTH_MACROS)
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/${macro}.lef
+}
 
 # Scan flops come in with the floorplan, and delay cells with hold repair. The
 # clock gates and the second flop size are barred as in the kit's own flow.

@@ -1,6 +1,6 @@
 # synthesis
 SYNTH_THREADS := 4
-SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS="$(SRAM_MACROS)" gatesyn tools/synth.tcl
 SYNTH_SCRIPTS := tools/synth.tcl
 SYNTH_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS)
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
