@@ -10,6 +10,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # settings, build folder and sign-off configurations. The derivative is built
 # from the patched copy of the sources (release 1.5's function), so that rtl/
 # and release 1.4's build stay as they are.
+#
+# The deep-bank derivative of release 1.7 (LAYOUT=deep, or the deep-* targets)
+# is release 1.5's function with six 1,024-word steering banks: the patched
+# copy of the sources with the files of deep/ in place of those of the same
+# names. Its layout is not built yet: its targets are the sources and synthesis.
 LAYOUT ?= release
 ifeq ($(LAYOUT),release)
 LAYOUT_NAME := $(TOP)
@@ -21,8 +26,13 @@ LAYOUT_NAME := $(TOP)_compact
 SETTINGS := flow/settings_compact.tcl
 SOURCES := build/$(LAYOUT_NAME)/src
 RTL := $(addprefix $(SOURCES)/,$(RTL_FILES))
+else ifeq ($(LAYOUT),deep)
+LAYOUT_NAME := $(TOP)_deep
+SETTINGS :=
+SOURCES := build/$(LAYOUT_NAME)/src
+RTL := $(addprefix $(SOURCES)/,$(RTL_FILES))
 else
-$(error LAYOUT is release or compact, not $(LAYOUT))
+$(error LAYOUT is release, compact or deep, not $(LAYOUT))
 endif
 BUILD := build/$(LAYOUT_NAME)
 LOGS := $(BUILD)/logs
@@ -30,11 +40,17 @@ STAMPS := $(BUILD)/stamps
 CONFIG := signoff/$(LAYOUT_NAME).toml
 CONFIG_125 := signoff/$(LAYOUT_NAME)_125.toml
 COMPACT := $(MAKE) --no-print-directory LAYOUT=compact
+DEEP := $(MAKE) --no-print-directory LAYOUT=deep
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the SRAM macros of the layout, which synthesis and equivalence read
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist
+ifeq ($(LAYOUT),deep)
+SRAM_MACROS += RM_IHPSG13_1P_1024x32_c2_bm_bist
+endif
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+           $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # A whole run alone on the machine takes eight threads; CI and make signoff
 # run them side by side with four each.
@@ -57,9 +73,14 @@ PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources e
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# the functional period of clk that the constraints give; the layout is built
-# at the 125 MHz grade and signed off at both grades
+# the functional period of clk that the constraints give; the layouts of
+# releases 1.4 and 1.6 are built at the 125 MHz grade and signed off at both
+# grades, and the deep-bank derivative, which has no 125 MHz grade, at 8.695 ns
+ifeq ($(LAYOUT),deep)
+CORE_PERIOD ?= 8.695
+else
 CORE_PERIOD ?= 8.0
+endif
 export CORE_PERIOD
 
 all: gds views
@@ -68,6 +89,8 @@ all: gds views
 ifeq ($(LAYOUT),release)
 compact-%: FORCE
 	$(COMPACT) $*
+deep-%: FORCE
+	$(DEEP) $*
 endif
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
@@ -102,7 +125,7 @@ synth: $(SYNTH_NETLIST)
 # layout stages
 FLOW_COMMON := $(SDC) flow/setup.tcl $(SETTINGS)
 FLOW_ENV := RESULTS_DIR=$(BUILD) SDC_FILE=$(SDC) LAYOUT_SETTINGS=$(SETTINGS)
-PIN_FILE := flow/$(shell sed -n 's/^set pin_file //p' $(SETTINGS))
+PIN_FILE := $(if $(SETTINGS),flow/$(shell sed -n 's/^set pin_file //p' $(SETTINGS)))
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_FILE) $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
@@ -281,6 +304,7 @@ MBIST_ECO := $(BUILD)/mbist_eco
 ECO_SOURCES := $(MBIST_ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests tools model design.json design_125.json
+DEEP_FILES := $(sort $(wildcard deep/*.sv))
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_CONFIG_125 := signoff/$(TOP)_eco_125.toml
@@ -312,6 +336,11 @@ eco-sources:
 # the derivative's (LAYOUT=compact)
 sources:
 	$(if $(SOURCES),$(call patched_copy,$(SOURCES),$(BUILD)),@echo "sources: release 1.4 builds from rtl/")
+ifeq ($(LAYOUT),deep)
+	cp $(DEEP_FILES) $(SOURCES)/rtl/
+	python3 scripts/deep_design.py $(BUILD)/design.json $(SOURCES)/design.json
+	rm -f $(BUILD)/design_125.json $(SOURCES)/design_125.json
+endif
 
 # synthesis of the patched RTL, which sign-off's equivalence compares the ECO's netlist with
 ECO_SYNTH := $(MBIST_ECO)/synth/synth.v

@@ -53,7 +53,8 @@
       "+test=powerup +deposit=1",
       "+test=powerup +deposit=0"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": {"BENCH_ORGANIZATION": "0"}
   },
   "spec": "doc/spec.rst",
   "model": "model/mfr_model.py",
