@@ -43,4 +43,9 @@ report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_estimate > $out/estimate.rpt
 report_checks -path_count 20 > $out/timing.rpt
+
+# every path from an SRAM macro's read data, one line each, and the worst in full
+set macro_cells [get_cells -hierarchical *u_macro]
+report_checks -from $macro_cells -path_count 4000 -format end > $out/macro_paths.rpt
+report_checks -from $macro_cells -path_count 1 > $out/macro_worst.rpt
 write_netlist $out/synth.v
