@@ -68,7 +68,7 @@ CI_CHECKS_125 := lock,design,bench
 .DELETE_ON_ERROR:
 PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv sdf status-timed sources \
 	release-defs signoff-lane-115 signoff-lane-125 signoff-lane-compact handoff-views \
-	hold-margin densities
+	hold-margin densities trial-synth
 .PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -77,7 +77,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # releases 1.4 and 1.6 are built at the 125 MHz grade and signed off at both
 # grades, and the deep-bank derivative, which has no 125 MHz grade, at 8.695 ns
 ifeq ($(LAYOUT),deep)
-CORE_PERIOD ?= 8.695
+CORE_PERIOD := 8.695
 else
 CORE_PERIOD ?= 8.0
 endif
@@ -478,6 +478,28 @@ densities:
 	python3 scripts/band_density.py build/$(TOP)/place.def --scale $(BAND_SCALE)
 	python3 scripts/band_density.py build/$(TOP)_compact/place.def
 
+# Trial synthesis of the deep-bank derivative (LAYOUT=deep) beside release
+# 1.6's sources synthesized at the same 8.695 ns: the cells and area of each
+# netlist, counted as the floorplan's scan stage will hold them, and the worst
+# read path from each kind of SRAM to its capture and collar registers.
+TRIAL := build/trial
+TRIAL_COMPACT_RTL := $(addprefix build/$(TOP)_compact/src/,$(RTL_FILES))
+MACRO_1024_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+
+trial-synth:
+	$(DEEP) synth
+	$(COMPACT) sources
+	rm -rf $(TRIAL)/compact_8695
+	mkdir -p $(TRIAL)/compact_8695
+	CORE_PERIOD=8.695 SYNTH_OUT=$(TRIAL)/compact_8695 $(SYNTH) $(TRIAL_COMPACT_RTL) > $(TRIAL)/compact_8695.log 2>&1 || { tail -20 $(TRIAL)/compact_8695.log; exit 1; }
+	@for netlist in deep:build/$(TOP)_deep/synth compact_8695:$(TRIAL)/compact_8695 compact_8000:build/$(TOP)_compact/synth; do \
+		name=$${netlist%%:*}; dir=$${netlist#*:}; \
+		echo "== $$name"; \
+		python3 scripts/cell_area.py $$dir/synth.v --macro-lef $(MACRO_1024_LEF) || exit 1; \
+		python3 scripts/cell_area.py $$dir/synth.v --scan --macro-lef $(MACRO_1024_LEF) | grep -E '^(cell area|flops)' || exit 1; \
+		python3 scripts/read_paths.py $$dir/macro_paths.rpt || exit 1; \
+	done 2>&1 | tee $(TRIAL)/summary.txt
+
 # The whole sign-off of the three layouts, each built at 8.0 ns: both grades
 # of release 1.4 on its layout, both grades of release 1.5's ECO of it, and
 # both grades of the derivative, with the project's own checks on the ECO's
@@ -508,7 +530,7 @@ MBIST_OUT := $(OWN_SIGNOFF_125)-mbist-window
 LANE_JOBS := 4
 LANES := build/signoff
 
-# the final DEFs of releases 1.4 and 1.5 as their release runs wrote them
+# the final DEFs of releases 1.4, 1.5 and 1.6 as their release runs wrote them
 release-defs:
 	sha256sum -c signoff/release_defs.sha256
 
