@@ -123,6 +123,12 @@ expect 1 "status_reset on release 1.4's RTL" tests/status_reset/run.sh --work bu
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
 
+# SRAM read paths and cell area of a trial netlist
+expect 0 "read_paths good" python3 scripts/read_paths.py $cases/read_paths_good.rpt
+expect 1 "read_paths slack that is not a number" python3 scripts/read_paths.py $cases/read_paths_garbled.rpt
+expect 1 "read_paths snapshot paths missing" python3 scripts/read_paths.py $cases/read_paths_missing.rpt
+expect 1 "cell_area netlist of no kit cell" python3 scripts/cell_area.py $cases/cell_area_foreign.v
+
 rm -f "$log"
 if [ "$wrong" -ne 0 ]; then
   echo "$wrong cases gave the wrong exit code"
