@@ -8,13 +8,21 @@ CHANNELS = 32
 ANGLES = 48
 VELOCITIES = 8
 HYPOTHESES = 384
-LEGAL_LANES = (4, 6, 8)
+LANE_COUNTS = (4, 6, 8)
 
 # memories
+SNAPSHOT_BANKS = 2
+SNAPSHOT_WORDS = 512
+WORDS_PER_HYPOTHESIS = CHANNELS // 2
+
+# steering banks of the release organization
 STEER_BANKS = 12
 HYP_PER_BANK = 32
 BANK_WORDS = 512
 STEER_WORDS = STEER_BANKS * BANK_WORDS
+
+# March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+MARCH_ACCESSES = 10
 
 # widths
 SAMPLE_W = 12
@@ -59,11 +67,88 @@ def check_unsigned(value, width, name):
     return value
 
 
+# memory organizations
+
+@dataclass(frozen=True)
+class Organization:
+    name: str
+    steer_banks: int
+    hyp_per_bank: int
+    bank_words: int
+    legal_lanes: tuple
+    mbist_groups: tuple
+
+    def __post_init__(self):
+        if self.steer_banks * self.hyp_per_bank != HYPOTHESES:
+            raise ValueError(f"{self.name}: {self.steer_banks} banks of {self.hyp_per_bank} hypotheses do not hold {HYPOTHESES}")
+        if self.bank_words != self.hyp_per_bank * WORDS_PER_HYPOTHESIS:
+            raise ValueError(f"{self.name}: {self.hyp_per_bank} hypotheses take {self.hyp_per_bank * WORDS_PER_HYPOTHESIS} words, "
+                             f"not {self.bank_words}")
+        tested = sorted(macro for group in self.mbist_groups for macro in group)
+        if tested != list(range(self.macros)):
+            raise ValueError(f"{self.name}: the MBIST groups test macros {tested}, not 0 to {self.macros - 1}")
+
+    @property
+    def steer_words(self):
+        return self.steer_banks * self.bank_words
+
+    @property
+    def macros(self):
+        return SNAPSHOT_BANKS + self.steer_banks
+
+    @property
+    def status_bits(self):
+        return self.macros + 1
+
+    @property
+    def address_bits(self):
+        return (max(self.bank_words, SNAPSHOT_WORDS) - 1).bit_length()
+
+    def macro_words(self, macro):
+        return SNAPSHOT_WORDS if macro < SNAPSHOT_BANKS else self.bank_words
+
+
+# macro index: 0 and 1 snapshot banks, 2 + b steering bank b
+RELEASE = Organization("release", STEER_BANKS, HYP_PER_BANK, BANK_WORDS, legal_lanes=(4, 6, 8),
+                       mbist_groups=((0, 2, 8, 10), (1, 4, 9, 12), (3, 6, 11), (5, 7, 13)))
+DEEP = Organization("deep", 6, 64, 1024, legal_lanes=(4, 6),
+                    mbist_groups=((0,), (1,), (2, 4, 6), (3, 5, 7)))
+ORGANIZATIONS = {organization.name: organization for organization in (RELEASE, DEEP)}
+LEGAL_LANES = RELEASE.legal_lanes
+
+
+def mbist_group_words(group, organization=RELEASE):
+    depths = {organization.macro_words(macro) for macro in organization.mbist_groups[group]}
+    if len(depths) != 1:
+        raise ValueError(f"{organization.name}: MBIST group {group} mixes depths {sorted(depths)}")
+    return depths.pop()
+
+
+def mbist_cycles(organization=RELEASE):
+    return sum(MARCH_ACCESSES * mbist_group_words(group, organization) for group in range(len(organization.mbist_groups)))
+
+
 # steering table
 
-def steering_address(hypothesis, channel):
-    bank, offset = divmod(hypothesis, HYP_PER_BANK)
-    return bank * BANK_WORDS + offset * (CHANNELS // 2) + channel // 2
+def steering_address(hypothesis, channel, organization=RELEASE):
+    bank, offset = divmod(hypothesis, organization.hyp_per_bank)
+    return bank * organization.bank_words + offset * WORDS_PER_HYPOTHESIS + channel // 2
+
+
+def bank_word(address, organization=RELEASE):
+    if not 0 <= address < organization.steer_words:
+        raise ValueError(f"steering address {address} is outside the {organization.steer_words}-word table")
+    return divmod(address, organization.bank_words)
+
+
+def bank_images(image, organization=RELEASE):
+    if len(image) != organization.steer_words:
+        raise ValueError(f"steering image has {len(image)} words, not {organization.steer_words}")
+    banks = [[0] * organization.bank_words for _ in range(organization.steer_banks)]
+    for address, word in enumerate(image):
+        bank, offset = bank_word(address, organization)
+        banks[bank][offset] = word
+    return banks
 
 
 def pack_coefficient(i, q):
@@ -391,15 +476,15 @@ def hypotheses_per_lane(lanes):
     return HYPOTHESES // lanes
 
 
-def bank_of(lane, round_index, lanes):
-    return (lane * hypotheses_per_lane(lanes) + round_index) // HYP_PER_BANK
+def bank_of(lane, round_index, lanes, organization=RELEASE):
+    return (lane * hypotheses_per_lane(lanes) + round_index) // organization.hyp_per_bank
 
 
-def bank_readers(lanes):
-    readers = {bank: [] for bank in range(STEER_BANKS)}
+def bank_readers(lanes, organization=RELEASE):
+    readers = {bank: [] for bank in range(organization.steer_banks)}
     for lane in range(lanes):
         for round_index in range(hypotheses_per_lane(lanes)):
-            bank = bank_of(lane, round_index, lanes)
+            bank = bank_of(lane, round_index, lanes, organization)
             spans = readers[bank]
             if spans and spans[-1][0] == lane:
                 spans[-1][2] = round_index
@@ -408,7 +493,7 @@ def bank_readers(lanes):
     return {bank: [tuple(span) for span in spans] for bank, spans in readers.items()}
 
 
-def bank_conflicts(lanes, snapshots=3):
+def bank_conflicts(lanes, snapshots=3, organization=RELEASE):
     rounds = hypotheses_per_lane(lanes)
     period = CHANNELS * rounds
     owner = {}
@@ -416,7 +501,7 @@ def bank_conflicts(lanes, snapshots=3):
     for snapshot in range(snapshots):
         for lane in range(lanes):
             for round_index in range(rounds):
-                bank = bank_of(lane, round_index, lanes)
+                bank = bank_of(lane, round_index, lanes, organization)
                 start = snapshot * period + lane + CHANNELS * round_index
 
                 # a lane is counted on its bank for the whole round, which covers any read phase
@@ -427,16 +512,21 @@ def bank_conflicts(lanes, snapshots=3):
     return conflicts
 
 
-def bank_table_text(lanes, snapshots=3):
+def bank_table_text(lanes, snapshots=3, organization=RELEASE):
     rounds = hypotheses_per_lane(lanes)
     rows = [("bank", "lane", "rounds", "hypotheses")]
-    for bank, spans in bank_readers(lanes).items():
+    for bank, spans in bank_readers(lanes, organization).items():
         for lane, first, last in spans:
             base = lane * rounds
             rows.append((str(bank), str(lane), f"{first}-{last}", f"{base + first}-{base + last}"))
     widths = [max(len(row[column]) for row in rows) for column in range(4)]
     rule = "  ".join("=" * width for width in widths)
-    lines = [f"LANES = {lanes}, {rounds} rounds of {CHANNELS} cycles per snapshot", "", rule]
+    title = f"LANES = {lanes}, {rounds} rounds of {CHANNELS} cycles per snapshot"
+
+    # the release title is kept as it was, so that earlier tables still compare
+    if organization != RELEASE:
+        title += f", {organization.steer_banks} banks of {organization.bank_words} words ({organization.name})"
+    lines = [title, "", rule]
     for index, row in enumerate(rows):
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
         if index == 0:
@@ -444,7 +534,7 @@ def bank_table_text(lanes, snapshots=3):
     lines.append(rule)
     lines.append("")
 
-    conflicts = bank_conflicts(lanes, snapshots)
+    conflicts = bank_conflicts(lanes, snapshots, organization)
     if conflicts:
         cycle, bank, first, second = conflicts[0]
         lines.append(f"FAIL: {len(conflicts)} cycles with two readers, first at cycle {cycle} on bank {bank} (lanes {first} and {second})")
@@ -456,15 +546,19 @@ def bank_table_text(lanes, snapshots=3):
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--bank-table", action="store_true", help="print the bank-to-lane table and check it")
-    parser.add_argument("--lanes", type=int, choices=LEGAL_LANES, action="append")
+    parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, action="append",
+                        help="lane count, repeatable (default: the organization's legal counts)")
+    parser.add_argument("--organization", choices=sorted(ORGANIZATIONS), default=RELEASE.name,
+                        help="steering memory organization (default: release)")
     args = parser.parse_args(argv)
     if not args.bank_table:
         parser.print_usage()
         return 2
 
+    organization = ORGANIZATIONS[args.organization]
     passed = True
-    for lanes in args.lanes or LEGAL_LANES:
-        text, clean = bank_table_text(lanes)
+    for lanes in args.lanes or organization.legal_lanes:
+        text, clean = bank_table_text(lanes, organization=organization)
         print(text)
         print()
         passed = passed and clean

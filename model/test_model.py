@@ -1,4 +1,7 @@
+import contextlib
+import io
 import pathlib
+import re
 import sys
 import tempfile
 import unittest
@@ -8,12 +11,18 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import gen_cases
 import mfr_model as mfr
 
-CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
 
 
 def read_hex(name):
     path = CASES / name
     return [int(line, 16) for line in path.read_text().split()]
+
+
+def package_parameters(path):
+    text = (ROOT / path).read_text()
+    return {name: int(value) for name, value in re.findall(r"localparam int (\w+) = (\d+);", text)}
 
 
 def tiny_case():
@@ -113,6 +122,83 @@ class Formats(unittest.TestCase):
         self.assertEqual([beat.last for beat in beats], [False, False, True])
 
 
+class Organizations(unittest.TestCase):
+    def test_release_figures(self):
+        organization = mfr.RELEASE
+        self.assertEqual((organization.steer_banks, organization.hyp_per_bank, organization.bank_words), (12, 32, 512))
+        self.assertEqual((organization.macros, organization.status_bits, organization.address_bits), (14, 15, 9))
+        self.assertEqual(organization.steer_words, mfr.STEER_WORDS)
+        self.assertEqual(mfr.mbist_cycles(organization), 20480)
+
+    def test_deep_figures(self):
+        organization = mfr.DEEP
+        self.assertEqual((organization.steer_banks, organization.hyp_per_bank, organization.bank_words), (6, 64, 1024))
+        self.assertEqual((organization.macros, organization.status_bits, organization.address_bits), (8, 9, 10))
+        self.assertEqual(organization.steer_words, 6144)
+        self.assertEqual(organization.legal_lanes, (4, 6))
+        self.assertEqual([mfr.mbist_group_words(group, organization) for group in range(4)], [512, 512, 1024, 1024])
+        self.assertEqual(mfr.mbist_cycles(organization), 30720)
+        accesses = [mfr.MARCH_ACCESSES * organization.macro_words(macro) for macro in range(organization.macros)]
+        self.assertEqual(accesses, [5120] * 2 + [10240] * 6)
+
+    def test_packages_agree(self):
+        for path, organization in (("rtl/mfr_pkg.sv", mfr.RELEASE), ("deep/mfr_pkg.sv", mfr.DEEP)):
+            with self.subTest(package=path):
+                package = package_parameters(path)
+                self.assertEqual((package["STEER_BANKS"], package["HYP_PER_BANK"], package["BANK_WORDS"]),
+                                 (organization.steer_banks, organization.hyp_per_bank, organization.bank_words))
+
+    def test_inconsistent_organization_is_rejected(self):
+        groups = ((0,), (1,), (2, 4, 6), (3, 5, 7))
+        with self.assertRaises(ValueError):
+            mfr.Organization("bad", 6, 32, 1024, (4, 6), groups)
+        with self.assertRaises(ValueError):
+            mfr.Organization("bad", 6, 64, 512, (4, 6), groups)
+        with self.assertRaises(ValueError):
+            mfr.Organization("bad", 6, 64, 1024, (4, 6), groups[:3])
+        mixed = mfr.Organization("mixed", 6, 64, 1024, (4, 6), ((0, 2), (1,), (4, 6), (3, 5, 7)))
+        with self.assertRaises(ValueError):
+            mfr.mbist_group_words(0, mixed)
+
+    def test_stream_address_is_the_same_in_both(self):
+        for organization in mfr.ORGANIZATIONS.values():
+            with self.subTest(organization=organization.name):
+                for h in range(mfr.HYPOTHESES):
+                    for c in range(mfr.CHANNELS):
+                        self.assertEqual(mfr.steering_address(h, c, organization), 16 * h + c // 2)
+
+    def test_bank_and_word(self):
+        self.assertEqual(mfr.bank_word(mfr.steering_address(33, 5), mfr.RELEASE), (1, 18))
+        self.assertEqual(mfr.bank_word(mfr.steering_address(33, 5), mfr.DEEP), (0, 530))
+        self.assertEqual(mfr.bank_word(mfr.steering_address(64, 0), mfr.DEEP), (1, 0))
+        self.assertEqual(mfr.bank_word(mfr.steering_address(100, 7), mfr.DEEP), (1, 579))
+        self.assertEqual(mfr.bank_word(6143, mfr.DEEP), (5, 1023))
+        with self.assertRaises(ValueError):
+            mfr.bank_word(6144, mfr.DEEP)
+
+    def test_bank_images(self):
+        table = [[(h % 256 - 128, c - 16) for c in range(mfr.CHANNELS)] for h in range(mfr.HYPOTHESES)]
+        image = mfr.steering_image(table)
+        for organization in mfr.ORGANIZATIONS.values():
+            with self.subTest(organization=organization.name):
+                banks = mfr.bank_images(image, organization)
+                self.assertEqual([len(bank) for bank in banks], [organization.bank_words] * organization.steer_banks)
+                self.assertEqual(sum(banks, []), image)
+                for h in range(mfr.HYPOTHESES):
+                    bank, offset = divmod(h, organization.hyp_per_bank)
+                    for k in range(mfr.CHANNELS // 2):
+                        low = mfr.pack_coefficient(*table[h][2 * k])
+                        high = mfr.pack_coefficient(*table[h][2 * k + 1])
+                        self.assertEqual(banks[bank][offset * 16 + k], high << 16 | low)
+
+        # the last stream address lands in the last word of the last deep bank
+        ingress = mfr.Ingress()
+        ingress.run(mfr.steering_packet(6143, [0x12345678]))
+        self.assertEqual(ingress.errors, [])
+        self.assertEqual(mfr.bank_images(ingress.table, mfr.DEEP)[5][-1], 0x12345678)
+        self.assertEqual(mfr.bank_word(6143, mfr.DEEP), (5, 1023))
+
+
 class Stream(unittest.TestCase):
     def load(self):
         steering = [0] * mfr.STEER_WORDS
@@ -184,6 +270,50 @@ class Schedule(unittest.TestCase):
         self.assertEqual(mfr.bank_readers(8)[1], [(0, 32, 47), (1, 0, 15)])
         self.assertEqual(mfr.bank_readers(4)[2], [(0, 64, 95)])
         self.assertEqual(mfr.bank_readers(6)[11], [(5, 32, 63)])
+
+    def test_legal_lane_counts_per_organization(self):
+        for organization in mfr.ORGANIZATIONS.values():
+            for lanes in mfr.LANE_COUNTS:
+                with self.subTest(organization=organization.name, lanes=lanes):
+                    clean = not mfr.bank_conflicts(lanes, organization=organization)
+                    self.assertEqual(clean, lanes in organization.legal_lanes)
+                    self.assertEqual(clean, mfr.hypotheses_per_lane(lanes) >= organization.hyp_per_bank)
+                    self.assertEqual(mfr.bank_table_text(lanes, organization=organization)[1], clean)
+
+    def test_deep_schedule(self):
+        self.assertEqual(mfr.bank_readers(6, mfr.DEEP), {bank: [(bank, 0, 63)] for bank in range(6)})
+        self.assertEqual(mfr.bank_readers(4, mfr.DEEP)[1], [(0, 64, 95), (1, 0, 31)])
+        self.assertEqual(mfr.bank_readers(4, mfr.DEEP)[5], [(3, 32, 95)])
+        self.assertEqual(mfr.bank_readers(8, mfr.DEEP)[0], [(0, 0, 47), (1, 0, 15)])
+
+    def test_deep_rejects_eight_lanes(self):
+        conflicts = mfr.bank_conflicts(8, organization=mfr.DEEP)
+        self.assertEqual(conflicts[:1], [(1, 0, 0, 1)])
+        self.assertEqual({bank for _, bank, _, _ in conflicts}, {0, 1, 2, 3, 4, 5})
+        text, clean = mfr.bank_table_text(8, organization=mfr.DEEP)
+        self.assertFalse(clean)
+        self.assertIn("first at cycle 1 on bank 0 (lanes 0 and 1)", text)
+
+    def test_command_line(self):
+        def run(*argv):
+            output = io.StringIO()
+            with contextlib.redirect_stdout(output):
+                status = mfr.main(["--bank-table", *argv])
+            return status, output.getvalue()
+
+        status, text = run()
+        self.assertEqual(status, 0)
+        self.assertEqual([line for line in text.splitlines() if line.startswith("LANES")],
+                         ["LANES = 4, 96 rounds of 32 cycles per snapshot",
+                          "LANES = 6, 64 rounds of 32 cycles per snapshot",
+                          "LANES = 8, 48 rounds of 32 cycles per snapshot"])
+        self.assertEqual(run("--organization", "release"), (status, text))
+
+        status, text = run("--organization", "deep")
+        self.assertEqual(status, 0)
+        self.assertEqual(text.count("LANES = "), 2)
+        self.assertIn("LANES = 6, 64 rounds of 32 cycles per snapshot, 6 banks of 1024 words (deep)", text)
+        self.assertEqual(run("--organization", "deep", "--lanes", "8")[0], 1)
 
     def test_arrival_order_gives_the_same_winner(self):
         # the lanes deliver round by round, so a higher h can reach the argmax before a lower one
