@@ -172,6 +172,7 @@ Clock                                115 MHz grade         125 MHz grade
 
 The function and every bound given in ``clk`` cycles are the same in both
 grades. Figures in ns below are given at the shortest period of each grade.
+The deep-bank derivative has the 115 MHz grade only.
 
 Packets
 =======
@@ -236,9 +237,21 @@ Steering packet
 
 The header carries the first steering address, and the data beats that
 follow are written to consecutive addresses. The address of the word that
-holds channels 2k and 2k + 1 of hypothesis h is 16h + k, which equals
-bank x 512 + word in the memory organization of the specification, section
-Memories. The table spans addresses 0 to 6,143.
+holds channels 2k and 2k + 1 of hypothesis h is 16h + k, and the table spans
+addresses 0 to 6,143. The same address is split into bank and word according
+to the memory organization:
+
+===========================  ==============  ====================  ====================
+Organization                 Steering banks  Address               Bank, word
+===========================  ==============  ====================  ====================
+release (specification,      12 of 512       bank x 512 + word     h div 32,
+section Memories)            words                                 (h mod 32) x 16 + k
+deep-bank derivative         6 of 1,024      bank x 1,024 + word   h div 64,
+(specification, section      words                                 (h mod 64) x 16 + k
+Deep-bank derivative)
+===========================  ==============  ====================  ====================
+
+A steering stream therefore loads either organization unchanged.
 
 =========  ====================================================================
 Bits       Field of a steering word
@@ -318,14 +331,15 @@ register is 4 bits, reset to BYPASS, and Capture-IR loads 4'b0101. Data and
 instructions are shifted least significant bit first. There is no IDCODE and
 no boundary register.
 
-=========================  =================  ===========  ======
-Instruction                Code               Register     Bits
-=========================  =================  ===========  ======
-``MBIST_CTRL``             4'h8               request      1
-``MBIST_STATUS``           4'h9               status copy  15
-``ENGINE_STATUS``          4'hA               status       4
-``BYPASS``                 4'hF, every other  bypass       1
-=========================  =================  ===========  ======
+=========================  =================  ===========  =============  ==============
+Instruction                Code               Register     Bits, release  Bits, deep-bank
+                                                                          derivative
+=========================  =================  ===========  =============  ==============
+``MBIST_CTRL``             4'h8               request      1              1
+``MBIST_STATUS``           4'h9               status copy  15             9
+``ENGINE_STATUS``          4'hA               status       4              4
+``BYPASS``                 4'hF, every other  bypass       1              1
+=========================  =================  ===========  =============  ==============
 
 ===================  =====  =========================================  ===============================================
 Register             Bit    Capture-DR                                 Update-DR
@@ -346,6 +360,25 @@ steering bank b. A pass bit of 1 means that the macro passed. Results pending
 is 1 while the result FIFO holds a result not yet transferred on ``m_axis``.
 The ENGINE_STATUS bits reach ``tck`` through two-flop synchronizers and lag
 the core by up to three ``tck`` cycles.
+
+``MBIST_STATUS`` holds done and one pass bit for each macro, so it is one bit
+longer than the number of macros. It is the only register whose length
+depends on the memory organization:
+
+=========  ===============================  ===============================
+Bit        Release (14 macros)              Deep-bank derivative (8 macros)
+=========  ===============================  ===============================
+0          done copy                        done copy
+1          pass, snapshot bank 0            pass, snapshot bank 0
+2          pass, snapshot bank 1            pass, snapshot bank 1
+3 + b      pass, steering bank b,           pass, steering bank b,
+           b = 0 to 11 (bits 3 to 14)       b = 0 to 5 (bits 3 to 8)
+=========  ===============================  ===============================
+
+The data registers share one shift register of the length of
+``MBIST_STATUS``. ``MBIST_CTRL`` and ``BYPASS`` shift through its lowest bit
+and ``ENGINE_STATUS`` through its lowest four, so their lengths are the same
+in both organizations.
 
 The TAP copies the pass bits and sets the done copy on the rising edge of its
 synchronized done. Only ``trst_n`` and a request written as 1 clear the

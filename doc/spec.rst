@@ -1317,6 +1317,178 @@ of an MBIST run (section MBIST) runs on its
 netlist at 8.0 ns with slow and fast SDF, over one ``clk`` period around
 each edge, outside the sign-off run.
 
+Deep-bank derivative
+====================
+
+Release 1.7 is a derivative of the block, ``passaic_mfr_deep``, that stores
+the steering table in six single-port macros of 1,024 words by 32 bits
+(``RM_IHPSG13_1P_1024x32_c2_bm_bist``, 416.64 x 336.46 um) in place of
+twelve of 512 words. It keeps release 1.5's function (section MBIST: the
+pass register without core reset), its pins and its stream interface. Its
+own requirements differ from those of the released block in these points:
+
+=========================  ============================  ============================
+Requirement                Released block                Deep-bank derivative
+=========================  ============================  ============================
+steering store             12 macros of 512 x 32,        6 macros of 1,024 x 32,
+                           32 hypotheses each            64 hypotheses each
+macros, every one under    14                            8
+MBIST
+legal lane counts          4, 6 and 8, built at 6        4 and 6, built at 6
+speed grades               115 and 125 MHz               115 MHz only
+outline                    sized for 52% utilization     the chip's slot, at most
+                           at the start                  2,400,000 um2
+=========================  ============================  ============================
+
+Every other requirement of this specification holds for it unchanged. The
+derivative is built from the patched copy of the sources that release 1.5's
+ECO makes, with six files of its own in place of the package, the SRAM
+wrapper, the steering bank, the sequencer, the engine and the MBIST
+controller. The RTL of the repository stays release 1.4's. The derivative is
+signed off at 115 MHz only, by the configuration ``passaic_mfr_deep``.
+
+Steering banks
+--------------
+
+Steering bank b (0 to 5) holds h = 64b to 64b + 63 at word
+(h mod 64) x 16 + k, in the word format of section Organization. The stream
+address of a steering word stays 16h + k, which is now bank x 1,024 + word,
+and the table still spans 6,144 words (interface specification, section
+Steering packet). Lane l in round r reads bank (lH + r) div 64.
+
+At L = 6 the block scores 56,157 snapshots per second at 8.695 ns, as the
+released block does, against a goal of at least 56,000.
+
+Bank-to-lane schedule
+---------------------
+
+The table was produced by the reference model's bank table for the deep
+organization (options ``--bank-table --organization deep``), which also checks
+three snapshots back to back with the lane stagger and finds no bank with two
+readers in one cycle at L = 4 or L = 6:
+
+======  ======  ======  ========  ==========
+L       Bank    Lane    Rounds    Hypotheses
+======  ======  ======  ========  ==========
+4       0       0       0 to 63   0 to 63
+4       1       0       64 to 95  64 to 95
+4       1       1       0 to 31   96 to 127
+4       2       1       32 to 95  128 to 191
+4       3       2       0 to 63   192 to 255
+4       4       2       64 to 95  256 to 287
+4       4       3       0 to 31   288 to 319
+4       5       3       32 to 95  320 to 383
+6       0       0       0 to 63   0 to 63
+6       1       1       0 to 63   64 to 127
+6       2       2       0 to 63   128 to 191
+6       3       3       0 to 63   192 to 255
+6       4       4       0 to 63   256 to 319
+6       5       5       0 to 63   320 to 383
+======  ======  ======  ========  ==========
+
+At L = 6 lane l reads only bank l, in all 64 rounds. At L = 4 banks 1 and 4
+each serve two lanes in different rounds. Bank 1 serves lane 0 in rounds 64
+to 95 and lane 1 in rounds 0 to 31 of the next snapshot, and the two reads
+are at least three cycles apart, as for the shared banks of the released
+block.
+
+In one round, lanes l < l' read hypotheses (l' - l) x H apart, so they can
+read the same bank only if (l' - l) x H is less than 64. The legal lane
+counts are therefore those with H = 384 / L of at least 64, which are 4 and 6.
+At L = 8 (H = 48) lanes 0 and 1 both read bank 0 in rounds 0 to 15
+(h = 0 to 15 and 48 to 63), and the model reports two readers on bank 0 from
+cycle 1 on. The package therefore rejects L = 8 with 1,024-word banks at
+elaboration.
+
+MBIST groups
+------------
+
+March C- runs as in section MBIST, in four groups. Each group holds macros of
+one depth, so its address counter runs once to that depth, and at most one
+macro of a tile. The MBIST bus address is 10 bits wide.
+
+=======  ==========================  ==============  ======  ==================
+Group    Macros (index)              Words           Cycles  Accesses per macro
+=======  ==========================  ==============  ======  ==================
+G0       snapshot 0 (0)              512             5,120   5,120
+G1       snapshot 1 (1)              512             5,120   5,120
+G2       steering 0, 2, 4 (2, 4, 6)  1,024           10,240  10,240
+G3       steering 1, 3, 5 (3, 5, 7)  1,024           10,240  10,240
+=======  ==========================  ==============  ======  ==================
+
+A run takes 2 x 10 x 512 + 2 x 10 x 1,024 = 30,720 cycles, about 0.27 ms
+with ``clk`` at 8.695 ns. The macro index is 0 and 1 for the snapshot banks
+and 2 + b for steering bank b. The status register holds done and eight pass
+bits, 9 bits against the released block's 15 (interface specification,
+section TAP).
+
+Steering read budget
+--------------------
+
+The 1024x32 macro's clock-to-DOUT delay is 7.31 to 7.37 ns at the slow
+corner, about 0.87 ns more than the 512x32's, and about 7.74 ns with the 5%
+derate. The snapshot banks keep the 512x32 and its budget of section Timing
+budgets.
+
+====================================  ============  ============  ============
+Item                                  512x32,       1024x32,      1024x32,
+                                      8.695 ns      8.695 ns      8.0 ns
+====================================  ============  ============  ============
+period less setup uncertainty         8.435 ns      8.435 ns      7.74 ns
+clock to DOUT, derated                6.79 ns       7.74 ns       7.74 ns
+setup at the capture flip-flop        0.3 ns        0.3 ns        0.3 ns
+left for wire and skew                1.35 ns       about 0.4 ns  about -0.3 ns
+====================================  ============  ============  ============
+
+At 8.695 ns about 0.4 ns remain for the wire to the capture flip-flop and the
+skew between the macro's clock and the flip-flop's. At 8.0 ns the read
+cannot be captured in one cycle, so the derivative has no 125 MHz grade. At
+the fast corner DOUT changes 2.66 ns after the clock, so the read data need
+no hold repair.
+
+Synthesis at 8.695 ns, with the kit's 1024x32 Liberty and its 5% late
+derate, puts the read data of a 1024x32 macro at its capture flip-flop and at
+its collar's read register 7.64 ns after an ideal clock edge, 0.58 ns before
+the required time. That figure leaves out the wire from DOUT to the
+flip-flop, the clock's real slew at the macro and the skew between the
+macro's clock pin and the flip-flop's, which the layout must keep within it.
+The same netlist at 8.0 ns misses by 0.12 ns before any wire or tree. The
+collar's compare, from the read register to the fail flag, has more than 6 ns
+to spare.
+
+Cells and utilization
+---------------------
+
+Utilization follows the definition of section Floorplan: cells and macros
+over the core less the keep-out, with the scan netlist at the floorplan. The
+trial synthesis of the derivative's RTL at 8.695 ns (run r33) gives the
+cells at the floorplan. The finished figure
+adds release 1.6's growth from floorplan to sign-off (taps, spares, clock
+tree, repair and hold buffers, 15.5%), and is an estimate.
+
+==================================  ==============  =================
+Figure                              Release 1.6     Deep-bank
+                                    (run r31)       derivative
+==================================  ==============  =================
+standard cells, synthesis           23,700          22,421
+registers                           3,807           3,269
+cell area, synthesis                0.377 mm2       0.345 mm2
+cell area at the floorplan (scan)   0.432 mm2       0.392 mm2
+macros                              14, 1.116 mm2   8, 1.0005 mm2
+core                                1,901.76 x      1,790.88 x
+                                    1,341.90 um     1,262.52 um
+utilization at the floorplan        61.02%          62.0%
+cell area finished                  0.499 mm2       about 0.45 mm2
+utilization finished                63.28%          about 65%
+==================================  ==============  =================
+
+The derivative's core is that of its planned outline of 334 rows (die
+1,831.20 x 1,307.88 um, 2,394,990 um2, aspect 1.40), which its layout will
+set, and the keep-out keeps its 140 x 110 um. The
+finished cells cover about 40% of the core less the macros, their halos and
+the keep-out (about 1.13 mm2), or 36% when counted, like release 1.6's 35%,
+over the core less the macros and the keep-out alone (1.245 mm2).
+
 References
 ==========
 
