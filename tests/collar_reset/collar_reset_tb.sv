@@ -2,16 +2,39 @@ module collar_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MACROS = 14;
-  localparam int STEER_BANKS = 12;
+  // memory figures of the released organization (0) and the deep-bank one (1),
+  // macros in the order of the pass bits
+  localparam int ORGANIZATION = `BENCH_ORGANIZATION;
+  localparam int MACROS_OF [2] = '{14, 8};
+  localparam int STEER_BANKS_OF [2] = '{12, 6};
+  localparam int MBIST_GROUPS = 4;
+  localparam int GROUP_OF [2][14] = '{
+    '{0, 1, 0, 2, 1, 3, 2, 3, 0, 1, 0, 2, 1, 3},
+    '{0, 1, 2, 3, 2, 3, 2, 3, -1, -1, -1, -1, -1, -1}
+  };
+  localparam int WORDS_OF [2][14] = '{
+    '{512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512},
+    '{512, 512, 1024, 1024, 1024, 1024, 1024, 1024, 0, 0, 0, 0, 0, 0}
+  };
+  localparam int ACCESSES_OF [2][14] = '{
+    '{5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120},
+    '{5120, 5120, 10240, 10240, 10240, 10240, 10240, 10240, 0, 0, 0, 0, 0, 0}
+  };
+  localparam int STATUS_WIDTH_OF [2] = '{15, 9};
+  localparam int RUN_CYCLES_OF [2] = '{20480, 30720};
+
+  localparam int MACROS = MACROS_OF[ORGANIZATION];
+  localparam int STEER_BANKS = STEER_BANKS_OF[ORGANIZATION];
+  localparam int WORDS [14] = WORDS_OF[ORGANIZATION];
+  localparam int MARCH_ACCESSES [14] = ACCESSES_OF[ORGANIZATION];
+  localparam int STATUS_WIDTH = STATUS_WIDTH_OF[ORGANIZATION];
+  localparam int RUN_CYCLES = RUN_CYCLES_OF[ORGANIZATION];
+
   localparam real CLK_PERIOD_NS = 8.695;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam real TCK_PHASE_NS = 3.3;
   localparam int CORE_RESET_CYCLES = 3;
   localparam int SETTLE_CYCLES = 10;
-  localparam int WORDS = 512;
-  localparam int MARCH_ACCESSES = 10 * WORDS;
-  localparam int RUN_CYCLES = 4 * MARCH_ACCESSES;
   localparam real RUN_LIMIT_NS = 2.0 * RUN_CYCLES * CLK_PERIOD_NS;
   localparam real WATCHDOG_NS = 8.0 * RUN_LIMIT_NS;
 
@@ -24,6 +47,34 @@ module collar_reset_tb;
   localparam int FAULT_MACRO = 4;
   localparam int FAULT_ADDRESS = 100;
   localparam int FAULT_BIT = 3;
+
+  if (ORGANIZATION != 0 && ORGANIZATION != 1) begin : gen_unknown_organization
+    $fatal(1, "organization %0d: BENCH_ORGANIZATION is 0 (released) or 1 (deep-bank)", ORGANIZATION);
+  end
+
+  // the design's package must have the figures of the organization
+  if (mfr_pkg::MACROS != MACROS || mfr_pkg::STEER_BANKS != STEER_BANKS || mfr_pkg::BANK_WORDS != WORDS[2]
+      || mfr_pkg::MBIST_GROUPS != MBIST_GROUPS) begin : gen_wrong_memories
+    $fatal(1, "organization %0d: the bench has %0d macros, %0d steering banks of %0d words and %0d groups, the design %0d, %0d of %0d and %0d",
+           ORGANIZATION, MACROS, STEER_BANKS, WORDS[2], MBIST_GROUPS, mfr_pkg::MACROS, mfr_pkg::STEER_BANKS,
+           mfr_pkg::BANK_WORDS, mfr_pkg::MBIST_GROUPS);
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : gen_macro_figures
+    if (mfr_pkg::mbist_group_of(macro) != GROUP_OF[ORGANIZATION][macro]) begin : gen_wrong_group
+      $fatal(1, "organization %0d: macro %0d is in group %0d in the bench, %0d in the design", ORGANIZATION, macro,
+             GROUP_OF[ORGANIZATION][macro], mfr_pkg::mbist_group_of(macro));
+    end
+    if (MARCH_ACCESSES[macro] != 10 * WORDS[macro]) begin : gen_wrong_accesses
+      $fatal(1, "organization %0d: macro %0d has %0d words and %0d accesses", ORGANIZATION, macro, WORDS[macro],
+             MARCH_ACCESSES[macro]);
+    end
+  end
+
+  if (STATUS_WIDTH != MACROS + 1 || FAULT_MACRO >= MACROS || FAULT_ADDRESS >= WORDS[FAULT_MACRO]) begin : gen_wrong_table
+    $fatal(1, "organization %0d: status of %0d bits for %0d macros, fault in macro %0d word %0d", ORGANIZATION,
+           STATUS_WIDTH, MACROS, FAULT_MACRO, FAULT_ADDRESS);
+  end
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -148,7 +199,7 @@ module collar_reset_tb;
       seen |= collar_fail;
     end
     trst_n = 1'b1;
-    if (seen !== '0) fail($sformatf("bist_fail %b kept through the core reset (macro 13 to 0)", seen));
+    if (seen !== '0) fail($sformatf("bist_fail %b kept through the core reset (macro %0d to 0)", seen, MACROS - 1));
   endtask
 
   // controller state as the bench expects it, with tdo at 0 outside the shift states
@@ -237,7 +288,7 @@ module collar_reset_tb;
   task automatic read_status(output logic [MACROS:0] status);
     logic [31:0] captured;
     tap_instruction(IR_MBIST_STATUS);
-    tap_scan(1'b0, MACROS + 1, 32'h0, captured);
+    tap_scan(1'b0, STATUS_WIDTH, 32'h0, captured);
     status = captured[MACROS:0];
   endtask
 
@@ -261,15 +312,15 @@ module collar_reset_tb;
         break;
       end
     end
-    $display("MBIST done after %0.1f us, pass bits %b (macro 13 to 0)", ($realtime - start) / 1000.0,
-             status[MACROS:1]);
+    $display("MBIST done after %0.1f us, pass bits %b (macro %0d to 0)", ($realtime - start) / 1000.0,
+             status[MACROS:1], MACROS - 1);
     if (status[MACROS:1] !== expected_pass) begin
       fail($sformatf("pass bits %b, expected %b", status[MACROS:1], expected_pass));
     end
     for (int macro = 0; macro < MACROS; macro++) begin
-      if (mfr_fault_pkg::bist_accesses[macro] != MARCH_ACCESSES) begin
+      if (mfr_fault_pkg::bist_accesses[macro] != MARCH_ACCESSES[macro]) begin
         fail($sformatf("macro %0d had %0d BIST accesses, expected %0d", macro,
-                       mfr_fault_pkg::bist_accesses[macro], MARCH_ACCESSES));
+                       mfr_fault_pkg::bist_accesses[macro], MARCH_ACCESSES[macro]));
       end
     end
     mbist_request(1'b0);

@@ -28,17 +28,28 @@ fi
 cd "$root" || exit 1
 mkdir -p "$work" || exit 1
 
-# the lost reset of steering bank 2's bist_fail, on a copy of the RTL
+# memory organization and SRAM models of this tree
+organization=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["BENCH_ORGANIZATION"])') || exit 1
+models=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') || exit 1
+
+# the lost reset of steering bank 2's bist_fail, on a copy of the RTL. The
+# deep-bank wrapper and bank have another parameter list, so they take a patch
+# of their own.
 rtl_from=rtl
 shown=rtl
 if [ "$bad" = lost-reset ]; then
+    case $organization in
+        0) patch_file=tests/collar_reset/lost_reset.patch ;;
+        1) patch_file=tests/collar_reset/lost_reset_deep.patch ;;
+        *) echo "COLLAR RESET FAIL: no lost-reset patch for organization $organization"; exit 2 ;;
+    esac
     rtl_from=$work/lost_reset/rtl
     shown="rtl with bank 2's bist_fail never reset"
     rm -rf "$work/lost_reset"
     mkdir -p "$work/lost_reset" || exit 1
     cp -r rtl "$rtl_from" || exit 1
-    if ! (cd "$work/lost_reset" && patch -s -p0 < "$root/tests/collar_reset/lost_reset.patch"); then
-        echo "COLLAR RESET FAIL: tests/collar_reset/lost_reset.patch does not apply"
+    if ! (cd "$work/lost_reset" && patch -s -p0 < "$root/$patch_file"); then
+        echo "COLLAR RESET FAIL: $patch_file does not apply"
         exit 2
     fi
 fi
@@ -50,7 +61,9 @@ list=$work/files.f
     echo "-v $kit/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell.v"
     echo tb/mfr_fault_pkg.sv
-    echo tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+    for model in $models; do
+        echo "tb/models/$model.sv"
+    done
 } > "$list"
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
     sed "s#^rtl/#$rtl_from/#" >> "$list" || exit 1
@@ -65,7 +78,7 @@ done
 limit=${SIM_TIMEOUT_S:-300}
 log=$work/collar_reset.log
 start=$(date +%s.%N)
-timeout "$limit" tools/sim.sh collar_reset_tb "$list" > "$log" 2>&1
+timeout "$limit" tools/sim.sh collar_reset_tb "$list" +define+BENCH_ORGANIZATION="$organization" > "$log" 2>&1
 status=$?
 seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
 grep -E ' ns: |^CHECK|^MBIST|: error:|ERROR|FATAL' "$log" | head -40

@@ -2,36 +2,77 @@ module gate_activity_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int GATES = 64;
-  localparam int STEER_BANKS = 12;
-  localparam int MACROS = 14;
+  // memory figures of the released organization (0) and the deep-bank one (1),
+  // macros in the order of the pass bits
+  localparam int ORGANIZATION = `BENCH_ORGANIZATION;
+  localparam int MACROS_OF [2] = '{14, 8};
+  localparam int STEER_BANKS_OF [2] = '{12, 6};
+  localparam int MBIST_GROUPS = 4;
+  localparam int GROUP_OF [2][14] = '{
+    '{0, 1, 0, 2, 1, 3, 2, 3, 0, 1, 0, 2, 1, 3},
+    '{0, 1, 2, 3, 2, 3, 2, 3, -1, -1, -1, -1, -1, -1}
+  };
+  localparam int WORDS_OF [2][14] = '{
+    '{512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512},
+    '{512, 512, 1024, 1024, 1024, 1024, 1024, 1024, 0, 0, 0, 0, 0, 0}
+  };
+  localparam int GATES_OF [2] = '{64, 46};
+
+  localparam int MACROS = MACROS_OF[ORGANIZATION];
+  localparam int STEER_BANKS = STEER_BANKS_OF[ORGANIZATION];
+  localparam int WORDS [14] = WORDS_OF[ORGANIZATION];
+  localparam int GATES = GATES_OF[ORGANIZATION];
+
   localparam int FIFO_DEPTH = 4;
   localparam int LANES = 6;
   localparam int HYP_PER_LANE = 64;
   localparam int HYPOTHESES = 384;
 
-  // gate numbers
+  // gate numbers, the macros' gates in the order of the pass bits
   localparam int STEER_CAPTURE = 0;
-  localparam int READ_REGISTER = 12;
-  localparam int COLLAR = 26;
-  localparam int SNAPSHOT_CAPTURE = 40;
-  localparam int SLOT_FLAGS = 42;
-  localparam int BUFFER_COUNTS = 43;
-  localparam int SNAPSHOT_TAG = 44;
-  localparam int MAGNITUDE = 45;
-  localparam int ARGMAX_POSITION = 48;
-  localparam int ARGMAX_MAXIMUM = 49;
-  localparam int ARGMAX_INDEX = 50;
-  localparam int ARGMAX_FIELDS = 51;
-  localparam int FIFO_ENTRY = 52;
-  localparam int INGRESS_PARSER = 56;
-  localparam int INGRESS_ADDRESS = 57;
-  localparam int INGRESS_HEADER = 58;
-  localparam int INGRESS_WRITE = 59;
-  localparam int INGRESS_LOAD = 60;
-  localparam int CONFIG_LOW = 61;
-  localparam int CONFIG_HIGH = 62;
-  localparam int MBIST_CONTROLLER = 63;
+  localparam int READ_REGISTER = STEER_CAPTURE + STEER_BANKS;
+  localparam int COLLAR = READ_REGISTER + MACROS;
+  localparam int SNAPSHOT_CAPTURE = COLLAR + MACROS;
+  localparam int SLOT_FLAGS = SNAPSHOT_CAPTURE + 2;
+  localparam int BUFFER_COUNTS = SLOT_FLAGS + 1;
+  localparam int SNAPSHOT_TAG = BUFFER_COUNTS + 1;
+  localparam int MAGNITUDE = SNAPSHOT_TAG + 1;
+  localparam int ARGMAX_POSITION = MAGNITUDE + 3;
+  localparam int ARGMAX_MAXIMUM = ARGMAX_POSITION + 1;
+  localparam int ARGMAX_INDEX = ARGMAX_MAXIMUM + 1;
+  localparam int ARGMAX_FIELDS = ARGMAX_INDEX + 1;
+  localparam int FIFO_ENTRY = ARGMAX_FIELDS + 1;
+  localparam int INGRESS_PARSER = FIFO_ENTRY + FIFO_DEPTH;
+  localparam int INGRESS_ADDRESS = INGRESS_PARSER + 1;
+  localparam int INGRESS_HEADER = INGRESS_ADDRESS + 1;
+  localparam int INGRESS_WRITE = INGRESS_HEADER + 1;
+  localparam int INGRESS_LOAD = INGRESS_WRITE + 1;
+  localparam int CONFIG_LOW = INGRESS_LOAD + 1;
+  localparam int CONFIG_HIGH = CONFIG_LOW + 1;
+  localparam int MBIST_CONTROLLER = CONFIG_HIGH + 1;
+
+  if (ORGANIZATION != 0 && ORGANIZATION != 1) begin : gen_unknown_organization
+    $fatal(1, "organization %0d: BENCH_ORGANIZATION is 0 (released) or 1 (deep-bank)", ORGANIZATION);
+  end
+
+  // the design's package must have the figures of the organization
+  if (mfr_pkg::MACROS != MACROS || mfr_pkg::STEER_BANKS != STEER_BANKS || mfr_pkg::BANK_WORDS != WORDS[2]
+      || mfr_pkg::MBIST_GROUPS != MBIST_GROUPS) begin : gen_wrong_memories
+    $fatal(1, "organization %0d: the bench has %0d macros, %0d steering banks of %0d words and %0d groups, the design %0d, %0d of %0d and %0d",
+           ORGANIZATION, MACROS, STEER_BANKS, WORDS[2], MBIST_GROUPS, mfr_pkg::MACROS, mfr_pkg::STEER_BANKS,
+           mfr_pkg::BANK_WORDS, mfr_pkg::MBIST_GROUPS);
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : gen_macro_figures
+    if (mfr_pkg::mbist_group_of(macro) != GROUP_OF[ORGANIZATION][macro]) begin : gen_wrong_group
+      $fatal(1, "organization %0d: macro %0d is in group %0d in the bench, %0d in the design", ORGANIZATION, macro,
+             GROUP_OF[ORGANIZATION][macro], mfr_pkg::mbist_group_of(macro));
+    end
+  end
+
+  if (GATES != MBIST_CONTROLLER + 1) begin : gen_wrong_gates
+    $fatal(1, "organization %0d: %0d gates in the table, %0d numbered", ORGANIZATION, GATES, MBIST_CONTROLLER + 1);
+  end
 
   tb_passaic_mfr bench ();
 
@@ -102,13 +143,14 @@ module gate_activity_tb;
     (MACRO.A_BIST_EN === 1'b1 && MACRO.A_BIST_MEN === 1'b1 && MACRO.A_BIST_REN === 1'b1)
 
   // at every edge that the collar gate lets pass unclocked, each collar
-  // register must already hold the value that it would load
+  // register must already hold the value that it would load. A collar keeps
+  // only the address bits of its own macro's depth.
   `define COLLAR_SETTLED(MACRO_INDEX, SRAM) \
     always @(posedge bench.clk) begin \
       if (SRAM.u_collar_gate.enable !== 1'b1 && bench.scan_en === 1'b0 \
           && bench.dut.rst_core_n === 1'b1) begin \
         if (SRAM.bist_men !== (SRAM.bist.men && SRAM.selected) || SRAM.bist_wen !== SRAM.bist.wen \
-            || SRAM.bist_ren !== SRAM.bist.ren || SRAM.bist_addr !== SRAM.bist.addr \
+            || SRAM.bist_ren !== SRAM.bist.ren || SRAM.bist_addr !== SRAM.bist.addr[$clog2(WORDS[MACRO_INDEX])-1:0] \
             || SRAM.bist_data !== SRAM.bist.data || SRAM.check_next !== (SRAM.bist.check && SRAM.selected) \
             || SRAM.expect_next !== SRAM.bist.expect_data || SRAM.check_read !== SRAM.check_next \
             || SRAM.expect_read !== SRAM.expect_next || SRAM.check !== SRAM.check_read \
@@ -119,6 +161,29 @@ module gate_activity_tb;
       end \
     end \
     always @(posedge SRAM.collar_clk) collar_edges[MACRO_INDEX]++;
+
+  // reads at each macro's pins. The deep-bank wrapper places its macro in a
+  // generate block.
+  logic [MACROS-1:0] functional_read;
+  logic [MACROS-1:0] bist_read;
+
+  `define MACRO_READS(MACRO_INDEX, MACRO) \
+    assign functional_read[MACRO_INDEX] = `FUNCTIONAL_READ(MACRO); \
+    assign bist_read[MACRO_INDEX] = `BIST_READ(MACRO);
+
+  if (ORGANIZATION == 0) begin : gen_pins
+    `MACRO_READS(0, bench.dut.u_snapshot_buffer.u_sram_0.u_macro)
+    `MACRO_READS(1, bench.dut.u_snapshot_buffer.u_sram_1.u_macro)
+    for (genvar b = 0; b < STEER_BANKS; b++) begin : gen_bank
+      `MACRO_READS(2 + b, bench.dut.u_engine.gen_bank[b].u_bank.u_sram.u_macro)
+    end
+  end else begin : gen_pins
+    `MACRO_READS(0, bench.dut.u_snapshot_buffer.u_sram_0.gen_macro.u_macro)
+    `MACRO_READS(1, bench.dut.u_snapshot_buffer.u_sram_1.gen_macro.u_macro)
+    for (genvar b = 0; b < STEER_BANKS; b++) begin : gen_bank
+      `MACRO_READS(2 + b, bench.dut.u_engine.gen_bank[b].u_bank.u_sram.gen_macro.u_macro)
+    end
+  end
 
   // steering banks: capture after each functional read, macro read register
   // after each compared BIST read, collar while the BIST bus is busy
@@ -132,8 +197,8 @@ module gate_activity_tb;
     `COLLAR_SETTLED(2 + b, bench.dut.u_engine.gen_bank[b].u_bank.u_sram)
 
     always @(posedge bench.clk) begin
-      note_event(STEER_CAPTURE + b, 1, `FUNCTIONAL_READ(bench.dut.u_engine.gen_bank[b].u_bank.u_sram.u_macro));
-      note_event(READ_REGISTER + 2 + b, 1, `BIST_READ(bench.dut.u_engine.gen_bank[b].u_bank.u_sram.u_macro));
+      note_event(STEER_CAPTURE + b, 1, functional_read[2 + b]);
+      note_event(READ_REGISTER + 2 + b, 1, bist_read[2 + b]);
     end
   end
 
@@ -210,10 +275,10 @@ module gate_activity_tb;
     end
 
     // snapshot buffer
-    note_event(SNAPSHOT_CAPTURE + 0, 1, `FUNCTIONAL_READ(bench.dut.u_snapshot_buffer.u_sram_0.u_macro));
-    note_event(SNAPSHOT_CAPTURE + 1, 1, `FUNCTIONAL_READ(bench.dut.u_snapshot_buffer.u_sram_1.u_macro));
-    note_event(READ_REGISTER + 0, 1, `BIST_READ(bench.dut.u_snapshot_buffer.u_sram_0.u_macro));
-    note_event(READ_REGISTER + 1, 1, `BIST_READ(bench.dut.u_snapshot_buffer.u_sram_1.u_macro));
+    note_event(SNAPSHOT_CAPTURE + 0, 1, functional_read[0]);
+    note_event(SNAPSHOT_CAPTURE + 1, 1, functional_read[1]);
+    note_event(READ_REGISTER + 0, 1, bist_read[0]);
+    note_event(READ_REGISTER + 1, 1, bist_read[1]);
     note_event(SLOT_FLAGS, 0, bench.dut.snap_commit === 1'b1);
     note_event(BUFFER_COUNTS, 0, flush || bench.dut.snap_start === 1'b1 || bench.dut.snap_commit === 1'b1
                || bench.dut.snap_abort === 1'b1 || bench.dut.seq_start === 1'b1

@@ -30,6 +30,15 @@ fi
 cd "$root" || exit 1
 mkdir -p "$work" || exit 1
 
+# memory organization, SRAM models and gate list of this tree
+organization=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["BENCH_ORGANIZATION"])') || exit 1
+models=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') || exit 1
+case $organization in
+    0) gates=tests/gate_activity/gates.csv ;;
+    1) gates=tests/gate_activity/gates_deep.csv ;;
+    *) echo "GATE ACTIVITY FAIL: no gate list for organization $organization"; exit 1 ;;
+esac
+
 # design files
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 list=$work/files.f
@@ -37,13 +46,15 @@ list=$work/files.f
     echo "-v $kit/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell.v"
     echo tb/mfr_fault_pkg.sv
-    echo tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+    for model in $models; do
+        echo "tb/models/$model.sv"
+    done
 } > "$list"
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
     sed "s#^rtl/#$rtl_from/#" >> "$list" || exit 1
 echo tb/tb_passaic_mfr.sv >> "$list"
 echo tests/gate_activity/gate_activity_tb.sv >> "$list"
-for file in $(sed 's/^-v //' "$list") tests/gate_activity/gates.csv; do
+for file in $(sed 's/^-v //' "$list") "$gates"; do
     if [ ! -f "$file" ]; then
         echo "GATE ACTIVITY FAIL: $file is missing"
         exit 1
@@ -54,7 +65,8 @@ done
 limit=${SIM_TIMEOUT_S:-300}
 start=$SECONDS
 for run in workload mbist; do
-    timeout "$limit" tools/sim.sh gate_activity_tb "$list" "+test=$run" "${plusargs[@]}" > "$work/$run.log" 2>&1
+    timeout "$limit" tools/sim.sh gate_activity_tb "$list" +define+BENCH_ORGANIZATION="$organization" "+test=$run" \
+        "${plusargs[@]}" > "$work/$run.log" 2>&1
     status=$?
     if [ $status -eq 124 ]; then
         echo "GATE ACTIVITY FAIL: the $run run took longer than $limit s"
@@ -68,8 +80,9 @@ for run in workload mbist; do
 done
 seconds=$((SECONDS - start))
 
-python3 - tests/gate_activity/gates.csv "$work/workload.log" "$work/mbist.log" "$seconds" <<'EOF'
+python3 - "$gates" "$work/workload.log" "$work/mbist.log" "$seconds" <<'EOF'
 import csv
+import os
 import sys
 
 gates_file, workload_log, mbist_log, seconds = sys.argv[1:]
@@ -102,7 +115,7 @@ if window is None or None in peak:
 elif window != peak:
     problems.append(f"window {window[0]} to {window[1]} ns is not the bench's peak window {peak[0]} to {peak[1]} ns")
 for name in sorted(set(gates) ^ set(counts)):
-    problems.append(f"{name} is in {'gates.csv' if name in gates else 'the bench'} only")
+    problems.append(f"{name} is in {os.path.basename(gates_file) if name in gates else 'the bench'} only")
 
 print(f"{'gate':52s} {'group':26s} {'flops':>5s} {'enabled':>8s} {'events':>8s} {'cycles':>8s} {'duty':>6s}")
 for name, row in gates.items():

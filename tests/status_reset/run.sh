@@ -36,6 +36,10 @@ fi
 cd "$root" || exit 1
 mkdir -p "$work" || exit 1
 
+# memory organization and SRAM models of this tree
+organization=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["BENCH_ORGANIZATION"])') || exit 1
+models=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') || exit 1
+
 # design files
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 list=$work/files.f
@@ -43,12 +47,17 @@ list=$work/files.f
     echo "-v $kit/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell.v"
     echo tb/mfr_fault_pkg.sv
-    echo tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+    for model in $models; do
+        echo "tb/models/$model.sv"
+    done
 } > "$list"
 if [ "$design" = rtl ]; then
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
         sed "s#^rtl/#$rtl_from/#" >> "$list" || exit 1
 else
+    # the package alone, for the bench's check of the memory figures
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+        grep '/mfr_pkg\.sv$' >> "$list" || exit 1
     echo "$design" >> "$list"
 fi
 echo tests/status_reset/status_reset_tb.sv >> "$list"
@@ -59,7 +68,7 @@ for file in $(sed 's/^-v //' "$list"); do
     fi
 done
 
-defines=()
+defines=(+define+BENCH_ORGANIZATION="$organization")
 if [ "$design" != rtl ]; then
     defines+=(+define+NETLIST)
 fi

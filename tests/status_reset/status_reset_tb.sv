@@ -2,15 +2,39 @@ module status_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MACROS = 14;
+  // memory figures of the released organization (0) and the deep-bank one (1),
+  // macros in the order of the pass bits
+  localparam int ORGANIZATION = `BENCH_ORGANIZATION;
+  localparam int MACROS_OF [2] = '{14, 8};
+  localparam int STEER_BANKS_OF [2] = '{12, 6};
+  localparam int MBIST_GROUPS = 4;
+  localparam int GROUP_OF [2][14] = '{
+    '{0, 1, 0, 2, 1, 3, 2, 3, 0, 1, 0, 2, 1, 3},
+    '{0, 1, 2, 3, 2, 3, 2, 3, -1, -1, -1, -1, -1, -1}
+  };
+  localparam int WORDS_OF [2][14] = '{
+    '{512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512},
+    '{512, 512, 1024, 1024, 1024, 1024, 1024, 1024, 0, 0, 0, 0, 0, 0}
+  };
+  localparam int ACCESSES_OF [2][14] = '{
+    '{5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120, 5120},
+    '{5120, 5120, 10240, 10240, 10240, 10240, 10240, 10240, 0, 0, 0, 0, 0, 0}
+  };
+  localparam int STATUS_WIDTH_OF [2] = '{15, 9};
+  localparam int RUN_CYCLES_OF [2] = '{20480, 30720};
+
+  localparam int MACROS = MACROS_OF[ORGANIZATION];
+  localparam int STEER_BANKS = STEER_BANKS_OF[ORGANIZATION];
+  localparam int WORDS [14] = WORDS_OF[ORGANIZATION];
+  localparam int MARCH_ACCESSES [14] = ACCESSES_OF[ORGANIZATION];
+  localparam int STATUS_WIDTH = STATUS_WIDTH_OF[ORGANIZATION];
+  localparam int RUN_CYCLES = RUN_CYCLES_OF[ORGANIZATION];
+
   localparam real CLK_PERIOD_NS = 8.695;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam real TCK_PHASE_NS = 3.3;
   localparam real TRST_LOW_NS = 100.0;
   localparam int CORE_RESET_CYCLES = 3;
-  localparam int WORDS = 512;
-  localparam int MARCH_ACCESSES = 10 * WORDS;
-  localparam int RUN_CYCLES = 4 * MARCH_ACCESSES;
   localparam real RUN_LIMIT_NS = 2.0 * RUN_CYCLES * CLK_PERIOD_NS;
 
   // the copy is taken on the third tck edge after done rises, so the last early
@@ -34,6 +58,34 @@ module status_reset_tb;
 
   localparam logic [MACROS-1:0] TRUE_PASS = ~(MACROS'(1) << FAULT_MACRO);
   localparam logic [MACROS:0] TRUE_STATUS = {TRUE_PASS, 1'b1};
+
+  if (ORGANIZATION != 0 && ORGANIZATION != 1) begin : gen_unknown_organization
+    $fatal(1, "organization %0d: BENCH_ORGANIZATION is 0 (released) or 1 (deep-bank)", ORGANIZATION);
+  end
+
+  // the design's package must have the figures of the organization
+  if (mfr_pkg::MACROS != MACROS || mfr_pkg::STEER_BANKS != STEER_BANKS || mfr_pkg::BANK_WORDS != WORDS[2]
+      || mfr_pkg::MBIST_GROUPS != MBIST_GROUPS) begin : gen_wrong_memories
+    $fatal(1, "organization %0d: the bench has %0d macros, %0d steering banks of %0d words and %0d groups, the design %0d, %0d of %0d and %0d",
+           ORGANIZATION, MACROS, STEER_BANKS, WORDS[2], MBIST_GROUPS, mfr_pkg::MACROS, mfr_pkg::STEER_BANKS,
+           mfr_pkg::BANK_WORDS, mfr_pkg::MBIST_GROUPS);
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : gen_macro_figures
+    if (mfr_pkg::mbist_group_of(macro) != GROUP_OF[ORGANIZATION][macro]) begin : gen_wrong_group
+      $fatal(1, "organization %0d: macro %0d is in group %0d in the bench, %0d in the design", ORGANIZATION, macro,
+             GROUP_OF[ORGANIZATION][macro], mfr_pkg::mbist_group_of(macro));
+    end
+    if (MARCH_ACCESSES[macro] != 10 * WORDS[macro]) begin : gen_wrong_accesses
+      $fatal(1, "organization %0d: macro %0d has %0d words and %0d accesses", ORGANIZATION, macro, WORDS[macro],
+             MARCH_ACCESSES[macro]);
+    end
+  end
+
+  if (STATUS_WIDTH != MACROS + 1 || FAULT_MACRO >= MACROS || FAULT_ADDRESS >= WORDS[FAULT_MACRO]) begin : gen_wrong_table
+    $fatal(1, "organization %0d: status of %0d bits for %0d macros, fault in macro %0d word %0d", ORGANIZATION,
+           STATUS_WIDTH, MACROS, FAULT_MACRO, FAULT_ADDRESS);
+  end
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -258,7 +310,7 @@ module status_reset_tb;
 
   task automatic read_status(output logic [MACROS:0] status);
     logic [31:0] captured;
-    tap_scan(1'b0, MACROS + 1, 32'h0, captured);
+    tap_scan(1'b0, STATUS_WIDTH, 32'h0, captured);
     status = captured[MACROS:0];
   endtask
 
@@ -379,7 +431,7 @@ module status_reset_tb;
     if ((late || offset >= 0) && done_edge < 0) fail("done did not rise before the reset");
     for (int macro = 0; macro < MACROS; macro++) begin
       int accesses = mfr_fault_pkg::bist_accesses[macro];
-      if (accesses == 0 || accesses > MARCH_ACCESSES || (done_edge >= 0 && accesses != MARCH_ACCESSES)) begin
+      if (accesses == 0 || accesses > MARCH_ACCESSES[macro] || (done_edge >= 0 && accesses != MARCH_ACCESSES[macro])) begin
         fail($sformatf("macro %0d had %0d BIST accesses", macro, accesses));
       end
     end
@@ -437,9 +489,9 @@ module status_reset_tb;
     end
     if (status !== TRUE_STATUS) fail($sformatf("MBIST_STATUS %s, expected done with pass %b", status_text(status), TRUE_PASS));
     for (int macro = 0; macro < MACROS; macro++) begin
-      if (mfr_fault_pkg::bist_accesses[macro] != MARCH_ACCESSES) begin
+      if (mfr_fault_pkg::bist_accesses[macro] != MARCH_ACCESSES[macro]) begin
         fail($sformatf("macro %0d had %0d BIST accesses, expected %0d", macro,
-                       mfr_fault_pkg::bist_accesses[macro], MARCH_ACCESSES));
+                       mfr_fault_pkg::bist_accesses[macro], MARCH_ACCESSES[macro]));
       end
     end
     if (done_edge < 0) fail("done not seen on the core's net");
