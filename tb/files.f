@@ -22,4 +22,5 @@ rtl/mfr_tap.sv
 rtl/passaic_mfr.sv
 tb/mfr_fault_pkg.sv
 tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+tb/models/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv
 tb/tb_passaic_mfr.sv

@@ -1,19 +1,31 @@
-module tb_passaic_mfr;
+// no default organization: without the define, the check below stops the build
+`ifndef BENCH_ORGANIZATION
+`define BENCH_ORGANIZATION -1
+`endif
+
+module tb_passaic_mfr #(
+  parameter int ORGANIZATION = `BENCH_ORGANIZATION
+);
   timeunit 1ns;
   timeprecision 1ps;
 
-  // the lane count comes from the design, every other figure from the interface
+  // the lane count comes from the design, the memory figures from the bench's table of
+  // the organization, every other figure from the interface
+  localparam mfr_fault_pkg::organization_t MEMORY =
+    mfr_fault_pkg::ORGANIZATION_TABLE[ORGANIZATION == mfr_fault_pkg::DEEP_BANKS ? mfr_fault_pkg::DEEP_BANKS : mfr_fault_pkg::RELEASED_BANKS];
   localparam int LANES = mfr_pkg::LANES;
   localparam int SNAPSHOT_CYCLES = 12288 / LANES;
   localparam int CHANNELS = 32;
   localparam int HYPOTHESES = 384;
   localparam int ANGLES = 48;
-  localparam int HYP_PER_BANK = 32;
-  localparam int STEER_BANKS = 12;
-  localparam int BANK_WORDS = 512;
+  localparam int HYP_PER_BANK = MEMORY.hyp_per_bank;
+  localparam int STEER_BANKS = MEMORY.steer_banks;
+  localparam int BANK_WORDS = MEMORY.steer_words;
   localparam int STEER_WORDS = STEER_BANKS * BANK_WORDS;
-  localparam int MACROS = 14;
-  localparam int MBIST_GROUPS = 4;
+  localparam int MACROS = MEMORY.macros;
+  localparam int MBIST_GROUPS = MEMORY.groups;
+  localparam int STATUS_WIDTH = MEMORY.status_width;
+  localparam int MARCH_CYCLES = MEMORY.march_cycles;
   localparam logic [3:0] HEADER_SIGNATURE = 4'hA;
   localparam logic [3:0] TYPE_SNAPSHOT = 4'h1;
   localparam logic [3:0] TYPE_CONFIG = 4'h2;
@@ -33,7 +45,6 @@ module tb_passaic_mfr;
   localparam real TCK_PHASE_NS = 3.3;
   localparam int MBIST_EXIT_CYCLES = 6;
   localparam int RESET_READY_CYCLES = 4;
-  localparam int MBIST_ACCESSES = 10 * BANK_WORDS;
   localparam int MAX_PACKETS = 4096;
   localparam logic [63:0] SCORE_BITS = 64'h0FFF_FFFF_FFFF_FFFF;
 
@@ -48,8 +59,67 @@ module tb_passaic_mfr;
   localparam int STATUS_PENDING = 2;
   localparam int STATUS_HOLD = 3;
 
-  localparam logic [13:0] ALL_PASS = '1;
-  localparam logic [13:0] GROUP_MACROS [MBIST_GROUPS] = '{14'h0505, 14'h1212, 14'h0848, 14'h20A0};
+  localparam logic [MACROS-1:0] ALL_PASS = '1;
+
+  // the design's package against the table, at elaboration
+  function automatic bit groups_agree();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (mfr_pkg::mbist_group_of(macro) != mfr_fault_pkg::group_of(MEMORY, macro)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [15:0] package_group_macros(int group);
+    logic [15:0] members = '0;
+    for (int macro = 0; macro < mfr_pkg::MACROS && macro < 16; macro++) begin
+      if (mfr_pkg::mbist_group_of(macro) == group) members[macro] = 1'b1;
+    end
+    return members;
+  endfunction
+
+  // March C- makes ten accesses a word, and the groups run one after another
+  function automatic bit accesses_agree();
+    int cycles = 0;
+    for (int group = 0; group < MBIST_GROUPS; group++) begin
+      int longest = 0;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (mfr_fault_pkg::group_of(MEMORY, macro) == group && mfr_fault_pkg::macro_accesses(MEMORY, macro) > longest) begin
+          longest = mfr_fault_pkg::macro_accesses(MEMORY, macro);
+        end
+      end
+      cycles += longest;
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (mfr_fault_pkg::group_of(MEMORY, macro) < 0) return 1'b0;
+      if (mfr_fault_pkg::macro_accesses(MEMORY, macro) != 10 * mfr_fault_pkg::macro_words(MEMORY, macro)) return 1'b0;
+    end
+    return cycles == MARCH_CYCLES && mfr_fault_pkg::group_of(MEMORY, MACROS - 1) == MBIST_GROUPS - 1;
+  endfunction
+
+  localparam bit PACKAGE_AGREES = mfr_pkg::STEER_BANKS == STEER_BANKS && mfr_pkg::HYP_PER_BANK == HYP_PER_BANK
+    && mfr_pkg::BANK_WORDS == BANK_WORDS && mfr_pkg::STEER_WORDS == STEER_WORDS && mfr_pkg::MACROS == MACROS
+    && mfr_pkg::MBIST_GROUPS == MBIST_GROUPS && groups_agree() && STATUS_WIDTH == mfr_pkg::MACROS + 1;
+
+  // An elaboration $error is only a warning in Verilator, which a build with -Wno-fatal
+  // passes, so each failed check also declares an array with one pattern item too many,
+  // an error in every tool.
+  if (ORGANIZATION != mfr_fault_pkg::ORGANIZATION || (ORGANIZATION != mfr_fault_pkg::RELEASED_BANKS && ORGANIZATION != mfr_fault_pkg::DEEP_BANKS)) begin : gen_no_organization
+    $error("bench organization %0d (mfr_fault_pkg %0d): define BENCH_ORGANIZATION as 0 for twelve 512-word steering banks or 1 for six 1,024-word banks, as the bench defines of the design description do",
+           ORGANIZATION, mfr_fault_pkg::ORGANIZATION);
+    int stop [1] = '{0, 0};
+  end else if (!PACKAGE_AGREES) begin : gen_package_disagrees
+    $error("bench organization %0d disagrees with mfr_pkg (bench / package): steering banks %0d / %0d, hypotheses a bank %0d / %0d, bank words %0d / %0d, steering words %0d / %0d, macros %0d / %0d, MBIST groups %0d / %0d, macros of each group %h %h %h %h / %h %h %h %h, MBIST status width %0d / %0d",
+           ORGANIZATION, STEER_BANKS, mfr_pkg::STEER_BANKS, HYP_PER_BANK, mfr_pkg::HYP_PER_BANK, BANK_WORDS, mfr_pkg::BANK_WORDS,
+           STEER_WORDS, mfr_pkg::STEER_WORDS, MACROS, mfr_pkg::MACROS, MBIST_GROUPS, mfr_pkg::MBIST_GROUPS,
+           MEMORY.group_macros[0], MEMORY.group_macros[1], MEMORY.group_macros[2], MEMORY.group_macros[3],
+           package_group_macros(0), package_group_macros(1), package_group_macros(2), package_group_macros(3),
+           STATUS_WIDTH, mfr_pkg::MACROS + 1);
+    int stop [1] = '{0, 0};
+  end else if (!accesses_agree()) begin : gen_table_inconsistent
+    $error("bench organization %0d: the table's accesses or March cycles differ from ten accesses a word in groups run one after another, or its last macro is not in the last group",
+           ORGANIZATION);
+    int stop [1] = '{0, 0};
+  end
 
   typedef enum int {
     KIND_SNAPSHOT,
@@ -767,8 +837,9 @@ module tb_passaic_mfr;
       @(negedge clk);
       if (mfr_fault_pkg::bist_active != '0) begin
         automatic bit grouped = 1'b0;
-        foreach (GROUP_MACROS[group]) begin
-          if ((mfr_fault_pkg::bist_active & ~GROUP_MACROS[group]) == '0) grouped = 1'b1;
+        mfr_fault_pkg::bist_cycles++;
+        for (int group = 0; group < MBIST_GROUPS; group++) begin
+          if ((mfr_fault_pkg::bist_active & ~MEMORY.group_macros[group][MACROS-1:0]) == '0) grouped = 1'b1;
         end
         if (ports_armed && !grouped) fail($sformatf("macros %b under BIST in one cycle", mfr_fault_pkg::bist_active));
         mfr_fault_pkg::bist_active = '0;
@@ -998,23 +1069,23 @@ module tb_passaic_mfr;
     request_time = update_fall_time;
   endtask
 
-  task automatic read_mbist_status(output logic [14:0] status);
+  task automatic read_mbist_status(output logic [STATUS_WIDTH-1:0] status);
     logic [31:0] captured;
-    tap_data(15, 32'h0, captured);
-    status = captured[14:0];
+    tap_data(STATUS_WIDTH, 32'h0, captured);
+    status = captured[STATUS_WIDTH-1:0];
   endtask
 
   // status reads until done; a done with a faulty macro passing is a false pass
-  task automatic wait_mbist_done(input logic [13:0] expected_pass);
-    logic [14:0] status;
+  task automatic wait_mbist_done(input logic [MACROS-1:0] expected_pass);
+    logic [STATUS_WIDTH-1:0] status;
     longint start = cycle;
-    longint timeout_cycles = 3 * MBIST_GROUPS * MBIST_ACCESSES;
+    longint timeout_cycles = 3 * MARCH_CYCLES;
     tap_instruction(IR_MBIST_STATUS);
     forever begin
       read_mbist_status(status);
       if (status[0] === 1'b1) begin
-        if ((status[14:1] & ~expected_pass) !== '0) fail($sformatf("false MBIST pass: status %b", status));
-        if (status[14:1] === expected_pass) return;
+        if ((status[STATUS_WIDTH-1:1] & ~expected_pass) !== '0) fail($sformatf("false MBIST pass: status %b", status));
+        if (status[STATUS_WIDTH-1:1] === expected_pass) return;
         fail($sformatf("MBIST status %b, expected pass %b", status, expected_pass));
         return;
       end else if (status !== '0) begin
@@ -1027,8 +1098,11 @@ module tb_passaic_mfr;
     end
   endtask
 
-  function automatic logic [13:0] pass_without(int macro);
-    logic [13:0] pass = ALL_PASS;
+  localparam int LAST_MACRO = MACROS - 1;
+  localparam int LAST_MACRO_ACCESSES = mfr_fault_pkg::macro_accesses(MEMORY, LAST_MACRO);
+
+  function automatic logic [MACROS-1:0] pass_without(int macro);
+    logic [MACROS-1:0] pass = ALL_PASS;
     if (macro >= 0) pass[macro] = 1'b0;
     return pass;
   endfunction
@@ -1068,10 +1142,13 @@ module tb_passaic_mfr;
     check_exit(update_fall_cycle, update_rise_cycle);
     if (check_accesses) begin
       for (int macro = 0; macro < MACROS; macro++) begin
-        if (mfr_fault_pkg::bist_accesses[macro] != MBIST_ACCESSES) begin
+        if (mfr_fault_pkg::bist_accesses[macro] != mfr_fault_pkg::macro_accesses(MEMORY, macro)) begin
           fail($sformatf("macro %0d saw %0d BIST accesses in a run of %0d", macro,
-                         mfr_fault_pkg::bist_accesses[macro], MBIST_ACCESSES));
+                         mfr_fault_pkg::bist_accesses[macro], mfr_fault_pkg::macro_accesses(MEMORY, macro)));
         end
+      end
+      if (mfr_fault_pkg::bist_cycles != MARCH_CYCLES) begin
+        fail($sformatf("BIST accesses in %0d clk cycles of a run of %0d", mfr_fault_pkg::bist_cycles, MARCH_CYCLES));
       end
     end
   endtask
@@ -1960,7 +2037,7 @@ module tb_passaic_mfr;
       if (after_done) begin
         wait_mbist_done(ALL_PASS);
       end else begin
-        idle($urandom_range(MBIST_GROUPS * MBIST_ACCESSES - 3000, 100));
+        idle($urandom_range(MARCH_CYCLES - 3000, 100));
       end
       timed_exit(phase, late, after_done);
     end
@@ -2014,7 +2091,7 @@ module tb_passaic_mfr;
   endtask
 
   task automatic test_mbist();
-    logic [14:0] status;
+    logic [STATUS_WIDTH-1:0] status;
     logic [3:0] engine;
     realtime done_delay;
     realtime window_start;
@@ -2056,10 +2133,10 @@ module tb_passaic_mfr;
 
     // rst_n in each tck cycle of a status read never shows a false pass, and the request
     // left high starts no run again
-    set_fault(13, 511, 31, 1'b1);
+    set_fault(LAST_MACRO, mfr_fault_pkg::macro_words(MEMORY, LAST_MACRO) - 1, 31, 1'b1);
     mbist_start();
     wait_mbist_hold();
-    wait_mbist_done(pass_without(13));
+    wait_mbist_done(pass_without(LAST_MACRO));
     for (int offset = 0; offset < 22; offset++) begin
       fork
         read_mbist_status(status);
@@ -2069,21 +2146,21 @@ module tb_passaic_mfr;
           core_reset_now();
         end
       join
-      if (status !== {pass_without(13), 1'b1}) begin
+      if (status !== {pass_without(LAST_MACRO), 1'b1}) begin
         fail($sformatf("MBIST status %b with rst_n in tck cycle %0d of the read", status, offset));
       end
     end
     check_no_run("after rst_n with the request high");
     tap_instruction(IR_MBIST_STATUS);
     read_mbist_status(status);
-    if (status !== {pass_without(13), 1'b1}) fail($sformatf("MBIST status %b after the resets", status));
-    mbist_restart(13);
+    if (status !== {pass_without(LAST_MACRO), 1'b1}) fail($sformatf("MBIST status %b after the resets", status));
+    mbist_restart(LAST_MACRO);
 
     // rst_n in each tck cycle around done ends the run. the copy is either clear or done
     // with no false pass, and it stays so until a new run
     for (int offset = -2; offset <= 4; offset++) begin
       realtime moment;
-      logic [14:0] later;
+      logic [STATUS_WIDTH-1:0] later;
       set_fault(5, 200, 17, 1'b1);
       mbist_start();
       moment = request_time + done_delay + offset * TCK_PERIOD_NS;
@@ -2093,7 +2170,7 @@ module tb_passaic_mfr;
       tap_instruction(IR_MBIST_STATUS);
       read_mbist_status(status);
       note($sformatf("MBIST status %b with rst_n %0d tck cycles from done", status, offset));
-      if (status !== '0 && (status[0] !== 1'b1 || (status[14:1] & ~pass_without(5)) !== '0)) begin
+      if (status !== '0 && (status[0] !== 1'b1 || (status[STATUS_WIDTH-1:1] & ~pass_without(5)) !== '0)) begin
         fail($sformatf("MBIST status %b with rst_n %0d tck cycles from done", status, offset));
       end
       check_no_run($sformatf("after rst_n %0d tck cycles from done", offset));
@@ -2222,13 +2299,13 @@ module tb_passaic_mfr;
     reload_and_probe();
 
     // trst_n in each clk cycle around the last March access, so that the request falls while
-    // the sequencer runs, drains its last compares or holds done. steering bank 11 (macro 13)
-    // is in the last group.
+    // the sequencer runs, drains its last compares or holds done. the last macro is in the
+    // last group.
     for (int offset = 0; offset < 10; offset++) begin
       longint first_edge;
       mbist_start();
       wait_mbist_hold();
-      while (mfr_fault_pkg::bist_accesses[MACROS - 1] < MBIST_ACCESSES - 4) @(negedge clk);
+      while (mfr_fault_pkg::bist_accesses[LAST_MACRO] < LAST_MACRO_ACCESSES - 4) @(negedge clk);
       repeat (offset) @(negedge clk);
       tready_high_cycle = -1;
       tready_forbidden = 1'b0;
@@ -2251,7 +2328,7 @@ module tb_passaic_mfr;
 
     // the request written as 0 on tck edges around done: no done, or done with the pass
     // bits of the whole run
-    set_fault(MACROS - 1, 300, 9, 1'b0);
+    set_fault(LAST_MACRO, 300, 9, 1'b0);
     for (int step = 0; step < 5; step++) begin
       mbist_start();
       wait_mbist_hold();
@@ -2259,7 +2336,7 @@ module tb_passaic_mfr;
       fork
         mbist_finish(1'b0, 1);
         begin
-          while (mfr_fault_pkg::bist_accesses[MACROS - 1] < MBIST_ACCESSES - 24) @(negedge clk);
+          while (mfr_fault_pkg::bist_accesses[LAST_MACRO] < LAST_MACRO_ACCESSES - 24) @(negedge clk);
           repeat (step) @(negedge tck);
           tap_parked = 1'b0;
         end
@@ -2267,7 +2344,7 @@ module tb_passaic_mfr;
       tap_instruction(IR_MBIST_STATUS);
       read_mbist_status(status);
       note($sformatf("MBIST status %b with the request written as 0 at tck step %0d", status, step));
-      if (status !== '0 && status !== {pass_without(MACROS - 1), 1'b1}) begin
+      if (status !== '0 && status !== {pass_without(LAST_MACRO), 1'b1}) begin
         fail($sformatf("MBIST status %b with the request written as 0 at tck step %0d", status, step));
       end
     end
@@ -2351,7 +2428,7 @@ module tb_passaic_mfr;
 
   task automatic test_tap();
     logic [31:0] captured;
-    logic [14:0] status;
+    logic [STATUS_WIDTH-1:0] status;
     logic [3:0] engine;
     longint first_edge;
 
@@ -2480,6 +2557,8 @@ module tb_passaic_mfr;
     wait_results();
   endtask
 
+  localparam int LOST_BANK = STEER_BANKS - 5;
+
   task automatic test_table();
     power_up();
     traffic.random_table();
@@ -2510,23 +2589,23 @@ module tb_passaic_mfr;
     check_loaded(1'b1, "table not loaded after the rest in order");
     table_probe();
 
-    // cleared by MBIST, and kept clear by a bank lost to a bad header
+    // cleared by MBIST, and kept clear by a bank lost to a bad header, four banks from the end
     mbist_run(-1);
     check_loaded(1'b0, "table loaded after MBIST");
     table_probe();
     for (int bank = 0; bank < STEER_BANKS; bank++) begin
-      if (bank == 7) begin
+      if (bank == LOST_BANK) begin
         void'(traffic.queue_junk({TYPE_STEERING, 4'h5, 24'(bank * BANK_WORDS)}, BANK_WORDS + 1));
       end else begin
         void'(traffic.queue_steering(bank * BANK_WORDS, BANK_WORDS));
       end
     end
-    check_loaded(1'b0, "table loaded with bank 7 discarded");
+    check_loaded(1'b0, $sformatf("table loaded with bank %0d discarded", LOST_BANK));
     table_probe();
-    void'(traffic.queue_steering(7 * BANK_WORDS, BANK_WORDS));
-    check_loaded(1'b0, "table loaded with banks 8 to 11 written out of order");
-    void'(traffic.queue_steering(8 * BANK_WORDS, 4 * BANK_WORDS));
-    check_loaded(1'b1, "table not loaded after banks 8 to 11 again");
+    void'(traffic.queue_steering(LOST_BANK * BANK_WORDS, BANK_WORDS));
+    check_loaded(1'b0, $sformatf("table loaded with banks %0d to %0d written out of order", LOST_BANK + 1, STEER_BANKS - 1));
+    void'(traffic.queue_steering((LOST_BANK + 1) * BANK_WORDS, STEER_WORDS - (LOST_BANK + 1) * BANK_WORDS));
+    check_loaded(1'b1, $sformatf("table not loaded after banks %0d to %0d again", LOST_BANK + 1, STEER_BANKS - 1));
     table_probe();
     wait_quiet();
   endtask
@@ -2656,11 +2735,11 @@ module tb_passaic_mfr;
       "backpressure": return 70 * SNAPSHOT_CYCLES + 80000;
       "malformed": return 85 * SNAPSHOT_CYCLES + 60000;
       "resets": return 75 * SNAPSHOT_CYCLES + 120000;
-      "mbist": return 45 * SNAPSHOT_CYCLES + 110 * MBIST_GROUPS * MBIST_ACCESSES + 200000;
-      "tap": return 10 * SNAPSHOT_CYCLES + 3 * MBIST_GROUPS * MBIST_ACCESSES + 60000;
+      "mbist": return 45 * SNAPSHOT_CYCLES + 110 * MARCH_CYCLES + 200000;
+      "tap": return 10 * SNAPSHOT_CYCLES + 3 * MARCH_CYCLES + 60000;
       "cases": return 35 * SNAPSHOT_CYCLES + 60000;
-      "table": return 20 * SNAPSHOT_CYCLES + 3 * MBIST_GROUPS * MBIST_ACCESSES + 100000;
-      "powerup": return 15 * SNAPSHOT_CYCLES + 2 * MBIST_GROUPS * MBIST_ACCESSES + 40000;
+      "table": return 20 * SNAPSHOT_CYCLES + 3 * MARCH_CYCLES + 100000;
+      "powerup": return 15 * SNAPSHOT_CYCLES + 2 * MARCH_CYCLES + 40000;
       default: return 0;
     endcase
   endfunction

@@ -24,7 +24,7 @@ prepare() {
 run_mbist() {
   log=$work/$1/mbist.log
   start=$(date +%s)
-  timeout "$limit" tools/sim.sh tb_passaic_mfr "$work/$1/files.f" +test=mbist > "$log" 2>&1
+  timeout "$limit" tools/sim.sh tb_passaic_mfr "$work/$1/files.f" +define+BENCH_ORGANIZATION=0 +test=mbist > "$log" 2>&1
   code=$?
   seconds=$(($(date +%s) - start))
   last=$(tail -n 1 "$log")

@@ -105,6 +105,7 @@ rm -rf "$probes_build"
 
 # the testbench's MBIST status checks on two faulty copies of the TAP
 expect 0 "mbist status checks fail on both faulty copies" sh $cases/mbist_bad.sh
+expect 0 "bench stops where its memory table and the package disagree" sh $cases/bench_org_bad.sh
 
 # power split of a power check
 split="python3 scripts/power_split.py $cases/power_split.json"
