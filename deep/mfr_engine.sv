@@ -57,7 +57,7 @@ module mfr_engine
   // two lanes would read one bank in the same round at a lane count that the
   // organization does not allow (L = 8 with 1,024-word banks)
   if (!LANES_LEGAL) begin : gen_illegal_lanes
-    $error("mfr_engine: %0d lanes of %0d hypotheses share a bank of %0d hypotheses in one round; the legal lane counts with %0d-word banks are 4 and 6",
+    $fatal(1, "mfr_engine: %0d lanes of %0d hypotheses share a bank of %0d hypotheses in one round; the legal lane counts with %0d-word banks are 4 and 6",
            LANES, HYP_PER_LANE, HYP_PER_BANK, BANK_WORDS);
   end
 
