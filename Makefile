@@ -64,10 +64,15 @@ CI_SIGNOFF_125 := signoff run $(CONFIG_125) -j $(CI_JOBS)
 # checks that CI runs through sign-off
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_CHECKS_125 := lock,design,bench
+CI_CHECKS_DEEP := lock,design,bench
+CI_SIGNOFF_DEEP := signoff run signoff/$(TOP)_deep.toml -j $(CI_JOBS)
+
+# the deep-bank derivative's RTL-level checks, which make signoff runs
+DEEP_CHECKS := lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
 PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv sdf status-timed sources \
-	release-defs signoff-lane-115 signoff-lane-125 signoff-lane-compact handoff-views \
+	release-defs signoff-lane-115 signoff-lane-125 signoff-lane-compact signoff-lane-deep handoff-views \
 	hold-margin densities trial-synth
 .PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
@@ -254,10 +259,15 @@ check-floorplan: $(BUILD)/place.odb
 # The two sign-off runs take most of the time and read only the sources, so
 # they run beside the rest.
 ci:
-	@failed=""; \
+	@failed=""; deep=""; \
 	mkdir -p $(BUILD)/signoff; \
 	$(CI_SIGNOFF_125) --only $(CI_CHECKS_125) --out $(BUILD)/signoff/ci_125 > $(BUILD)/signoff/ci_125.log 2>&1 & grade=$$!; \
 	$(CI_SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci > $(BUILD)/signoff/ci.log 2>&1 & main=$$!; \
+	if $(DEEP) sources > $(BUILD)/signoff/deep_sources.log 2>&1; then \
+		$(CI_SIGNOFF_DEEP) --only $(CI_CHECKS_DEEP) --out $(BUILD)/signoff/ci_deep > $(BUILD)/signoff/ci_deep.log 2>&1 & deep=$$!; \
+	else \
+		tail -5 $(BUILD)/signoff/deep_sources.log; failed="$$failed deep_sources (the deep organization's checks not run)"; \
+	fi; \
 	python3 scripts/check_grades.py || failed="$$failed grades"; \
 	sh tests/cases/grades_bad.sh || failed="$$failed grades_bad_input"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
@@ -292,8 +302,12 @@ ci:
 	cat $(BUILD)/signoff/ci.log; \
 	wait $$grade || failed="$$failed signoff_125"; \
 	cat $(BUILD)/signoff/ci_125.log; \
+	if [ -n "$$deep" ]; then \
+		wait $$deep || failed="$$failed signoff_deep"; \
+		cat $(BUILD)/signoff/ci_deep.log; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, model, lanes 4 and 8, bench probes, gate activity, collar reset, status reset on the ECO's patched RTL, placement, equivalence, early sign-off at both grades, floorplan, pins and spares; the derivative's placement, early sign-off at both grades and floorplan, and the floorplan check on each layout under the other's settings"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, $(CI_CHECKS_DEEP) on the deep-bank derivative, model, lanes 4 and 8 and the deep-bank rejection of 8, bench probes on both organizations, gate activity, collar reset, status reset on the ECO's patched RTL, placement, equivalence, early sign-off at both grades, floorplan, pins and spares; the derivative's placement, early sign-off at both grades and floorplan, and the floorplan check on each layout under the other's settings"
 
 # Release 1.5: the metal-only ECO of the MBIST pass register on release 1.4's
 # routed layout, which make still builds as above. The RTL change is a patch
@@ -544,6 +558,23 @@ signoff-lane-compact:
 	@status=0; $(SIGNOFF) || status=1; $(SIGNOFF_125) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# the deep-bank derivative at RTL: sign-off's function checks and the own
+# tests of the MBIST status, the clock gates and the collars on its sources
+DEEP_SOURCES := build/$(TOP)_deep/src
+
+signoff-lane-deep:
+	@failed=""; \
+	if $(DEEP) sources; then \
+		signoff run signoff/$(TOP)_deep.toml -j $(LANE_JOBS) --only $(DEEP_CHECKS) || failed="$$failed signoff"; \
+		$(DEEP_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset"; \
+		$(DEEP_SOURCES)/tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
+		$(DEEP_SOURCES)/tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
+	else \
+		failed="$$failed sources"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "DEEP RTL FAIL:$$failed"; exit 1; fi; \
+	echo "DEEP RTL PASS: $(DEEP_CHECKS), status reset, gate activity and collar reset on the deep-bank derivative's sources"
+
 ifeq ($(LAYOUT),release)
 signoff: gds views mbist-eco
 	$(COMPACT) gds views
@@ -553,15 +584,18 @@ signoff: gds views mbist-eco
 	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-125 > $(LANES)/lane_125.log 2>&1 & lane_125=$$!; \
 	$(COMPACT) SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-compact > $(LANES)/lane_compact.log 2>&1 & lane_compact=$$!; \
 	wait $$lane_115 || status=1; wait $$lane_125 || status=1; \
+	$(MAKE) --no-print-directory signoff-lane-deep > $(LANES)/lane_deep.log 2>&1 & lane_deep=$$!; \
 	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) own-checks > $(LANES)/lane_eco_own.log 2>&1 || status=1; \
-	wait $$lane_compact || status=1; \
-	for lane in 115 125 eco_own compact; do echo "== lane $$lane"; grep -E '^(SIGNOFF|OWN CHECKS|PASS|FAIL)' $(LANES)/lane_$$lane.log; done; \
-	if [ $$status -eq 0 ]; then echo "RELEASE SIGN-OFF PASS: six configurations, own checks on the ECO and on the derivative"; \
+	wait $$lane_compact || status=1; wait $$lane_deep || status=1; \
+	for lane in 115 125 eco_own compact deep; do echo "== lane $$lane"; grep -E '^(SIGNOFF|OWN CHECKS|DEEP RTL|PASS|FAIL)' $(LANES)/lane_$$lane.log; done; \
+	if [ $$status -eq 0 ]; then echo "RELEASE SIGN-OFF PASS: six configurations, own checks on the ECO and on the derivative, the deep-bank derivative's RTL-level checks"; \
 	else echo "RELEASE SIGN-OFF FAIL: see $(LANES)/lane_*.log"; fi; \
 	exit $$status
-else
+else ifeq ($(LAYOUT),compact)
 signoff: gds views
 	$(MAKE) --no-print-directory signoff-lane-compact
+else
+signoff: signoff-lane-deep
 endif
 
 # after a change that moves the main figures: the whole run, written to runs/signoff.csv
