@@ -6,7 +6,9 @@ Every finding below was shown by a concrete case worked through the design.
 R1 to R11 were found on the first architecture, S1 to S6 on the revised
 one, G1 on the 125 MHz speed grade, E1 to E3 on the functional ECO of
 release 1.2, P1 to P3 on the power recovery of release 1.3, M1 to M5 on the
-spare cells of release 1.4 and K1 to K3 on the metal-only ECO of release 1.5.
+spare cells of release 1.4, K1 to K3 on the metal-only ECO of release 1.5,
+C1 to C4 on the compact derivative of release 1.6 and D1 to D4 on the
+deep-bank derivative of release 1.7.
 Each fix is part of the
 specification, and each finding has a test or run that fails if the fault
 comes back.
@@ -520,6 +522,89 @@ found the following.
        (``make compact-status-timed``), with both corners side by side.
      - the sweep's record on the derivative's netlist at 8.0 ns, slow and
        fast, with its window, run count, time per run and cores
+
+Release 1.7 deep-bank derivative
+================================
+
+Release 1.7 is a derivative for a 115 MHz part that stores the steering table
+in six 1024x32 macros of 64 hypotheses each, with release 1.5's function, in
+an outline of at most 2,400,000 um2 (specification, section Deep-bank
+derivative). Its first step is the function: the organization, the RTL, the
+testbench on both organizations and a trial synthesis. The review of its
+plan found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The requirements fix twelve 512x32 steering macros of 32 hypotheses,
+       14 macros under MBIST and 4 to 8 lanes. The derivative has six
+       1024x32 macros of 64 hypotheses and eight macros, and rejects L = 8,
+       while the plan claimed release 1.5's function, so every trace of the
+       steering store, the macro count and the lane range to the
+       requirements would fail.
+     - high
+     - The specification's derivative section states the four departures
+       (steering store, eight macros, lane counts 4 and 6, 115 MHz only) and
+       the outline set by the slot as the derivative's own requirements. The
+       released design keeps the requirements' figures, and ``rtl/`` is
+       unchanged. The derivative's engine stops elaboration at a lane count
+       that would put two lanes on one bank in a round.
+     - the specification's section and this table; ``tb/lanes.sh``, which
+       fails unless the deep-bank RTL at L = 8 is rejected at elaboration
+       and L = 4 passes; synthesis of that RTL at L = 8 stops with the same
+       message (run r33)
+   * - D2
+     - The first grouping put both snapshot macros of one tile under test
+       together (2.1 times the tile's workload current), and a 1024x32 macro
+       under March C- draws about 2.2 times its workload current, so one
+       MBIST window could pass a strap that a later group overloads. The
+       run length of 25,600 counted cycles as accesses.
+     - medium
+     - Four groups of one depth with at most one macro of a tile: G0
+       snapshot 0, G1 snapshot 1, G2 steering 0, 2 and 4, G3 steering 1, 3
+       and 5. The controller runs each group's address counter to that
+       group's depth. A run takes 30,720 cycles, with 5,120 accesses on each
+       snapshot macro and 10,240 on each steering macro. Drop and
+       electromigration are to be judged in one MBIST window for each group.
+     - the testbench's MBIST runs on the deep-bank RTL, which count each
+       macro's accesses against the bench's own table and check that the
+       macros under test in a cycle belong to one group; the status reset
+       and collar reset tests on the deep-bank RTL. The drop and
+       electromigration windows per group need the derivative's layout and
+       have not been run.
+   * - D3
+     - A testbench that takes its memory figures from the package loses its
+       independence: a package that lists G2 as banks 0, 1 and 2, or a
+       wrong status width, would resize the bench's tables and pass.
+     - medium
+     - The testbench holds its own table of memory figures for each
+       organization, written from the specification and selected by one
+       bench parameter that each configuration's design description sets,
+       and stops at elaboration where the package disagrees. Its fault,
+       activity and timeout tables are sized from its own table.
+     - ``tests/cases/bench_org_bad.sh``: the deep-bank table against the
+       released RTL, and a deep-bank package with G2 as banks 0, 1 and 2,
+       both fail elaboration; the bench on both organizations in sign-off
+   * - D4
+     - The cell estimate mixed figures at the floorplan and finished, and
+       counted the snapshot tile's channel twice, so utilization and cell
+       cover were understated.
+     - medium
+     - The specification gives both figures from the trial synthesis:
+       0.392 mm2 and 62.0% at the floorplan, about 0.45 mm2 and 65%
+       finished, about 40% cover of 1.13 mm2 (36% counted like release
+       1.6's 35%). The floorplan check is to hold the derivative to its
+       derived utilization within one point.
+     - the trial synthesis (``make trial-synth``, run r33); the floorplan
+       check on the derivative's placed layout, which needs its layout and
+       has not been run
 
 Known weaknesses
 ================
