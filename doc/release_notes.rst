@@ -8,6 +8,130 @@ SG13G2 with 14 single-port SRAM macros. Each release is one commit, and its
 figures are those of its release run, which builds the layout and signs it
 off from that commit.
 
+Rebuilding a release
+====================
+
+Each release is one commit. Release 1.6 is 613bbe2 (local tag
+``release-1.6``, run r31), 1.5 is 7a37e8e (run r28), 1.4 is 3db71a9 (run
+r25), 1.3 is 976b15f (run r19), 1.2 is 8b7fd1c (run r16), 1.1 is 37fc3f6
+(run r14) and 1.0 is 697f27b (run r11).
+
+``make gds``, ``make mbist-eco`` and ``make compact-gds`` on the current
+commit still build release 1.4's layout, release 1.5's ECO of it and release
+1.6's compact derivative. ``make release-defs`` compares their final DEFs
+with those of runs r25, r28 and r31, and ``make signoff`` does so first.
+Sign-off's lock check passes on a checkout of 3db71a9 (seen with ``--only
+lock``). A release with its own sign-off and hand-off, as in its release
+run, is rebuilt from its own commit in a worktree beside the current one,
+with an empty build folder:
+
+.. code-block:: text
+
+   git worktree add ../passaic_mfr_1_4 3db71a9     # release 1.4, run r25
+   cd ../passaic_mfr_1_4
+   make signoff
+
+Release 1.3 was rebuilt so for run r20 (its final DEF equals run r19's),
+and sign-off's lock check passes on its checkout (seen with ``--only
+lock``). It fails on the older checkouts, because the locked limits carry
+release 1.3's goals on power and cell area and the locked testbench was
+release 1.2's (seen on 8b7fd1c with ``--only lock``). Copying the locked
+files in does not help: release 1.2's layout draws more than the new power
+goal, and release 1.1's RTL fails the power-up run of release 1.2's
+testbench (run r15); release 1.0's RTL has no request arm either. The other
+checks of those runs were not repeated for later releases. Release 1.0's own
+steps are in its section below.
+
+Limits carried by release 1.6
+=============================
+
+These limits of release 1.6, as its README listed them at the release, still
+hold for its layouts:
+
+- The router draws a loop on ``net218`` (two vias onto one pin) in release
+  1.4's layout, and drew it again when the net was routed anew. The ECO
+  holds the net, so its wiring check reports that one loop, on a held net.
+- Mutant 110 (the MBIST controller's gate enable stuck at 1) survives the
+  ECO's sign-off at both grades, with 3, 31, 92 and 112 as in release 1.4;
+  the gate activity test fails on that gate held open (run r23). Mutant 31,
+  one collar's lost ``bist_fail`` reset, is caught by ``tests/collar_reset``
+  (``tests/README.rst``).
+- The timed sweep ran at 8.695 ns on the ECO and at 8.0 ns on the
+  derivative, with one ``tck`` phase for its b+tck sweep, timing-check
+  violations listed, not acted on; the SDF has one value a delay, without
+  sign-off's derates. It is not part of ``make signoff`` (about an hour on
+  the ECO, 1 h 51 min on the derivative with six simulations at once).
+- The derivative's utilization is held to 61.0 +- 1% by the specification's
+  definition (cells at the floorplan with the scan netlist); the plan's
+  figure of about 63.5% counts the finished cells, 63.28% in sign-off.
+- The derivative's closing-ECO hold margin is measured as the tree's
+  slow-to-fast swing beyond the corners' common ratio plus the extraction
+  gap; the raw slow-to-fast skew change (up to 0.16 ns) was not used as the
+  margin, since it broke the cell-area goal (run r29, c9).
+- The derivative's worst clock skew in the own check moved between 0.376
+  and 0.571 ns over its attempts with no change to the tree's rules (run
+  r29); the released layout has 0.393 ns.
+- The gate activity test runs on RTL names only, so on the ECO it ran on
+  the patched RTL, not on the netlist.
+- The clock tree and the SRAM clocks of release 1.3 did not carry over to
+  the spare layout. The tree is built with a skew bound, each SRAM's clock
+  net is chosen by measurement, and hold is repaired to 0.11 ns, which
+  placed 514 hold buffers against 198 and leaves 1,822 um2 under the area
+  goal (runs r21, r24).
+- The 10% power goal rests on gates that the testbench cannot see stuck
+  open (design review, row P2); only the gate activity test guards them.
+- DRC density rules were not run (sign-off's ``decks.density`` is off).
+- The SRAM macros are black boxes in DRC and LVS, and their timing is the
+  kit's Liberty.
+- The slow and fast parasitics are the kit's nominal extraction rules with
+  capacitance scaled by 1.12 and 0.88, as sign-off itself does.
+- At 115 MHz sign-off's own drop check ran on the workload window, and the
+  MBIST window was not run.
+- At 8.0 ns the testbench leaves one RTL branch unreached (Capture-IR with
+  TMS high, in ``mfr_tap_fsm``).
+- Known weaknesses are listed in ``doc/design_review.rst``, section Known
+  weaknesses.
+
+Release 1.7, first step (in progress)
+=====================================
+
+Release 1.7 will be the deep-bank derivative, a cost-down part at 115 MHz
+that stores the steering table in six 1024x32 macros of 64 hypotheses each
+in place of twelve 512x32, with release 1.5's function, pins and stream
+interface, in an outline of at most 2,400,000 um2 (specification, section
+Deep-bank derivative). Its first step, the function, is in: the memory
+organization, the RTL, the specification, one testbench for both
+organizations and a trial synthesis. Its layout is the second step and is
+not built. Releases 1.4, 1.5 and 1.6 are unchanged: ``rtl/`` is as released,
+their synthesized netlists are the same, and make builds their final DEFs
+equal to those of runs r25, r28 and r31 (``make release-defs``).
+
+Changes
+-------
+
+* The derivative's RTL is release 1.5's (the patched copy of the sources)
+  with the six files of ``deep/`` in place of the package, the SRAM wrapper,
+  the steering bank, the sequencer, the engine and the MBIST controller.
+  ``LAYOUT=deep`` (or any ``deep-*`` target) writes that copy to
+  ``build/passaic_mfr_deep/src`` and synthesizes it at 8.695 ns. The
+  package's memory figures and the wrapper's choice of macro are the only
+  differences of organization; the derivative's engine rejects a lane count
+  other than 4 or 6 at elaboration, and its MBIST controller runs each
+  group's address counter to the group's depth.
+* The testbench holds its own table of memory figures for each
+  organization, selected by the bench parameter ``ORGANIZATION`` that each
+  design description sets (``BENCH_ORGANIZATION``), and stops at elaboration
+  where the design's package disagrees. The status reset, collar reset and
+  gate activity tests do the same. A simulation model of the 1024x32 macro
+  joins the 512x32's.
+* ``signoff/passaic_mfr_deep.toml`` includes the derivative's locked
+  limits. CI runs its lock, design and bench checks and the rejection of
+  L = 8; ``make signoff`` adds its coverage and mutants and the three own
+  tests on its sources, and checks release 1.6's final DEF too.
+* ``make trial-synth`` synthesizes the derivative and release 1.6's sources
+  at 8.695 ns and reports cells, area at the floorplan and the SRAM read
+  paths (run r33).
+
 Release 1.6
 ===========
 
@@ -85,6 +209,56 @@ The timed sweep of the core reset on the derivative's netlist at 8.0 ns
 passed at both corners (440 and 372 steps, run r32). The derivative places
 756 hold buffers (148 in its closing ECO, against release 1.4's 514) and
 takes 4,777 um2 of spares in 28 clusters.
+
+Further figures of release 1.5 (its ECO) and of the derivative, from run
+r31 unless another run is named:
+
+================================  ==========================  ====================  ====================  ========
+target                            limit                       release 1.5           derivative (1.6)      run
+================================  ==========================  ====================  ====================  ========
+clock insertion delay (slow)      under 3.0 ns                1.607 ns              1.721 ns              r31
+clock skew                        under 0.6 ns                0.325 ns              0.288 ns              r31
+own clock check, insertion, skew  3.0 ns, 0.6 ns              1.916, 0.558 ns       1.978, 0.393 ns       r28, r31
+utilization of the core           1.6: 61.0 +- 1% at the      53.68% (51.58% at     63.28% (61.02% at     r31
+(finished; floorplan)             floorplan                   the floorplan)        the floorplan)
+band and lane region density      none                        36.0%, 56.0%          46.8%, 55.9%          r31
+placed instances                  about 29,000                30,629                30,072                r28, r31
+spare cells and their ties        7,400 um2 at most           7,327 um2             4,777 um2             r25, r29
+farthest cell from a spare gate   200 um                      180.8 um              180.1 um              r31
+farthest cell from a spare flop   300 um                      272.9 um              293.3 um              r31
+spares left after the ECO         none                        479 of 482            303 of 303            r28, r31
+hold buffers, closing ECO / all   none (744 in release 1.2)   514 / 1,128           148 / 756             r25, r29
+hold margin of the closing ECO    measured on the tree (1.6)  0.11 ns (set)         0.06 ns (measured     r31
+                                                                                    0.034 + 0.019)
+snapshot interval                 12,288 / lanes = 2,048      2,048 cycles          2,048 cycles          r31
+idle latency, last beat to beat   2,048 + 32 = 2,080          2,068 cycles          2,068 cycles          r31
+static IR drop at workload        1.6% per rail               0.47% VDD, 0.51% VSS  0.48% VDD, 0.49% VSS  r28, r31
+electromigration, every segment,  under 0.6 x LEF DC limit    0.501 of the limit    0.468 of the limit    r28, r31
+workload                          at 1.25 x current
+electromigration, every segment,  the same                    0.459 of the limit    0.460 of the limit    r28, r31
+MBIST window
+monitor among the hottest logic   ring density >= core        3.51 x core mean      2.42 x core mean      r28, r31
+global route over capacity        none                        317 tracks            211 tracks            r25, r29
+router violations, DRC, LVS       none                        0, clean, clean       0, clean, clean       r31
+project's own checks              OWN CHECKS PASS             OWN CHECKS PASS       OWN CHECKS PASS       r31
+metal-only ECO, frozen            0 cells changed, 15 nets    0 added, removed,     not an ECO            r31
+                                  rerouted at most            resized or moved,
+                                                              15 nets rerouted
+core reset spread, controller     one period less setup       3.699 ns (slow),      3.295 ns (slow),      r27, r31
+and collars                       (7.64 ns at 8.0 ns, slow)   1.419 ns (fast)       1.297 ns (fast)
+status after a core reset         0, or done with the true    pass (RTL, netlist,   pass (RTL, netlist;   r27, r32
+                                  bits, never bits without    timed at both         timed at both
+                                  done                        corners)              corners, 8.0 ns)
+equivalence, placed netlist       proof                       ECO's connections     EQUIVALENT (exit 0)   r31
+and RTL                                                       proved (exit 0)
+CI                                20 min, alone               15 min 53 s (r28)     15 min 23 s, alone    r28, r31
+================================  ==========================  ====================  ====================  ========
+
+The electromigration ratio is 1.25 times the current over 0.6 times the
+LEF's DC limit. The own clock check counts the SRAM clock pins, which the
+tree clocks up to 0.3 ns ahead of their capture registers. Release 1.5's
+spare figures are release 1.4's layout, which the ECO keeps cell for cell.
+
 
 Release 1.5
 ===========

@@ -41,6 +41,7 @@ r29  cddf468  derivative c1 to c12  +0.38    0    +0.09   211       0    498,916
 r30  b1df7c4  derivative c11, PASS  +0.388   0    +0.093  52        0    498,410  r30_compact_signoff.rst
 r31  613bbe2  release, clean, PASS  +0.360   0    +0.095  211       0    498,911  r31_release_1_6.rst
 r32  cddf468  derivative sweep      n/a      n/a  n/a     n/a       n/a  n/a      r32_compact_sweep.rst
+r33  e547129  deep-bank RTL, trial  n/a      n/a  n/a     n/a       n/a  344,974  r33_deep_rtl.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
@@ -54,4 +55,6 @@ capacitance scaled by 12%; r05 and r06 are sign-off's, on its own
 extraction. n/a marks a figure that the stage does not produce; r22 ran at
 115 MHz only (setup +1.078 ns). From r29 on, the rows are the compact derivative's (release 1.6), with
 the flow's own figures in r29 and release 1.4's and 1.5's in the records
-of r31.
+of r31. Row r33 is the deep-bank derivative's RTL step (release 1.7): its area is
+the trial synthesis's standard-cell area at 8.695 ns, with 1,000,536 um2 of
+macros.
