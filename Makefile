@@ -256,8 +256,8 @@ check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def --settings $(SETTINGS)
 
 # CI: every step runs, and a failed one is named in the last line
-# The two sign-off runs take most of the time and read only the sources, so
-# they run beside the rest.
+# The sign-off runs, the lane and probe builds and the bad inputs read only
+# the sources and write folders of their own, so they run beside the rest.
 ci:
 	@failed=""; deep=""; \
 	mkdir -p $(BUILD)/signoff; \
@@ -271,9 +271,9 @@ ci:
 	python3 scripts/check_grades.py || failed="$$failed grades"; \
 	sh tests/cases/grades_bad.sh || failed="$$failed grades_bad_input"; \
 	(cd model && python3 -m unittest -q test_model) || failed="$$failed model"; \
-	sh tb/lanes.sh || failed="$$failed lanes"; \
-	sh tb/probes.sh || failed="$$failed probes"; \
-	sh tests/cases/run_bad_inputs.sh || failed="$$failed bad_inputs"; \
+	sh tb/lanes.sh > $(BUILD)/signoff/lanes.log 2>&1 & lanes=$$!; \
+	sh tb/probes.sh > $(BUILD)/signoff/probes.log 2>&1 & probes=$$!; \
+	sh tests/cases/run_bad_inputs.sh > $(BUILD)/signoff/bad_inputs.log 2>&1 & bad_inputs=$$!; \
 	tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
 	tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
 	if $(MAKE) --no-print-directory eco-sources; then \
@@ -298,6 +298,12 @@ ci:
 	else \
 		failed="$$failed compact_place (its early and floorplan checks not run)"; \
 	fi; \
+	wait $$lanes || failed="$$failed lanes"; \
+	cat $(BUILD)/signoff/lanes.log; \
+	wait $$probes || failed="$$failed probes"; \
+	cat $(BUILD)/signoff/probes.log; \
+	wait $$bad_inputs || failed="$$failed bad_inputs"; \
+	cat $(BUILD)/signoff/bad_inputs.log; \
 	wait $$main || failed="$$failed signoff"; \
 	cat $(BUILD)/signoff/ci.log; \
 	wait $$grade || failed="$$failed signoff_125"; \

@@ -144,6 +144,8 @@ Run                                            Result
 status reset, deep-bank RTL                    pass, done 30,732 edges after the request
 collar reset, deep-bank RTL                    pass, runs of 268.8 us
 gate activity, deep-bank RTL                   pass, 46 gates, 1,497 flip-flops
+gate activity, deep-bank RTL, the MBIST        fail (1 problem), as it must: the gate of
+controller's gate held open                    mutant 109
 model unit tests                               34 tests pass, 11 of them on the deep-bank
                                                organization
 =============================================  ==========================================
