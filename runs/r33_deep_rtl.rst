@@ -203,6 +203,16 @@ bank of 64 hypotheses in one round; the legal lane counts with 1024-word
 banks are 4 and 6"); that run was made once by hand on a copy. The
 synthesis log lines are in ``tools/logs/r33_trial_synthesis.txt``.
 
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME, alone on the machine,
+passed on 3d49bfb in 18 min 8 s with the derivative's lock, design and
+bench checks and the L = 8 rejection added and its steps in series, and on
+29981d0 in 9 min 15 s with the lane and probe builds and the bad inputs run
+beside the placement steps. The 115 MHz mutant run (553 s) is now the
+longest step.
+
 Not run or not checked
 ----------------------
 
