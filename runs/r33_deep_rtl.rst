@@ -203,6 +203,12 @@ bank of 64 hypotheses in one round; the legal lane counts with 1024-word
 banks are 4 and 6"); that run was made once by hand on a copy. The
 synthesis log lines are in ``tools/logs/r33_trial_synthesis.txt``.
 
+``make LAYOUT=deep signoff``, the derivative's lane of ``make signoff`` run
+on its own on 23234cc at four threads, passed in 12 min 10 s (``DEEP RTL
+PASS``): the five sign-off checks with 28 of 30 and 16 of 20 mutants (109
+replaced this time), and the status reset, gate activity and collar reset
+tests on its sources.
+
 CI
 --
 
