@@ -4,42 +4,36 @@ TOP := passaic_mfr
 SDC := constraints/$(TOP).sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Two layouts of the block: release 1.4's (LAYOUT=release, the default), on
-# which release 1.5's metal-only ECO is made, and the compact derivative of
-# release 1.6 (LAYOUT=compact, or the compact-* targets below). Each has its
-# settings, build folder and sign-off configurations. The derivative is built
-# from the patched copy of the sources (release 1.5's function), so that rtl/
-# and release 1.4's build stay as they are.
+# The block's layout (LAYOUT=compact, the default) is built from rtl/ in the
+# compact outline of release 1.6. The deep-bank derivative of release 1.7
+# (LAYOUT=deep, or the deep-* targets) is a copy of the sources with the files
+# of deep/ in place of those of the same names, with six 1,024-word steering
+# banks. Its layout is not built yet: its targets are the sources and
+# synthesis.
 #
-# The deep-bank derivative of release 1.7 (LAYOUT=deep, or the deep-* targets)
-# is release 1.5's function with six 1,024-word steering banks: the patched
-# copy of the sources with the files of deep/ in place of those of the same
-# names. Its layout is not built yet: its targets are the sources and synthesis.
-LAYOUT ?= release
-ifeq ($(LAYOUT),release)
-LAYOUT_NAME := $(TOP)
-SETTINGS := flow/settings.tcl
-SOURCES :=
-RTL := $(RTL_FILES)
-else ifeq ($(LAYOUT),compact)
+# Release 1.4's layout (flow/settings.tcl), release 1.5's metal-only ECO of it
+# and the metal-only trial are built at commit 6392f23, as the release notes'
+# section Rebuilding a release says. Their scripts, patch and sign-off
+# configurations stay in the tree, and no target here runs them.
+LAYOUT ?= compact
+ifeq ($(LAYOUT),compact)
 LAYOUT_NAME := $(TOP)_compact
 SETTINGS := flow/settings_compact.tcl
-SOURCES := build/$(LAYOUT_NAME)/src
-RTL := $(addprefix $(SOURCES)/,$(RTL_FILES))
+SOURCES :=
+RTL := $(RTL_FILES)
 else ifeq ($(LAYOUT),deep)
 LAYOUT_NAME := $(TOP)_deep
 SETTINGS :=
 SOURCES := build/$(LAYOUT_NAME)/src
 RTL := $(addprefix $(SOURCES)/,$(RTL_FILES))
 else
-$(error LAYOUT is release, compact or deep, not $(LAYOUT))
+$(error LAYOUT is compact or deep, not $(LAYOUT))
 endif
 BUILD := build/$(LAYOUT_NAME)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 CONFIG := signoff/$(LAYOUT_NAME).toml
 CONFIG_125 := signoff/$(LAYOUT_NAME)_125.toml
-COMPACT := $(MAKE) --no-print-directory LAYOUT=compact
 DEEP := $(MAKE) --no-print-directory LAYOUT=deep
 
 PDK_ROOT ?= /opt/pdk
@@ -71,16 +65,15 @@ CI_SIGNOFF_DEEP := signoff run signoff/$(TOP)_deep.toml -j $(CI_JOBS)
 DEEP_CHECKS := lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
-PHONY_EXTRA := mbist-window own-checks record record-eco mbist-eco eco-sources eco-equiv sdf status-timed sources \
-	release-defs signoff-lane-115 signoff-lane-125 signoff-lane-compact signoff-lane-deep handoff-views \
-	hold-margin densities trial-synth
+PHONY_EXTRA := mbist-window own-checks record sdf status-timed sources \
+	signoff-lane-compact signoff-lane-deep handoff-views hold-margin densities trial-synth
 .PHONY: $(PHONY_EXTRA) all synth floorplan spare-plan scan pdn place cts route eco finish gds views netlist equiv early check-floorplan ci signoff clean FORCE
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# the functional period of clk that the constraints give; the layouts of
-# releases 1.4 and 1.6 are built at the 125 MHz grade and signed off at both
-# grades, and the deep-bank derivative, which has no 125 MHz grade, at 8.695 ns
+# the functional period of clk that the constraints give; the block's layout is
+# built at the 125 MHz grade and signed off at both grades, and the deep-bank
+# derivative, which has no 125 MHz grade, at 8.695 ns
 ifeq ($(LAYOUT),deep)
 CORE_PERIOD := 8.695
 else
@@ -90,10 +83,8 @@ export CORE_PERIOD
 
 all: gds views
 
-# any target of the derivative from the default layout: make compact-gds, ...
-ifeq ($(LAYOUT),release)
-compact-%: FORCE
-	$(COMPACT) $*
+# any target of the derivative from the default layout: make deep-synth, ...
+ifeq ($(LAYOUT),compact)
 deep-%: FORCE
 	$(DEEP) $*
 endif
@@ -111,7 +102,7 @@ endef
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
-# the derivative's patched copy of the sources
+# the derivative's copy of the sources
 ifneq ($(SOURCES),)
 $(STAMPS)/synth: sources
 endif
@@ -276,27 +267,17 @@ ci:
 	sh tests/cases/run_bad_inputs.sh > $(BUILD)/signoff/bad_inputs.log 2>&1 & bad_inputs=$$!; \
 	tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
 	tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
-	if $(MAKE) --no-print-directory eco-sources; then \
-		$(ECO_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset_eco"; \
-	else \
-		failed="$$failed eco_sources (status_reset not run)"; \
-	fi; \
+	tests/status_reset/run.sh rtl || failed="$$failed status_reset"; \
 	if $(MAKE) --no-print-directory place; then \
 		$(MAKE) --no-print-directory equiv || failed="$$failed equivalence"; \
 		$(MAKE) --no-print-directory early || failed="$$failed early"; \
 		$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-		sh tests/cases/floorplan_bad.sh || failed="$$failed floorplan_bad_input"; \
+		sh tests/cases/floorplan_bad.sh $(BUILD)/place.def || failed="$$failed floorplan_bad_input"; \
 		sh tests/cases/pins_bad.sh $(BUILD)/place.def || failed="$$failed pins_bad_input"; \
 		sh tests/cases/spares_bad.sh $(BUILD)/place.def || failed="$$failed spares_bad_input"; \
+		sh tests/cases/floorplan_outline_bad.sh $(BUILD)/place.def || failed="$$failed floorplan_outline_bad_input"; \
 	else \
 		failed="$$failed place (equivalence, early and floorplan not run)"; \
-	fi; \
-	if $(COMPACT) place; then \
-		$(COMPACT) early || failed="$$failed compact_early"; \
-		$(COMPACT) check-floorplan || failed="$$failed compact_floorplan"; \
-		sh tests/cases/floorplan_outline_bad.sh $(BUILD)/place.def build/$(TOP)_compact/place.def || failed="$$failed floorplan_outline_bad_input"; \
-	else \
-		failed="$$failed compact_place (its early and floorplan checks not run)"; \
 	fi; \
 	wait $$lanes || failed="$$failed lanes"; \
 	cat $(BUILD)/signoff/lanes.log; \
@@ -313,34 +294,17 @@ ci:
 		cat $(BUILD)/signoff/ci_deep.log; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, $(CI_CHECKS_DEEP) on the deep-bank derivative, model, lanes 4 and 8 and the deep-bank rejection of 8, bench probes on both organizations, gate activity, collar reset, status reset on the ECO's patched RTL, placement, equivalence, early sign-off at both grades, floorplan, pins and spares; the derivative's placement, early sign-off at both grades and floorplan, and the floorplan check on each layout under the other's settings"
+	echo "CI PASS: $(CI_CHECKS) at 115 MHz, $(CI_CHECKS_125) at 125 MHz, $(CI_CHECKS_DEEP) on the deep-bank derivative, model, lanes 4 and 8 and the deep-bank rejection of 8, bench probes on both organizations, gate activity, collar reset, status reset, placement, equivalence, early sign-off at both grades, floorplan, pins and spares, and the floorplan check against another outline"
 
-# Release 1.5: the metal-only ECO of the MBIST pass register on release 1.4's
-# routed layout, which make still builds as above. The RTL change is a patch
-# in eco/, applied to a copy of the sources; the layout change is the
-# metal-only ECO stage, with a plan derived from release 1.4's final DEF
-# before it runs.
-MBIST_ECO := $(BUILD)/mbist_eco
-ECO_SOURCES := $(MBIST_ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb tests tools model design.json design_125.json
+# a copy of the sources in folder $(1), with design files in folder $(2)
+# that name its RTL
+SOURCE_COPIED := rtl tb tests tools model design.json design_125.json
 DEEP_FILES := $(sort $(wildcard deep/*.sv))
-ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_CONFIG_125 := signoff/$(TOP)_eco_125.toml
-ECO_START := $(BUILD)/final/$(TOP)
-SIGNOFF_ECO := signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
-SIGNOFF_ECO_125 := signoff run $(ECO_CONFIG_125) -j $(SIGNOFF_JOBS)
 
-# a patched copy of the sources in folder $(1), with design files in folder
-# $(2) that name its RTL
-define patched_copy
+define source_copy
 	rm -rf $(1).next
 	mkdir -p $(1).next
-	cp -r $(ECO_COPIED) $(1).next/
-	for patch in $(ECO_PATCHES); do \
-		(cd $(1).next && patch -s -p0 --no-backup-if-mismatch < $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
-	done
+	cp -r $(SOURCE_COPIED) $(1).next/
 	rm -rf $(1)
 	mv $(1).next $(1)
 	for design in design.json design_125.json; do \
@@ -349,108 +313,24 @@ define patched_copy
 	done
 endef
 
-# the ECO's patched copy of the sources
-eco-sources:
-	$(call patched_copy,$(ECO_SOURCES),$(MBIST_ECO))
-
-# the derivative's (LAYOUT=compact)
+# the derivative's copy (LAYOUT=deep)
 sources:
-	$(if $(SOURCES),$(call patched_copy,$(SOURCES),$(BUILD)),@echo "sources: release 1.4 builds from rtl/")
+	$(if $(SOURCES),$(call source_copy,$(SOURCES),$(BUILD)),@echo "sources: the block builds from rtl/")
 ifeq ($(LAYOUT),deep)
 	cp $(DEEP_FILES) $(SOURCES)/rtl/
 	python3 scripts/deep_design.py $(BUILD)/design.json $(SOURCES)/design.json
 	rm -f $(BUILD)/design_125.json $(SOURCES)/design_125.json
 endif
 
-# synthesis of the patched RTL, which sign-off's equivalence compares the ECO's netlist with
-ECO_SYNTH := $(MBIST_ECO)/synth/synth.v
-
-$(STAMPS)/eco_synth: eco-sources
-	$(call stamp,$(ECO_RTL) $(SDC) $(SYNTH_SCRIPTS),$(SYNTH) $(SYNTH_VERSION))
-
-$(ECO_SYNTH): $(STAMPS)/eco_synth
-	rm -rf $(MBIST_ECO)/synth
-	mkdir -p $(MBIST_ECO)/synth
-	SYNTH_OUT=$(MBIST_ECO)/synth $(SYNTH) $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1 || { tail -20 $(LOGS)/eco_synth.log; exit 1; }
-	grep -E '^(cells|registers|area|worst slack)' $(LOGS)/eco_synth.log
-
-# the ECO stage: the start's wiring faults, the plan (with the sign-off
-# configurations and their goals), the metal-only change, the compare with the
-# start, the spare check with the used spares, and the GDS
-ECO_INPUTS := $(ECO_START).odb $(ECO_START).def $(BUILD)/scan_chains.txt scripts/mbist_eco_plan.py scripts/layout_netlist.py \
-	scripts/metal_eco_compare.py scripts/check_spares.py flow/metal_eco.tcl flow/spef_corners.tcl flow/wiring_faults.tcl \
-	flow/gds.py signoff/$(TOP)_eco.toml.in $(FLOW_COMMON)
-
-$(STAMPS)/mbist_eco: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds FORCE
-	$(call stamp,$(ECO_INPUTS),$(PNR) $(PNR_VERSION))
-
-$(MBIST_ECO)/final/$(TOP).gds: $(STAMPS)/mbist_eco
-	rm -rf $(MBIST_ECO)/final $(MBIST_ECO)/plan.tsv $(MBIST_ECO)/changed_nets.txt
-	mkdir -p $(MBIST_ECO) $(LOGS)
-	$(FLOW_ENV) ODB_FILE=$(ECO_START).odb WIRING_FAULTS=$(MBIST_ECO)/start_wiring.txt $(PNR) flow/wiring_faults.tcl \
-		> $(LOGS)/mbist_eco_wiring.log 2>&1 || { tail -20 $(LOGS)/mbist_eco_wiring.log; exit 1; }
-	python3 scripts/mbist_eco_plan.py $(ECO_START).def $(MBIST_ECO) --wiring-faults $(MBIST_ECO)/start_wiring.txt \
-		--template signoff/$(TOP)_eco.toml.in --config 115=$(ECO_CONFIG) --config 125=$(ECO_CONFIG_125) \
-		> $(LOGS)/mbist_eco_plan.log 2>&1 || { cat $(LOGS)/mbist_eco_plan.log; exit 1; }
-	sed -n '/^connections/,/^left without/p' $(LOGS)/mbist_eco_plan.log
-	$(FLOW_ENV) ROUTE_THREADS=$(PNR_THREADS) METAL_ECO_DIR=$(MBIST_ECO) METAL_ECO_CLEAN_WIRING=1 ODB_FILE=$(ECO_START).odb \
-		$(PNR) flow/metal_eco.tcl > $(LOGS)/mbist_eco.log 2>&1 || { tail -20 $(LOGS)/mbist_eco.log; exit 1; }
-	grep '^metal_eco:' $(LOGS)/mbist_eco.log
-	python3 scripts/metal_eco_compare.py $(ECO_START).def $(MBIST_ECO)/final/$(TOP).def \
-		--changed $(MBIST_ECO)/changed_nets.txt --report $(MBIST_ECO)/compare.tsv
-	$(CHECK_SPARES) $(MBIST_ECO)/final/$(TOP).def --used $(MBIST_ECO)/used_spares.tsv
-	cp $(BUILD)/scan_chains.txt $(MBIST_ECO)/scan_chains.txt
-	RESULTS_DIR=$(MBIST_ECO) $(PYTHON_EXE) flow/gds.py > $(LOGS)/mbist_eco_gds.log 2>&1 || { tail -20 $(LOGS)/mbist_eco_gds.log; exit 1; }
-
-mbist-eco: $(MBIST_ECO)/final/$(TOP).gds $(ECO_SYNTH)
-
-# equivalence of the ECO's logic with the patched RTL, which must fail against
-# release 1.4's RTL. The checker proves the placed netlist, not the netlist
-# after the clock tree (it gives no answer on release 1.4's final netlist
-# either), so the plan is derived again from release 1.4's placed DEF, must
-# give the same connections, and is applied to the placed database; the
-# final netlist is proved by sign-off's equiv and rtl checks.
-ECO_EQUIV := $(MBIST_ECO)/equiv
-eco-equiv: mbist-eco
-	@status=0; \
-	rm -rf $(ECO_EQUIV); mkdir -p $(ECO_EQUIV)/placed; \
-	python3 scripts/mbist_eco_plan.py $(BUILD)/place.def $(ECO_EQUIV)/placed > $(LOGS)/eco_equiv_plan.log 2>&1 || { tail -3 $(LOGS)/eco_equiv_plan.log; exit 1; }; \
-	if ! cmp -s $(ECO_EQUIV)/placed/plan.tsv $(MBIST_ECO)/plan.tsv; then echo "ECO EQUIV FAIL: the plan on the placed DEF differs from the ECO's"; exit 1; fi; \
-	$(FLOW_ENV) ODB_FILE=$(BUILD)/place.odb METAL_ECO_PLAN=$(MBIST_ECO)/plan.tsv NETLIST=$(ECO_EQUIV)/placed/$(TOP).v \
-		$(PNR) flow/eco_netlist.tcl > $(LOGS)/eco_equiv_netlist.log 2>&1 || { tail -5 $(LOGS)/eco_equiv_netlist.log; exit 1; }; \
-	for against in patched release; do \
-		rtl="$(ECO_RTL)"; \
-		if [ $$against = release ]; then rtl="$(RTL)"; fi; \
-		mkdir -p $(ECO_EQUIV)/$$against/in; \
-		$(SYNTH_REFERENCE) --top $(TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
-			--findings $(ECO_EQUIV)/$$against/in/ref.findings -o $(ECO_EQUIV)/$$against/in/ref.v $$rtl \
-			> $(LOGS)/eco_reference_$$against.log 2>&1 || { tail -20 $(LOGS)/eco_reference_$$against.log; exit 1; }; \
-		$(EQUIV_JOB) $(ECO_EQUIV)/$$against $(ECO_EQUIV)/placed/$(TOP).v $(SYNTH_DIR)/stages $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(LIBERTY) || exit 1; \
-		(cd "$$(realpath $(ECO_EQUIV)/$$against)" && $(EQUIV) --config job.yaml > run.log 2>&1); result=$$?; \
-		echo "against the $$against RTL: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_EQUIV)/$$against/run.log | tail -1)"; \
-		if [ $$against = patched ] && [ $$result -ne 0 ]; then status=1; fi; \
-		if [ $$against = release ] && [ $$result -eq 0 ]; then status=1; fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "ECO EQUIV PASS: the ECO's connections on release 1.4's placed netlist equal the patched RTL, and not release 1.4's"; \
-	else echo "ECO EQUIV FAIL"; fi; \
-	exit $$status
-
-# SDF of the ECO's layout, one session a corner, and the timed sweep of the
-# core reset across the end of an MBIST run on it (about an hour with four
-# simulations at once; not part of make signoff)
-# On the derivative (LAYOUT=compact) the sweep runs at 8.0 ns, its layout's
-# period, over one period around each edge (4 ns each side of the reset
-# arrivals' spread).
+# SDF of the layout, one session a corner, and the timed sweep of the core
+# reset across the end of an MBIST run on it (about an hour with four
+# simulations at once; not part of make signoff). The sweep runs at 8.0 ns,
+# the layout's period, over one period around each edge (4 ns each side of
+# the reset arrivals' spread).
 SDF_CORNERS := slow fast
-ifeq ($(LAYOUT),release)
-SDF_LAYOUT := $(MBIST_ECO)
-STATUS_TIMED_ARGS :=
-STATUS_TIMED_WORK := build/tests/status_timed
-else
 SDF_LAYOUT := $(BUILD)
 STATUS_TIMED_ARGS := --period 8000 --margin 4000
 STATUS_TIMED_WORK := build/tests/$(LAYOUT)_status_timed
-endif
 # the two corners run side by side, each with this many simulations at once
 STATUS_TIMED_JOBS := 4
 $(SDF_LAYOUT)/sdf/stamp: $(SDF_LAYOUT)/final/$(TOP).gds flow/sdf.tcl $(SDC)
@@ -491,27 +371,23 @@ hold-margin: $(BUILD)/final/$(TOP).odb
 	python3 scripts/hold_margin.py $(HOLD_MARGIN)/slow.tsv $(HOLD_MARGIN)/fast.tsv $(HOLD_MARGIN)/fast_pairs.tsv \
 		$(HOLD_MARGIN)/nominal_pairs.tsv --setting $(ECO_HOLD_MARGIN)
 
-# densities of the band and the lane region on release 1.4's placed layout,
-# as measured and as scaled to the derivative's band, and on the derivative's
-BAND_SCALE := 624600
+# densities of the band and the lane region on the placed layout
 densities:
-	python3 scripts/band_density.py build/$(TOP)/place.def --scale $(BAND_SCALE)
-	python3 scripts/band_density.py build/$(TOP)_compact/place.def
+	python3 scripts/band_density.py $(BUILD)/place.def
 
-# Trial synthesis of the deep-bank derivative (LAYOUT=deep) beside release
-# 1.6's sources synthesized at the same 8.695 ns: the cells and area of each
+# Trial synthesis of the deep-bank derivative (LAYOUT=deep) beside the
+# block's sources synthesized at the same 8.695 ns: the cells and area of each
 # netlist, counted as the floorplan's scan stage will hold them, and the worst
 # read path from each kind of SRAM to its capture and collar registers.
 TRIAL := build/trial
-TRIAL_COMPACT_RTL := $(addprefix build/$(TOP)_compact/src/,$(RTL_FILES))
 MACRO_1024_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
 
 trial-synth:
 	$(DEEP) synth
-	$(COMPACT) sources
+	$(MAKE) --no-print-directory synth
 	rm -rf $(TRIAL)/compact_8695
 	mkdir -p $(TRIAL)/compact_8695
-	CORE_PERIOD=8.695 SYNTH_OUT=$(TRIAL)/compact_8695 $(SYNTH) $(TRIAL_COMPACT_RTL) > $(TRIAL)/compact_8695.log 2>&1 || { tail -20 $(TRIAL)/compact_8695.log; exit 1; }
+	CORE_PERIOD=8.695 SYNTH_OUT=$(TRIAL)/compact_8695 $(SYNTH) $(RTL_FILES) > $(TRIAL)/compact_8695.log 2>&1 || { tail -20 $(TRIAL)/compact_8695.log; exit 1; }
 	@for netlist in deep:build/$(TOP)_deep/synth compact_8695:$(TRIAL)/compact_8695 compact_8000:build/$(TOP)_compact/synth; do \
 		name=$${netlist%%:*}; dir=$${netlist#*:}; \
 		echo "== $$name"; \
@@ -520,45 +396,17 @@ trial-synth:
 		python3 scripts/read_paths.py $$dir/macro_paths.rpt || exit 1; \
 	done 2>&1 | tee $(TRIAL)/summary.txt
 
-# The whole sign-off of the three layouts, each built at 8.0 ns: both grades
-# of release 1.4 on its layout, both grades of release 1.5's ECO of it, and
-# both grades of the derivative, with the project's own checks on the ECO's
-# layout and on the derivative's. It first checks that releases 1.4 and 1.5
-# rebuilt to the final DEFs of their release runs. Three lanes run side by
-# side with four threads a sign-off run: the 115 MHz runs of release 1.4 and
-# the ECO, their 125 MHz runs, and the derivative's two runs and own checks;
-# the ECO's own checks follow once both of its runs have ended. Each lane
-# writes its log to build/signoff/lane_*.log.
-ifeq ($(LAYOUT),release)
-OWN_LAYOUT := $(MBIST_ECO)
-OWN_SOURCES := $(ECO_SOURCES)
-OWN_CONFIG_125 := $(ECO_CONFIG_125)
-OWN_SIGNOFF := build/signoff/$(TOP)_eco
-OWN_SIGNOFF_125 := build/signoff/$(TOP)_eco_125
-OWN_SPARES_USED := $(MBIST_ECO)/used_spares.tsv
-OWN_EQUIV := eco-equiv
-else
+# The whole sign-off of the layout, built at 8.0 ns, at both grades, with the
+# project's own checks on it, and the deep-bank derivative's RTL-level checks.
+# Two lanes run side by side with four threads a sign-off run: the layout's
+# two runs and own checks, and the derivative's checks. Each lane writes its
+# log to build/signoff/lane_*.log.
 OWN_LAYOUT := $(BUILD)
-OWN_SOURCES := $(SOURCES)
-OWN_CONFIG_125 := $(CONFIG_125)
 OWN_SIGNOFF := build/signoff/$(LAYOUT_NAME)
 OWN_SIGNOFF_125 := build/signoff/$(LAYOUT_NAME)_125
-OWN_SPARES_USED :=
-OWN_EQUIV := equiv
-endif
 MBIST_OUT := $(OWN_SIGNOFF_125)-mbist-window
 LANE_JOBS := 4
 LANES := build/signoff
-
-# the final DEFs of releases 1.4, 1.5 and 1.6 as their release runs wrote them
-release-defs:
-	sha256sum -c signoff/release_defs.sha256
-
-signoff-lane-115:
-	@status=0; $(SIGNOFF) || status=1; $(SIGNOFF_ECO) || status=1; exit $$status
-
-signoff-lane-125:
-	@status=0; $(SIGNOFF_125) || status=1; $(SIGNOFF_ECO_125) || status=1; exit $$status
 
 signoff-lane-compact:
 	@status=0; $(SIGNOFF) || status=1; $(SIGNOFF_125) || status=1; \
@@ -581,25 +429,16 @@ signoff-lane-deep:
 	if [ -n "$$failed" ]; then echo "DEEP RTL FAIL:$$failed"; exit 1; fi; \
 	echo "DEEP RTL PASS: $(DEEP_CHECKS), status reset, gate activity and collar reset on the deep-bank derivative's sources"
 
-ifeq ($(LAYOUT),release)
-signoff: gds views mbist-eco
-	$(COMPACT) gds views
+ifeq ($(LAYOUT),compact)
+signoff: gds views
 	@status=0; mkdir -p $(LANES); \
-	$(MAKE) --no-print-directory release-defs || status=1; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-115 > $(LANES)/lane_115.log 2>&1 & lane_115=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-125 > $(LANES)/lane_125.log 2>&1 & lane_125=$$!; \
-	$(COMPACT) SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-compact > $(LANES)/lane_compact.log 2>&1 & lane_compact=$$!; \
-	wait $$lane_115 || status=1; wait $$lane_125 || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) signoff-lane-compact > $(LANES)/lane_compact.log 2>&1 & lane_compact=$$!; \
 	$(MAKE) --no-print-directory signoff-lane-deep > $(LANES)/lane_deep.log 2>&1 & lane_deep=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(LANE_JOBS) own-checks > $(LANES)/lane_eco_own.log 2>&1 || status=1; \
 	wait $$lane_compact || status=1; wait $$lane_deep || status=1; \
-	for lane in 115 125 eco_own compact deep; do echo "== lane $$lane"; grep -E '^(SIGNOFF|OWN CHECKS|DEEP RTL|PASS|FAIL)' $(LANES)/lane_$$lane.log; done; \
-	if [ $$status -eq 0 ]; then echo "RELEASE SIGN-OFF PASS: six configurations, own checks on the ECO and on the derivative, the deep-bank derivative's RTL-level checks"; \
+	for lane in compact deep; do echo "== lane $$lane"; grep -E '^(SIGNOFF|OWN CHECKS|DEEP RTL|PASS|FAIL)' $(LANES)/lane_$$lane.log; done; \
+	if [ $$status -eq 0 ]; then echo "RELEASE SIGN-OFF PASS: both grades and the own checks of the layout, the deep-bank derivative's RTL-level checks"; \
 	else echo "RELEASE SIGN-OFF FAIL: see $(LANES)/lane_*.log"; fi; \
 	exit $$status
-else ifeq ($(LAYOUT),compact)
-signoff: gds views
-	$(MAKE) --no-print-directory signoff-lane-compact
 else
 signoff: signoff-lane-deep
 endif
@@ -609,37 +448,32 @@ record: gds views
 	$(SIGNOFF) --record
 	$(SIGNOFF_125) --record
 
-record-eco: mbist-eco
-	$(SIGNOFF_ECO) --record
-	$(SIGNOFF_ECO_125) --record
-
 # Sign-off's power and drop on the March phase of the first MBIST run, whose
 # currents the electromigration check also judges.
 mbist-window:
-	signoff run $(OWN_CONFIG_125) -j $(SIGNOFF_JOBS) --only power,ir -D run=mbist -D from=mbist_start_ns -D to=mbist_end_ns --out $(MBIST_OUT)
+	signoff run $(CONFIG_125) -j $(SIGNOFF_JOBS) --only power,ir -D run=mbist -D from=mbist_start_ns -D to=mbist_end_ns --out $(MBIST_OUT)
 
 own-checks: mbist-window
 	@failed=""; \
 	tests/scan_shift/run.sh --report $(OWN_LAYOUT)/scan_chains.txt $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed scan_shift"; \
-	$(OWN_SOURCES)/tests/xcheck/run.sh rtl || failed="$$failed xcheck_rtl"; \
-	$(OWN_SOURCES)/tests/xcheck/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed xcheck"; \
-	$(OWN_SOURCES)/tests/gate_mbist/run.sh rtl || failed="$$failed gate_mbist_rtl"; \
-	$(OWN_SOURCES)/tests/gate_mbist/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_mbist"; \
-	$(OWN_SOURCES)/tests/gate_tap/run.sh rtl || failed="$$failed gate_tap_rtl"; \
-	$(OWN_SOURCES)/tests/gate_tap/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_tap"; \
-	$(OWN_SOURCES)/tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
-	$(OWN_SOURCES)/tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
-	$(OWN_SOURCES)/tests/status_reset/run.sh rtl || failed="$$failed status_reset_rtl"; \
-	$(OWN_SOURCES)/tests/status_reset/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed status_reset"; \
-	$(MAKE) --no-print-directory $(OWN_EQUIV) || failed="$$failed $(OWN_EQUIV)"; \
-	sh $(OWN_SOURCES)/tb/lanes.sh || failed="$$failed lanes"; \
+	tests/xcheck/run.sh rtl || failed="$$failed xcheck_rtl"; \
+	tests/xcheck/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed xcheck"; \
+	tests/gate_mbist/run.sh rtl || failed="$$failed gate_mbist_rtl"; \
+	tests/gate_mbist/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_mbist"; \
+	tests/gate_tap/run.sh rtl || failed="$$failed gate_tap_rtl"; \
+	tests/gate_tap/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed gate_tap"; \
+	tests/gate_activity/run.sh rtl || failed="$$failed gate_activity"; \
+	tests/collar_reset/run.sh rtl || failed="$$failed collar_reset"; \
+	tests/status_reset/run.sh rtl || failed="$$failed status_reset_rtl"; \
+	tests/status_reset/run.sh $(OWN_LAYOUT)/final/$(TOP).v || failed="$$failed status_reset"; \
+	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	sh tb/lanes.sh || failed="$$failed lanes"; \
 	python3 scripts/check_floorplan.py $(BUILD)/place.def --settings $(SETTINGS) || failed="$$failed floorplan"; \
-	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) || failed="$$failed spares"; \
-	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_LAYOUT)/spare_reach.csv --reach $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) \
+	$(CHECK_SPARES) $(OWN_LAYOUT)/final/$(TOP).def || failed="$$failed spares"; \
+	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_LAYOUT)/spare_reach.csv --reach \
 		> $(OWN_LAYOUT)/spare_reach.txt 2>&1 || failed="$$failed spare_reach"; \
 	grep -E '^reach:|^SPARE REACH' $(OWN_LAYOUT)/spare_reach.txt || tail -3 $(OWN_LAYOUT)/spare_reach.txt; \
 	sh tests/cases/spare_reach_bad.sh $(OWN_LAYOUT)/final/$(TOP).def || failed="$$failed spare_reach_bad_input"; \
-	$(if $(OWN_SPARES_USED),sh tests/cases/spares_used_bad.sh $(MBIST_ECO)/final/$(TOP).def $(MBIST_ECO)/used_spares.tsv $(BUILD)/place.def || failed="$$failed spares_used_bad_input";) \
 	DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_slow.spef openroad -exit -no_init -no_splash scripts/clock_check.tcl || failed="$$failed clock"; \
 	for corner in slow fast; do \
 		RESET_CORNER=$$corner CORE_PERIOD=8.0 DEF_FILE=$(OWN_LAYOUT)/final/$(TOP).def SPEF_FILE=$(OWN_LAYOUT)/final/$(TOP)_$$corner.spef \
@@ -651,56 +485,24 @@ own-checks: mbist-window
 	python3 scripts/worst_paths.py $(OWN_SIGNOFF)/timing || failed="$$failed worst_paths"; \
 	python3 scripts/worst_paths.py $(OWN_SIGNOFF_125)/timing || failed="$$failed worst_paths_125"; \
 	python3 scripts/monitor_density.py $(OWN_LAYOUT)/final/$(TOP).def $(OWN_SIGNOFF_125)/power/instances.tsv || failed="$$failed monitor"; \
-	$(if $(SOURCES),$(MAKE) --no-print-directory hold-margin || failed="$$failed hold_margin"; \
+	$(MAKE) --no-print-directory hold-margin || failed="$$failed hold_margin"; \
 	sh tests/cases/hold_margin_bad.sh $(HOLD_MARGIN) || failed="$$failed hold_margin_bad_input"; \
-	sh tests/cases/floorplan_outline_bad.sh build/$(TOP)/place.def $(BUILD)/place.def || failed="$$failed floorplan_outline_bad_input"; \
-	$(MAKE) --no-print-directory densities || failed="$$failed densities";) \
+	sh tests/cases/floorplan_outline_bad.sh $(BUILD)/place.def || failed="$$failed floorplan_outline_bad_input"; \
+	$(MAKE) --no-print-directory densities || failed="$$failed densities"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS on $(OWN_LAYOUT)"
-
-# metal-only ECO on the release layout, not part of the release's sign-off
-# The plan picks the spares and nets from the release's final DEF and writes
-# the trial's sign-off configuration from its template, goals included, before
-# the ECO runs. The ECO moves, adds and removes no cell and routes only the
-# changed nets; every other net keeps its wires. Its sign-off also runs the
-# bench, power and placement groups, so that every goal can be judged.
-METAL_ECO := $(BUILD)/metal_eco
-METAL_ECO_CONFIG := signoff/$(TOP)_trial.toml
-METAL_ECO_CHECKS := frozen,drc,lvs,equiv,timing,bench,power,placement,goals
-
-.PHONY: metal-eco metal-eco-signoff
-metal-eco: $(BUILD)/final/$(TOP).odb
-	rm -rf $(METAL_ECO)
-	mkdir -p $(METAL_ECO) $(LOGS)
-	python3 scripts/metal_eco_plan.py $(BUILD)/final/$(TOP).def $(METAL_ECO) \
-		--template $(METAL_ECO_CONFIG).in --config $(METAL_ECO_CONFIG)
-	$(FLOW_ENV) ROUTE_THREADS=$(PNR_THREADS) ODB_FILE=$(BUILD)/final/$(TOP).odb $(PNR) flow/metal_eco.tcl \
-		> $(LOGS)/metal_eco.log 2>&1 || { tail -20 $(LOGS)/metal_eco.log; exit 1; }
-	grep '^metal_eco:' $(LOGS)/metal_eco.log
-	python3 scripts/metal_eco_compare.py $(BUILD)/final/$(TOP).def $(METAL_ECO)/final/$(TOP).def \
-		--changed $(METAL_ECO)/changed_nets.txt --report $(METAL_ECO)/compare.tsv
-	sh tests/cases/metal_eco_bad.sh $(BUILD)
-	RESULTS_DIR=$(METAL_ECO) $(PYTHON_EXE) flow/gds.py > $(LOGS)/metal_eco_gds.log 2>&1 || { tail -20 $(LOGS)/metal_eco_gds.log; exit 1; }
-
-metal-eco-signoff: metal-eco
-	signoff run $(METAL_ECO_CONFIG) -j 4 --only $(METAL_ECO_CHECKS) --out build/signoff/$(TOP)_trial
 
 # hand-off to chip integration
 # It builds nothing of the layout. The views are written from $(OWN_LAYOUT)/final,
 # and the target fails unless the last whole sign-off run passed on that layout.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := build/handoff_work$(if $(SOURCES),_$(LAYOUT))
-PIN_DOC := doc/pins$(if $(SOURCES),_$(LAYOUT)).rst
+HANDOFF_WORK := build/handoff_work_$(LAYOUT)
+PIN_DOC := doc/pins_$(LAYOUT).rst
 HANDOFF_LOG := $(HANDOFF)/handoff.log
 HANDOFF_TEST_MODES := shift mbist
 
 .PHONY: handoff
-ifeq ($(LAYOUT),release)
 handoff: handoff-views
-	$(COMPACT) handoff-views
-else
-handoff: handoff-views
-endif
 
 handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -716,7 +518,7 @@ handoff-views:
 	cp $(OWN_LAYOUT)/final/$(TOP).gds $(OWN_LAYOUT)/scan_chains.txt $(HANDOFF)/
 	python3 scripts/pin_table.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/pins.rst >> $(HANDOFF_LOG) 2>&1 || { tail -1 $(HANDOFF_LOG); exit 1; }
 	python3 scripts/spare_list.py $(OWN_LAYOUT)/final/$(TOP).def $(HANDOFF)/spares.csv --figures $(HANDOFF)/spares.rst \
-		$(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) >> $(HANDOFF_LOG) 2>&1 || { tail -3 $(HANDOFF_LOG); exit 1; }
+		>> $(HANDOFF_LOG) 2>&1 || { tail -3 $(HANDOFF_LOG); exit 1; }
 	tail -n +2 $(HANDOFF)/pins.rst > $(HANDOFF_WORK)/pins_layout.rst
 	tail -n +2 $(PIN_DOC) > $(HANDOFF_WORK)/pins_doc.rst
 	if cmp -s $(HANDOFF_WORK)/pins_layout.rst $(HANDOFF_WORK)/pins_doc.rst; then echo "pins: $(PIN_DOC) matches this layout"; \
@@ -733,7 +535,7 @@ handoff-views:
 # so that each stays under 200 kB
 PICTURE_WIDTH := 600
 PICTURES := floorplan:$(BUILD)/floorplan.def placement:$(BUILD)/place.def routed:$(BUILD)/final/$(TOP).def
-PICTURE_PREFIX := $(if $(SOURCES),$(LAYOUT)_)
+PICTURE_PREFIX := $(LAYOUT)_
 
 .PHONY: pictures
 pictures: gds

@@ -1,9 +1,9 @@
-# release 1.6, the compact derivative, at the 125 MHz grade: release 1.5's
-# function (the patched copy of the sources) on its own layout in an outline of
+# release 1.6, the compact derivative, at the 125 MHz grade: the
+# sources of rtl/ on the layout of release 1.6 in an outline of
 # at most 2,700,000 um2, built at 8.0 ns; the bench and the power windows run at 8.0 ns
 include = ["signoff/passaic_mfr_compact_125.limits.toml", "signoff/passaic_mfr.common.toml",
            "signoff/passaic_mfr_eco.pass.toml"]
-design = "build/passaic_mfr_compact/design_125.json"
+design = "design_125.json"
 
 [files]
 synth = "build/passaic_mfr_compact/synth/synth.v"

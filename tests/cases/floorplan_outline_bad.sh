@@ -1,29 +1,34 @@
 #!/bin/sh
-# The floorplan check reads each layout's outline and utilization from that
-# layout's settings. It must reject release 1.4's placed layout under the
-# derivative's settings (a die over 2,700,000 um2 and a utilization 10 points
-# under the derivative's), and the derivative's placed layout under release
-# 1.4's settings (a utilization 9 points over 52%): exit 0 only when it fails
-# each for those figures.
-#   sh tests/cases/floorplan_outline_bad.sh RELEASE_PLACE.def COMPACT_PLACE.def
+# The floorplan check reads the layout's outline and utilization from the
+# layout's settings. It must reject the placed layout under release 1.4's
+# settings (flow/settings.tcl: a utilization 9 points over its 52%), and a copy
+# of the placed layout whose die is widened by a fifth under the layout's own
+# settings (a die over 2,700,000 um2): exit 0 only when it fails each for
+# those figures.
+#   sh tests/cases/floorplan_outline_bad.sh PLACE.def
 here=$(dirname "$0")
 root=$here/../..
 check="python3 $root/scripts/check_floorplan.py"
-release=${1:-$root/build/passaic_mfr/place.def}
-compact=${2:-$root/build/passaic_mfr_compact/place.def}
-for def in "$release" "$compact"; do
-  if [ ! -f "$def" ]; then
-    echo "floorplan_outline_bad: no placed layout at $def"
-    exit 1
-  fi
-done
+placed=${1:-$root/build/passaic_mfr_compact/place.def}
+if [ ! -f "$placed" ]; then
+  echo "floorplan_outline_bad: no placed layout at $placed"
+  exit 1
+fi
+floorplan=$(dirname "$placed")/scan.def
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# the die's upper right corner moved east by a fifth of its width, in the
+# placed layout and in its floorplan
+for def in "$placed" "$floorplan"; do
+  awk '$1 == "DIEAREA" && $2 == "(" && $6 == "(" { $7 = int($7 * 1.2); found = 1 } { print } END { if (!found) exit 1 }' \
+    "$def" > "$work/wide_$(basename "$def")" || { echo "floorplan_outline_bad: no DIEAREA of two points in $def"; exit 1; }
+done
+
 wrong=0
 run() {
-  name=$1 def=$2 settings=$3 wanted=$4
-  if $check "$def" --settings "$root/$settings" > "$work/$name.txt" 2>&1; then
+  name=$1 def=$2 floorplan_def=$3 settings=$4 wanted=$5
+  if $check "$def" --floorplan-def "$floorplan_def" --settings "$root/$settings" > "$work/$name.txt" 2>&1; then
     cat "$work/$name.txt"
     echo "floorplan check passed $name"
     wrong=1
@@ -40,6 +45,6 @@ run() {
   grep -E "^($(echo $wanted | tr ' ' '|')):" "$work/$name.txt"
   echo "floorplan check rejected $name"
 }
-run release_outline_compact_settings "$release" flow/settings_compact.tcl "utilization_pct die_area_um2"
-run compact_outline_release_settings "$compact" flow/settings.tcl "utilization_pct"
+run layout_release_settings "$placed" "$floorplan" flow/settings.tcl "utilization_pct"
+run widened_die "$work/wide_$(basename "$placed")" "$work/wide_scan.def" flow/settings_compact.tcl "die_area_um2"
 exit $wrong
