@@ -51,7 +51,7 @@
       "+test=cases",
       "+test=table",
       "+test=powerup +deposit=1",
-      "+test=powerup +deposit=0"
+      "+test=powerup +deposit=0 +walk"
     ],
     "timescale": "1ns/1ps",
     "defines": {"BENCH_ORGANIZATION": "0"}

@@ -103,9 +103,9 @@ set_output_delay {*}$tap -min 0.0 [get_ports tdo]
 # asynchronous bound, one functional core period in every mode
 set crossing_bound $functional_period
 
-# rst_n asserts at once and is released through the reset synchronizer (straight
-# to the registers in shift mode), so only its wire is bounded and removal is not
-# checked
+# rst_n asserts at once and is released through the reset synchronizers, the
+# core's in clk (straight to the registers in shift mode) and the TAP's in tck,
+# so only its wire is bounded and removal is not checked
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

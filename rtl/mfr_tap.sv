@@ -3,6 +3,8 @@ module mfr_tap
 (
   input  logic tck,
   input  logic trst_n,
+  // core reset, straight from its port
+  input  logic rst_n,
   input  logic tms,
   input  logic tdi,
   output logic tdo,
@@ -40,6 +42,8 @@ module mfr_tap
   logic [DR_W-1:0] dr_capture;
   logic [DR_W-1:0] dr_shifted;
   logic request_update;
+  logic core_reset_tck_n;
+  logic dr_captured;
 
   logic done_sync;
   logic done_seen;
@@ -126,8 +130,33 @@ module mfr_tap
     end
   end
 
+  // data scan since the core reset
+  // Without trst_n the TAP powers up in any state, with any instruction and any
+  // shift register, and a reset by TMS from Shift-DR, Exit1-DR, Pause-DR,
+  // Exit2-DR or Update-DR passes Update-DR on its way to Test-Logic-Reset. The
+  // request therefore takes bit 0 only at the Update-DR of a scan whose
+  // Capture-DR came after the core reset, which every scan that a host makes
+  // has. The core reset reaches the flag through a reset synchronizer of its
+  // own in tck, so the flag stays 0 while rst_n is low and for two tck edges
+  // after its release: a scan made in that time, or cut by a core reset,
+  // leaves the request as it was.
+  mfr_reset_sync u_core_reset_sync (
+    .clk(tck),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .rst_sync_n(core_reset_tck_n)
+  );
+
+  always_ff @(posedge tck or negedge core_reset_tck_n) begin
+    if (!core_reset_tck_n) begin
+      dr_captured <= 1'b0;
+    end else if (capture_dr) begin
+      dr_captured <= 1'b1;
+    end
+  end
+
   // MBIST request
-  assign request_update = update_dr && instruction == MBIST_CTRL;
+  assign request_update = update_dr && instruction == MBIST_CTRL && dr_captured;
 
   // IEEE 1149.1 loads update registers on the falling edge of tck
   always_ff @(negedge tck or negedge trst_n) begin

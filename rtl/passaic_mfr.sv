@@ -214,6 +214,7 @@ module passaic_mfr
   mfr_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
+    .rst_n(rst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

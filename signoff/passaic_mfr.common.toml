@@ -23,7 +23,7 @@ reason = "bits 63 and 62 of every result beat are zero, and tlast is high on eve
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "the core reset asserts at once and is released through the two-flop reset synchronizer"
+reason = "the core reset asserts at once and is released through two-flop reset synchronizers, the core's in clk and the TAP's in tck"
 
 [[crossing]]
 scheme = "other"

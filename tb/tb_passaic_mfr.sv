@@ -138,7 +138,8 @@ module tb_passaic_mfr #(
   typedef enum int {
     TAP_STEPS,
     TAP_INSTRUCTION,
-    TAP_DATA
+    TAP_DATA,
+    TAP_SEQUENCE
   } tap_command_t;
 
   typedef enum int {
@@ -870,10 +871,14 @@ module tb_passaic_mfr #(
     return phase >= since_rise ? phase - since_rise : clk_period_ns - since_rise + phase;
   endfunction
 
+  // tck can also stay high after its rising edge while tck_hold_high is set
+  bit tck_hold_high = 1'b0;
+
   initial begin : tck_source
     #(TCK_PHASE_NS);
     forever begin
       #(TCK_PERIOD_NS / 2.0);
+      if (tck && tck_hold_high) wait (!tck_hold_high);
       if (tck && tap_state == UPDATE_DR && update_phase_ns >= 0.0) begin
         #(delay_to_phase(update_phase_ns));
         update_phase_ns = -1.0;
@@ -1003,6 +1008,8 @@ module tb_passaic_mfr #(
       case (tap_command)
         TAP_STEPS: repeat (tap_count) tap_step(tap_mode, 1'b0, unused);
         TAP_INSTRUCTION: instruction_scan(tap_value[3:0], tap_pause);
+        // TMS from the value's bits, lowest first, with TDI at 1
+        TAP_SEQUENCE: for (int index = 0; index < tap_count; index++) tap_step(tap_value[index], 1'b1, unused);
         default: data_scan(tap_count, tap_value, tap_captured, tap_pause);
       endcase
       ->tap_done;
@@ -1024,6 +1031,10 @@ module tb_passaic_mfr #(
 
   task automatic tap_steps(input logic mode, input int count);
     tap_access(TAP_STEPS, mode, count, '0, 0);
+  endtask
+
+  task automatic tap_sequence(input logic [31:0] modes, input int count);
+    tap_access(TAP_SEQUENCE, 1'b0, count, modes, 0);
   endtask
 
   task automatic tap_instruction(input logic [3:0] code, input int pause_at = 0);
@@ -2726,6 +2737,107 @@ module tb_passaic_mfr #(
     reload_and_probe();
   endtask
 
+  // power-up with trst_n never asserted and the TAP stopped in a data-register state
+  // with MBIST_CTRL selected, a 1 in bit 0 of the shift register and the request at 0.
+  // Those registers cannot be reached from the ports, so the TAP is brought there by
+  // TMS and TDI while rst_n is low: from Test-Logic-Reset, MBIST_CTRL into the
+  // instruction register, then Capture-DR and a 1 shifted in, with tck stopped low in
+  // Shift-DR, Exit1-DR, Pause-DR or Exit2-DR, or high in Update-DR before its falling
+  // edge. With the core out of reset, the whole table loaded and five snapshots in
+  // flight, five tck cycles with TMS at 1 reset the TAP. That reset writes nothing:
+  // no BIST access, every result, the table still loaded and no hold.
+  typedef struct {
+    tap_state_t state;
+    logic [31:0] modes;
+    int count;
+  } walk_start_t;
+
+  task automatic tap_walk_from(walk_start_t start);
+    logic [3:0] engine;
+    int first;
+    string what = $sformatf("after a TAP reset by TMS from %s", start.state.name());
+
+    wait_quiet();
+    tready_forbidden = 1'b0;
+    rst_n = 1'b0;
+    stream_accept_pending = 1'b0;
+    traffic.core_reset_model();
+    tck_stop_armed = 1'b0;
+    tck_hold_high = 1'b0;
+    tap_steps(1'b1, 5);
+    tap_idle_from_reset();
+    tap_instruction(IR_MBIST_CTRL);
+    tap_sequence(start.modes, start.count);
+    if (start.state == UPDATE_DR) begin
+      tck_hold_high = 1'b1;
+    end else begin
+      tck_stop_state = start.state;
+      tck_stop_armed = 1'b1;
+    end
+    #(TCK_PERIOD_NS);
+    if (tap_state != start.state) fail($sformatf("TAP stopped in %s, not %s", tap_state.name(), start.state.name()));
+    idle(CORE_RESET_CYCLES);
+    mfr_fault_pkg::clear_bist_counts();
+    rst_n = 1'b1;
+    check_ready_after_reset();
+
+    // the whole table in one ascending packet, then five snapshots back to back
+    traffic.random_table();
+    void'(traffic.queue_steering(0, STEER_WORDS));
+    void'(traffic.queue_threshold(49'h400_0000_0000));
+    first = traffic.results_seen;
+    tready_mode = TREADY_RANDOM;
+    tready_percent = 90;
+    repeat (5) void'(traffic.queue_random_snapshot());
+    wait (traffic.results_seen >= first + 1);
+
+    // five tck cycles with TMS at 1, then one at 0
+    tms = 1'b1;
+    tck_stop_armed = 1'b0;
+    tck_hold_high = 1'b0;
+    tap_steps(1'b1, 5);
+    tap_idle_from_reset();
+    if (bist_access_total() != 0) fail($sformatf("%0d BIST accesses %s", bist_access_total(), what));
+    read_engine_status(engine);
+    if (engine[STATUS_HOLD] !== 1'b0) fail($sformatf("ENGINE_STATUS %b, hold %s", engine, what));
+    if (engine[STATUS_LOADED] !== 1'b1) fail($sformatf("ENGINE_STATUS %b, table not loaded %s", engine, what));
+    wait_results();
+    tready_mode = TREADY_HIGH;
+    if (traffic.results_seen != first + 5) fail($sformatf("%0d of 5 results %s", traffic.results_seen - first, what));
+    if (bist_access_total() != 0) fail($sformatf("%0d BIST accesses %s", bist_access_total(), what));
+    table_probe();
+  endtask
+
+  task automatic tap_walks();
+    walk_start_t starts[5];
+    // TMS from Run-Test/Idle: Select-DR, Capture-DR, Shift-DR, then the 1 shifted in
+    starts[0] = '{SHIFT_DR, 32'b0001, 4};
+    starts[1] = '{EXIT1_DR, 32'b1001, 4};
+    starts[2] = '{PAUSE_DR, 32'b01001, 5};
+    starts[3] = '{EXIT2_DR, 32'b101001, 6};
+    starts[4] = '{UPDATE_DR, 32'b11001, 5};
+    foreach (starts[index]) tap_walk_from(starts[index]);
+    wait_quiet();
+  endtask
+
+  // the walks alone, from a power-up with trst_n never asserted
+  task automatic test_tap_walk();
+    rst_n = 1'b0;
+    tms = 1'b1;
+    traffic.core_reset_model();
+    @(posedge clk);
+    #1;
+    ports_armed = 1'b1;
+    mfr_fault_pkg::checks_enabled = 1'b1;
+    tap_steps(1'b1, 5);
+    tap_armed = 1'b1;
+    tap_walks();
+  endtask
+
+  function automatic longint walk_budget();
+    return 5 * (8 * SNAPSHOT_CYCLES + STEER_WORDS + 2000);
+  endfunction
+
   // run selection
   function automatic longint run_budget();
     case (test_name)
@@ -2739,7 +2851,8 @@ module tb_passaic_mfr #(
       "tap": return 10 * SNAPSHOT_CYCLES + 3 * MARCH_CYCLES + 60000;
       "cases": return 35 * SNAPSHOT_CYCLES + 60000;
       "table": return 20 * SNAPSHOT_CYCLES + 3 * MARCH_CYCLES + 100000;
-      "powerup": return 15 * SNAPSHOT_CYCLES + 2 * MARCH_CYCLES + 40000;
+      "powerup": return 15 * SNAPSHOT_CYCLES + 2 * MARCH_CYCLES + 40000 + ($test$plusargs("walk") ? walk_budget() : 0);
+      "tap_walk": return walk_budget() + 40000;
       default: return 0;
     endcase
   endfunction
@@ -2774,7 +2887,12 @@ module tb_passaic_mfr #(
       "tap": test_tap();
       "cases": test_cases();
       "table": test_table();
-      "powerup": test_powerup();
+      // +walk adds the resets by TMS from the data-register states
+      "powerup": begin
+        test_powerup();
+        if ($test$plusargs("walk")) tap_walks();
+      end
+      "tap_walk": test_tap_walk();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask

@@ -119,7 +119,16 @@ expect 1 "gate_activity with a collar gate held open" \
   tests/gate_activity/run.sh --work build/tests/gate_activity/bad --bad open=u_engine.gen_bank[3].u_bank.u_sram.u_collar_gate rtl
 expect 1 "collar_reset with the reset of bank 2's bist_fail lost" tests/collar_reset/run.sh --work build/tests/collar_reset/bad --bad lost-reset rtl
 # release 1.4's MBIST controller, whose pass bits a core reset clears before the TAP's copy
-expect 1 "status_reset on release 1.4's RTL" tests/status_reset/run.sh --work build/tests/status_reset/release rtl
+status_old=$(mktemp -d)
+mkdir -p "$status_old/rtl"
+cp rtl/*.sv "$status_old/rtl/"
+(cd "$status_old" && patch -s -p0 < "$OLDPWD/$cases/mbist_pass_reset.patch")
+expect 1 "status_reset with the pass bits cleared by the core reset" \
+  tests/status_reset/run.sh --work build/tests/status_reset/release --rtl "$status_old/rtl" rtl
+rm -rf "$status_old"
+
+# the bench's resets of the TAP by TMS, on the RTL and on a TAP without the capture flag
+expect 0 "bench TAP resets by TMS fail without the capture flag" sh $cases/tap_walk_bad.sh
 
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
