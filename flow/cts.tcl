@@ -199,6 +199,49 @@ while {[llength $nets] > 0} {
   set nets $below
 }
 puts "cts: $joined cells of the lane trees join the lane region"
+
+# The other gated branches were built with the region lifted too, and a cell of
+# theirs that stands inside its box would be pushed out to the region's edge:
+# the first buffer of the sequencer's tag gate went 320 um west of its gate
+# and put its five registers 0.12 ns after every other register (layout c12).
+# Such cells join the region where they stand.
+proc in_box {inst box} {
+  lassign [$inst getLocation] x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+set nets {}
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $lane_gates [[$iterm getInst] getName]]} {
+      lappend nets $net
+    }
+  }
+}
+set inside 0
+while {[llength $nets] > 0} {
+  set below {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+        continue
+      }
+      if {[$inst getRegion] eq "NULL" && [in_box $inst $lane_box]} {
+        $lanes addInst $inst
+        incr inside
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend below [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $below
+}
+puts "cts: $inside cells of other gated branches inside the lane region's box join it"
 detailed_placement
 
 estimate_parasitics -placement
