@@ -7,8 +7,8 @@ R1 to R11 were found on the first architecture, S1 to S6 on the revised
 one, G1 on the 125 MHz speed grade, E1 to E3 on the functional ECO of
 release 1.2, P1 to P3 on the power recovery of release 1.3, M1 to M5 on the
 spare cells of release 1.4, K1 to K3 on the metal-only ECO of release 1.5,
-C1 to C4 on the compact derivative of release 1.6 and D1 to D4 on the
-deep-bank derivative of release 1.7.
+C1 to C4 on the compact derivative of release 1.6, D1 to D4 on the
+deep-bank derivative of release 1.7 and T1 on release 1.6's TAP.
 Each fix is part of the
 specification, and each finding has a test or run that fails if the fault
 comes back.
@@ -606,6 +606,43 @@ plan found the following.
        check on the derivative's placed layout, which needs its layout and
        has not been run
 
+Release 1.6.1 TAP reset through TMS
+===================================
+
+Release 1.6.1 mends a fault of the TAP, found in release 1.6's sources and
+shared by the deep-bank derivative, and lays out the compact derivative
+again from the mended sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Without ``trst_n`` the TAP powers up in any state. In Shift-DR,
+       Exit1-DR, Pause-DR, Exit2-DR or Update-DR with ``MBIST_CTRL``
+       selected, a 1 in bit 0 of the shift register and the request at 0,
+       the reset through TMS that a host begins with passes Update-DR and
+       raises the request for about three ``tck`` cycles before
+       Test-Logic-Reset clears it. The core, armed since its reset, starts a
+       run: the snapshots in flight give no result, the steering table
+       reads as not loaded, and the first March writes overwrite the first
+       group's macros.
+     - high
+     - The request is loaded only at the Update-DR of a scan whose
+       Capture-DR came after the core reset: a flag set in Capture-DR and
+       cleared by ``rst_n`` through a two-flop reset synchronizer clocked by
+       ``tck`` (specification, section TAP).
+     - the testbench's powerup run with ``+walk``, which brings the TAP to
+       each of the five states through its ports while ``rst_n`` is low and
+       resets it through TMS with the table loaded and five snapshots in
+       flight; ``tests/cases/tap_walk_bad.sh``, on which that run fails
+       with BIST accesses and lost results on a TAP without the flag
+
 Known weaknesses
 ================
 
@@ -620,6 +657,8 @@ which ignores a request that is high when the core reset is released.
 A core reset one or two ``tck`` cycles after MBIST done, which cleared the
 pass bits before the TAP took its copy, was listed here too. Release 1.5
 mends it with a metal-only ECO (rows K1 to K3).
+A reset through TMS from a data scan that the TAP powered up in is mended
+in release 1.6.1 (row T1).
 
 * The bank-to-lane table shows that no bank is shared at four lanes. Only
   eight lanes share banks (1, 4, 7 and 10).

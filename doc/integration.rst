@@ -104,7 +104,10 @@ undriven, with the IEEE 1149.1 pull-up holding it high. The MBIST request
 lives in the TAP and can then power up as 1. The core ignores a request that
 is high when ``rst_n`` is released until it has been written as 0 and then as
 1 (specification, section Request arm), so the stream runs normally after
-power-up. Release 1.1 started an MBIST run on such a request and held the
+power-up. The TAP can also power up inside a data scan of ``MBIST_CTRL``, and
+the reset through TMS that a host begins with then passes Update-DR; the
+request is loaded only in a scan whose Capture-DR came after ``rst_n``, so
+that reset writes nothing (interface specification, section TAP). Release 1.1 started an MBIST run on such a request and held the
 stream, and for that reason required ``trst_n`` at power-up. Where the board
 drives ``trst_n``, it still resets the TAP as before.
 
@@ -267,8 +270,9 @@ IDCODE. The procedure does not need ``trst_n``:
    TAP is then in Test-Logic-Reset with BYPASS selected and the request
    cleared. A pulse on ``trst_n`` may be used instead where the board drives
    it.
-#. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR. This starts the run
-   and clears the TAP's done and pass copies.
+#. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR, with ``rst_n`` high
+   since before the scan's Capture-DR. This starts the run and clears the
+   TAP's done and pass copies.
 #. Load ``MBIST_STATUS`` (4'h9) and read it until bit 0 (done) is 1. A run
    takes about 0.18 ms at 115 MHz and 0.16 ms at 125 MHz.
 #. Read the pass bits, bit 1 + m for macro m. A 1 means that the macro

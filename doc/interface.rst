@@ -345,8 +345,10 @@ Instruction                Code               Register     Bits, release  Bits, 
 Register             Bit    Capture-DR                                 Update-DR
 ===================  =====  =========================================  ===============================================
 ``MBIST_CTRL``       0      the current request                        sets the request to the shifted bit on the
-                                                                       falling edge of ``tck``, a 1 also clears the
-                                                                       done and pass copies on the next rising edge
+                                                                       falling edge of ``tck`` if the scan's
+                                                                       Capture-DR came after the core reset (see
+                                                                       below), a 1 also clears the done and pass
+                                                                       copies on the next rising edge
 ``MBIST_STATUS``     0      done copy                                  none
 ``MBIST_STATUS``     1 + m  pass copy of macro m                       none
 ``ENGINE_STATUS``    0      sticky ingress error                       none
@@ -395,6 +397,17 @@ undefined, and ``MBIST_STATUS`` can read done with passing macros although no
 run was made. After Test-Logic-Reset through TMS and a request written as 1,
 ``MBIST_STATUS`` reads 0 in every bit until that run finishes, and then done
 and the run's pass bits. Only a status read after that done is valid.
+
+Without ``trst_n`` the TAP also powers up in any state, with any instruction
+and any shift register, and a reset through TMS from Shift-DR, Exit1-DR,
+Pause-DR, Exit2-DR or Update-DR passes Update-DR. The request is therefore
+loaded only at the Update-DR of a scan whose Capture-DR came after the core
+reset was released: ``rst_n`` clears a flag in the TAP through a two-flop
+reset synchronizer clocked by ``tck``, and Capture-DR sets it. A reset
+through TMS writes nothing and starts no run, from whatever state the TAP
+powered up in. A scan made while ``rst_n`` is low, cut by a core reset, or
+whose Capture-DR comes within two rising ``tck`` edges of the release of
+``rst_n`` leaves the request as it was.
 
 The core's own pass bits have no reset and are unknown after power-up until a
 run clears them as it starts. No port shows them in that time. They reach
@@ -520,9 +533,11 @@ Reset       Minimum length                                         Reason
   TAP's copy. The MBIST hold falls with the reset and the run is not started
   again, even with the request still high. The stream is handled as after
   any core reset.
-* The TAP is not affected. The request stays as it was, and the done and pass
+* The TAP keeps its state. The request stays as it was, and the done and pass
   copies keep their values or, when the reset meets the done crossing, take
-  done with the run's pass bits. The table at the end of this section gives
+  done with the run's pass bits. A data scan that the reset cuts, or whose
+  Capture-DR comes within two rising ``tck`` edges of its release, leaves the
+  request as it was at its Update-DR (section TAP). The table at the end of this section gives
   ``MBIST_STATUS`` for each point of a run.
 
 After ``rst_n`` the core must see the MBIST request low before a 1 starts a

@@ -16,14 +16,18 @@ Each release is one commit. Release 1.6 is 613bbe2 (local tag
 r25), 1.3 is 976b15f (run r19), 1.2 is 8b7fd1c (run r16), 1.1 is 37fc3f6
 (run r14) and 1.0 is 697f27b (run r11).
 
-``make gds``, ``make mbist-eco`` and ``make compact-gds`` on the current
-commit still build release 1.4's layout, release 1.5's ECO of it and release
-1.6's compact derivative. ``make release-defs`` compares their final DEFs
-with those of runs r25, r28 and r31, and ``make signoff`` does so first.
-Sign-off's lock check passes on a checkout of 3db71a9 (seen with ``--only
-lock``). A release with its own sign-off and hand-off, as in its release
-run, is rebuilt from its own commit in a worktree beside the current one,
-with an empty build folder:
+The current commit builds one layout, the compact derivative from
+``rtl/`` (``make gds``), and the deep-bank derivative's sources and
+synthesis. Release 1.4's layout, release 1.5's metal-only ECO of it, the
+metal-only trial and the check of the three released final DEFs (``make
+gds``, ``make mbist-eco``, ``make compact-gds``, ``make metal-eco`` and
+``make release-defs``) run at commit 6392f23, whose ``make signoff`` found
+those DEFs equal to runs r25, r28 and r31 (run r34). Their scripts, the
+ECO's patch (``eco/``) and their sign-off configurations stay in the tree;
+no target of the current commit runs them. Sign-off's lock check passes on a
+checkout of 3db71a9 (seen with ``--only lock``). A release with its own
+sign-off and hand-off, as in its release run, is rebuilt from its own commit
+in a worktree beside the current one, with an empty build folder:
 
 .. code-block:: text
 
@@ -92,6 +96,39 @@ hold for its layouts:
 - Known weaknesses are listed in ``doc/design_review.rst``, section Known
   weaknesses.
 
+Release 1.6.1
+=============
+
+Release 1.6.1 mends the TAP of release 1.6 (design review, row T1) and lays
+out the compact derivative again from the mended sources. Without
+``trst_n``, a TAP that powered up inside a data scan of ``MBIST_CTRL`` with
+a 1 in its shift register passed Update-DR on the reset through TMS that a
+host begins with, and started an MBIST run that lost the snapshots in flight
+and unloaded the steering table. Function, pins, outline and limits are
+otherwise release 1.6's.
+
+Changes
+-------
+
+* ``rtl/`` holds the block's current sources: release 1.5's MBIST pass
+  register (the ECO's patch, applied) and the TAP's capture flag. The TAP
+  loads the request only at the Update-DR of a scan whose Capture-DR came
+  after the core reset; ``rst_n`` clears the flag through a two-flop reset
+  synchronizer clocked by ``tck`` (specification, section TAP; interface
+  specification, sections TAP and Resets). The deep-bank derivative's copy
+  of the sources takes the same TAP.
+* The testbench's powerup run with ``+walk`` resets the TAP through TMS from
+  each of the five states, with the table loaded and five snapshots in
+  flight, and ``tests/cases/tap_walk_bad.sh`` shows it failing on a TAP
+  without the flag.
+* The clock tree: cells of gated branches that stand inside the lane
+  region's box join the region. One such buffer had been pushed 320 um to
+  the region's edge by the legalizer and put five registers 0.12 ns late
+  (run r35, layout c12).
+* ``make signoff`` builds and signs off the compact layout at both grades
+  with the own checks, beside the deep-bank derivative's RTL-level checks;
+  CI places the compact layout alone.
+
 Release 1.7, first step (in progress)
 =====================================
 
@@ -102,15 +139,15 @@ interface, in an outline of at most 2,400,000 um2 (specification, section
 Deep-bank derivative). Its first step, the function, is in: the memory
 organization, the RTL, the specification, one testbench for both
 organizations and a trial synthesis. Its layout is the second step and is
-not built. Releases 1.4, 1.5 and 1.6 are unchanged: ``rtl/`` is as released,
-their synthesized netlists are the same, and make builds their final DEFs
-equal to those of runs r25, r28 and r31 (``make release-defs``).
+not built. At that step (commit 6392f23) releases 1.4, 1.5 and 1.6 built to
+final DEFs equal to those of runs r25, r28 and r31. Since release 1.6.1 the
+derivative's copy of the sources is ``rtl/`` with ``deep/`` laid over it.
 
 Changes
 -------
 
-* The derivative's RTL is release 1.5's (the patched copy of the sources)
-  with the six files of ``deep/`` in place of the package, the SRAM wrapper,
+* The derivative's RTL is the block's sources with the six files of
+  ``deep/`` in place of the package, the SRAM wrapper,
   the steering bank, the sequencer, the engine and the MBIST controller.
   ``LAYOUT=deep`` (or any ``deep-*`` target) writes that copy to
   ``build/passaic_mfr_deep/src`` and synthesizes it at 8.695 ns. The

@@ -768,7 +768,23 @@ TAP
 Every TAP register is reset by ``trst_n``. A board can leave ``trst_n``
 undriven, with the IEEE 1149.1 pull-up holding it high, and ``tck`` need not
 run. The TAP then powers up in an undefined state, and the MBIST request can
-be 1, which the request arm ignores. Test-Logic-Reset reached through TMS
+be 1, which the request arm ignores.
+
+The TAP can also power up in Shift-DR, Exit1-DR, Pause-DR, Exit2-DR or
+Update-DR with ``MBIST_CTRL`` selected and a 1 in bit 0 of the shift
+register, and a reset through TMS from there passes Update-DR before it
+reaches Test-Logic-Reset. The request is therefore loaded only at the
+Update-DR of a scan whose Capture-DR came after the core reset. A flag in
+``mfr_tap`` is set in Capture-DR and cleared by ``rst_n`` through a two-flop
+reset synchronizer of its own, clocked by ``tck``, so it is 0 while ``rst_n``
+is low and for two rising ``tck`` edges after its release, and the Update-DR
+of a reset through TMS finds it 0. Every scan that a host makes passes
+Capture-DR before its Update-DR. A scan that a core reset cuts, or whose
+Capture-DR comes within those two edges, leaves the request as it was. The
+flag is first read two rising edges after it is set, in Update-DR, so a
+release of ``rst_n`` close to a ``tck`` edge has settled before it counts.
+
+Test-Logic-Reset reached through TMS
 selects BYPASS and clears the request, but it does not clear the done and
 pass copies. Only ``trst_n`` and a request written as 1 clear them. Until one
 of these, the copies are undefined, and a status read can show done with
@@ -1084,13 +1100,13 @@ for it, at both speed grades, and it is closed at 8.0 ns as release 1.4 is.
 The figures of this section are estimates made before its first placement,
 set against the frozen figures of its settings and floorplan.
 
-The derivative is built from the patched copy of the sources that release
-1.5's metal-only ECO already makes (release 1.4's RTL with the pass-register
-patch). The RTL of the repository therefore stays release 1.4's, release
-1.4's layout rebuilds from it unchanged and release 1.5's ECO of it too, and
-no reversed patch is needed. The two layouts share every flow script. Each
-has its own settings (outline, tile gap, keep-out frame, pin file, densities,
-strap sizes, hold margins), build folder and sign-off configurations.
+The derivative is built from the RTL of the repository, which holds release
+1.5's pass register and, since release 1.6.1, the TAP's capture flag
+(section TAP). Release 1.4's layout and release 1.5's ECO of it are built at
+the commit that the release notes name (section Rebuilding a release). The
+layouts share every flow script. Each has its own settings (outline, tile
+gap, keep-out frame, pin file, densities, strap sizes, hold margins), build
+folder and sign-off configurations.
 
 Outline
 -------
@@ -1341,11 +1357,10 @@ outline                    sized for 52% utilization     the chip's slot, at mos
 =========================  ============================  ============================
 
 Every other requirement of this specification holds for it unchanged. The
-derivative is built from the patched copy of the sources that release 1.5's
-ECO makes, with six files of its own in place of the package, the SRAM
-wrapper, the steering bank, the sequencer, the engine and the MBIST
-controller. The RTL of the repository stays release 1.4's. The derivative is
-signed off at 115 MHz only, by the configuration ``passaic_mfr_deep``.
+derivative is built from the RTL of the repository with six files of its
+own in place of the package, the SRAM wrapper, the steering bank, the
+sequencer, the engine and the MBIST controller. The derivative is signed off
+at 115 MHz only, by the configuration ``passaic_mfr_deep``.
 
 Steering banks
 --------------

@@ -27,7 +27,7 @@ organization() {
 # the deep-bank copy of the sources, written again when a file it comes from is newer
 deep_tree() {
   deep=$root/build/passaic_mfr_deep/src
-  if [ ! -f "$deep/design.json" ] || [ -n "$(find "$root/rtl" "$root/deep" "$root/eco" "$root/design.json" -newer "$deep/design.json" 2>/dev/null | head -n 1)" ]; then
+  if [ ! -f "$deep/design.json" ] || [ -n "$(find "$root/rtl" "$root/deep" "$root/design.json" -newer "$deep/design.json" 2>/dev/null | head -n 1)" ]; then
     (cd "$root" && make --no-print-directory LAYOUT=deep sources) > "$work/deep_sources.log" 2>&1 || return 1
   fi
   echo "$deep"
