@@ -23,9 +23,9 @@ header. A payload beat sent there is discarded by the signature check in
 most cases, but about one in 85 payload words looks like a valid header and
 would be taken as one.
 
-Every snapshot packet must be sent without gaps, with ``s_axis_tvalid`` high
-from the header to tlast. A gap inside a snapshot packet delays a due bank
-swap by its length and can push a result past the latency bound.
+Every snapshot packet should be sent without gaps, with ``s_axis_tvalid``
+high from the header to tlast. A gap keeps the function: it delays a due
+bank swap by its length and can push a result past the latency bound.
 
 Configuration and steering packets take effect in stream order behind the
 snapshots sent before them. The steering table must be loaded in full, in
@@ -94,9 +94,9 @@ Reset       Minimum low time                                  Further condition
 ``rst_n``   three ``clk`` cycles with ``clk`` running,        ``test_mode`` changes only while ``rst_n`` is
             26.1 ns at 115 MHz and 24.0 ns at 125 MHz         low, and ``rst_n`` stays low for three ``clk``
                                                               cycles after ``test_mode`` falls
-``trst_n``  100 ns with ``clk`` running, in both grades,      TMS held at 1 from before the release until
-            when asserted                                     after the next rising edge of ``tck``, not
-                                                              required at power-up
+``trst_n``  the longer of 100 ns and four ``clk`` cycles,     TMS held at 1 from before the release until
+            with ``clk`` running, when asserted (100 ns in    after the next rising edge of ``tck``, not
+            both grades)                                      required at power-up
 ==========  ================================================  ================================================
 
 ``trst_n`` need not be asserted at power-up, and a board may leave it
@@ -285,7 +285,8 @@ IDCODE. The procedure does not need ``trst_n``:
 The pass bits are valid only after the done of the run requested in step 2.
 Without ``trst_n`` the done and pass copies are undefined until a request is
 written as 1, so a status read before step 2 can show passing macros that no
-run tested. The request must be written as 0 before the next run is
+run tested. The request must be written as 0, for at least two ``clk``
+cycles, before the next run is
 requested. A core reset during a run ends it, and the run does not start
 again while the request stays at 1. The request is then written as 0 and the
 procedure is repeated from step 2. Stream traffic does not need to stop for

@@ -359,7 +359,9 @@ Register             Bit    Capture-DR                                 Update-DR
 
 The macro index m is 0 and 1 for snapshot banks 0 and 1 and 2 + b for
 steering bank b. A pass bit of 1 means that the macro passed. Results pending
-is 1 while the result FIFO holds a result not yet transferred on ``m_axis``.
+is 1 while the result of a committed snapshot has not been transferred on
+``m_axis``: while it waits, is scored, or sits in the result FIFO or the
+output register.
 The ENGINE_STATUS bits reach ``tck`` through two-flop synchronizers and lag
 the core by up to three ``tck`` cycles.
 
@@ -458,8 +460,10 @@ The result FIFO holds four results. The engine takes a credit when it starts
 a snapshot and never starts one without a credit. While ``m_axis_tready``
 stays low, the engine stops between snapshots once four results are queued,
 the snapshot banks fill, and the ingress then holds the next snapshot header.
-No snapshot or result is dropped. A configuration or steering packet behind
-snapshots that wait for credits waits until the downstream takes results.
+No snapshot or result is dropped. While ``m_axis_tready`` stays low, five
+results can wait: four in the result FIFO and one in the output register. A
+configuration or steering packet behind snapshots that wait for credits waits
+until the downstream takes results.
 
 Equal power
 -----------
@@ -472,14 +476,19 @@ h = 0 (v = 0, a = 0) with P = 0 and the tie flag set.
 Error flags
 -----------
 
-When an ingress error and a write of 1 to ``CONTROL`` bit 0 come in the same
-cycle, the sticky error stays set.
+A ``CONTROL`` clear and ingress errors take effect in stream order: the clear
+removes the errors of earlier beats, and an error in a later beat sets the
+sticky error again.
 
 MBIST and traffic
 -----------------
 
 MBIST can be requested at any time once the core has seen the request low
-after ``rst_n`` (section Resets), and traffic is then handled as follows:
+after ``rst_n`` (section Resets). The hold rises at the third ``clk`` edge
+after the first synchronizer stage takes the request, and ``s_axis_tready``
+is low from the fourth. A request that the first synchronizer stage takes as
+1 starts a run however soon it falls, and a 1 shorter than a ``clk`` period
+may be missed. Traffic is then handled as follows:
 
 * ``s_axis_tready`` is low while the MBIST hold is high and rises one
   ``clk`` cycle after the hold falls. It rises at most seven ``clk`` cycles
@@ -513,8 +522,9 @@ Reset       Minimum length                                         Reason
 ==========  =====================================================  =======================================
 ``rst_n``   three ``clk`` cycles with ``clk`` running (26.1 ns     BIST enable falls two edges after the
             at 115 MHz, 24.0 ns at 125 MHz)                        memory enables
-``trst_n``  100 ns with ``clk`` running, TMS at 1 across release,  core leaves MBIST and drops done first
-            in both grades
+``trst_n``  the longer of 100 ns and four ``clk`` cycles, with      core leaves MBIST and drops done first
+            ``clk`` running, TMS at 1 across release (100 ns in
+            both grades)
 ==========  =====================================================  =======================================
 
 ``rst_n`` alone has these effects at the ports:

@@ -334,23 +334,28 @@ in progress is abandoned and done is cleared, while the pass bits keep their
 values (section MBIST). Release 1.4 cleared the pass bits too. The run is not
 started again after the release while the request stays high, because the
 core reset also clears the request arm (section Request arm). The TAP and its
-copy of the MBIST status are unaffected.
+copy of the MBIST status are unaffected but for the TAP's capture flag
+(section TAP).
 
 ``trst_n`` resets the TAP directly, with no release synchronizer, so that the
 first ``tck`` edge after its release already follows TMS. TMS must be held
 at 1 across the release. Every TAP register then keeps its reset value at an
 edge that comes close to the release, because Test-Logic-Reset leads only to
-itself with TMS at 1. ``trst_n`` must be held low for at least 100 ns with
-``clk`` running, so that the core has dropped done (less than four ``clk``
-cycles after the request falls) before the TAP's done synchronizer leaves
-reset. A shorter pulse could let the TAP take the old done for a new one.
+itself with TMS at 1. ``trst_n`` must be held low for at least the longer
+of 100 ns and four ``clk`` cycles, with ``clk`` running, so that the core has
+dropped done (less than four ``clk`` cycles after the request falls) before
+the TAP's done synchronizer leaves reset. A shorter pulse could let the TAP
+take the old done for a new one.
 
 =======================================  ======  ============  ============
 Figure                                   Cycles  clk 8.695 ns  clk 8.0 ns
 =======================================  ======  ============  ============
 ``rst_n`` low, at least                  3       26.1 ns       24.0 ns
-``trst_n`` low, at least                 none    100 ns        100 ns
+``trst_n`` low, at least                 4       100 ns        100 ns
 =======================================  ======  ============  ============
+
+For ``trst_n`` the longer of 100 ns and four ``clk`` cycles holds: 100 ns at
+both grades, and four cycles once ``clk`` is slower than 25 ns.
 
 A TAP reset alone selects BYPASS, clears the MBIST request and clears the
 TAP's done and pass copies. If MBIST was running or finished, the core then
@@ -611,7 +616,9 @@ G3       steering 3, 5, 11 (5, 7, 13)              T2, T3, T6          north, so
 
 The macro index is 0 and 1 for the snapshot banks and 2 + b for steering bank
 b. A run takes 4 x 10 x 512 = 20,480 accesses, about 0.18 ms with ``clk`` at
-8.695 ns and 0.16 ms at 8.0 ns.
+8.695 ns and 0.16 ms at 8.0 ns. Done rises at ``clk`` edge 20,492 (30,732 in
+the deep-bank derivative), counting the edge at which the first synchronizer
+stage takes the request as edge 1.
 
 MBIST is controlled through the TAP with a four-phase handshake. The request
 crosses to ``clk``, and the core acts on it once armed (section Request
@@ -741,11 +748,10 @@ Edge   Action after the core reset is released
 3      ``armed`` is set if the sample of edge 1 was low
 =====  =====================================================================
 
-A later low sets ``armed`` two edges after the first stage takes it. Through
-the TAP a 0 written between two 1s lasts at least five ``tck`` periods
-(250 ns), from one Update-DR to the next through Shift-DR. That is much
-longer than a ``clk`` period, so the synchronizer always takes the 0. The
-handshake, the exit count and the bounds of section MBIST are unchanged.
+A later low sets ``armed`` two edges after the first stage takes it. A 0
+written between two 1s must last at least two ``clk`` cycles, or no ``clk``
+edge may take it. The handshake, the exit count and the bounds of section
+MBIST are unchanged.
 
 One arm flip-flop behind a request synchronizer that resets to 1 would
 implement the same rule. It was not used because a synchronizer reset to 1
