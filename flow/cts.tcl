@@ -26,6 +26,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# registers' places from placement (clock gates aside), for the clone's
+# legalization and the check after the repair below
+set register_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set register_places [$inst getName] [$inst getLocation]
+  }
+}
+
 # clock gates beside their registers, one gate a cluster
 # The placer leaves each gate at one end of its group, and the branch behind it
 # then runs late against the rest of the tree. A group that is spread over the
@@ -66,6 +75,21 @@ proc sink_clusters {sinks} {
 proc median_of {sinks axis} {
   set values [lsort -integer [lmap sink $sinks {lindex $sink $axis}]]
   return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# The two rows between the lane region's top edge and the partial blockages
+# of the north tile gaps are full of registers. A gate copy set down there or
+# in the region's box without being a member found no room, and the legalizer
+# moved it 269 to 352 um away (layout c14). Such a gate joins the region, whose
+# edge rows lie within gate_region_margin of its registers.
+set gate_region_margin [expr {10 * $dbu}]
+set lane_region [$block findRegion lanes]
+set lane_region_box [lindex [$lane_region getBoundaries] 0]
+set lane_region_box [list [$lane_region_box xMin] [$lane_region_box yMin] [$lane_region_box xMax] [$lane_region_box yMax]]
+proc near_box {inst box margin} {
+  lassign [$inst getLocation] x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 - $margin && $x < $x1 + $margin && $y >= $y0 - $margin && $y < $y1 + $margin}]
 }
 
 set gated_nets {}
@@ -109,6 +133,9 @@ foreach gate $gates {
     }
     $inst setLocation [median_of $cluster 1] [median_of $cluster 2]
     $inst setPlacementStatus PLACED
+    if {[$inst getRegion] eq "NULL" && [near_box $inst $lane_region_box $gate_region_margin]} {
+      $lane_region addInst $inst
+    }
     lappend gated_nets [$cluster_net getName]
     puts [format "cts: clock gate %s to (%.1f, %.1f) among %d registers" [plain_name $inst] \
       [um [median_of $cluster 1]] [um [median_of $cluster 2]] [llength $cluster]]
@@ -116,6 +143,14 @@ foreach gate $gates {
   }
 }
 puts "cts: [llength $gates] clock gates, [llength $gated_nets] after the copies"
+
+# The registers stay while the gates are legalized and the trees are built,
+# and other cells make room: set down on top of their registers, gate copies
+# had the legalizer push a register of the argmax tag 353 um away from its
+# gate (layout c13).
+dict for {name place} $register_places {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 detailed_placement
 
 # clock trees, gated branches first
@@ -247,6 +282,14 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -max_skew $max_skew -clk_nets {clk tck}
 unset_dont_use $clock_dont_use
+
+# The registers were held FIRM from the gates' legalization to here: the tree
+# builder legalizes the buffers it adds, and it had moved two sequencer
+# registers 348 um from the two full rows above the lane region, across the
+# region (layout c15).
+dict for {name place} $register_places {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 
 # macros onto leaf nets of their capture registers
 proc sink_count {net} {
@@ -572,6 +615,98 @@ set hold_margin $cts_hold_margin
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# registers back in their places
+# A register that the repair has moved further than register_reach from its
+# place from placement, where its tree expects it, goes back and is held
+# there while the legalizer makes room around it.
+set register_reach [expr {50 * $dbu}]
+set returned {}
+dict for {name place} $register_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign $place x0 y0
+  if {abs($x - $x0) + abs($y - $y0) > $register_reach} {
+    puts [format "cts: %s back from (%.1f, %.1f) to (%.1f, %.1f)" [plain_name $inst] [um $x] [um $y] [um $x0] [um $y0]]
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus FIRM
+    lappend returned $inst
+  }
+}
+if {[llength $returned] > 0} {
+  detailed_placement
+  foreach inst $returned {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "cts: [llength $returned] registers back in their places"
+
+# gated nets left without a tree
+# The tree builder leaves a gated net of a few registers without a tree, and
+# the clock gate, of the kit's one size, then drives their wires alone. The
+# legalizer and the repair above can move such a register far from its gate:
+# two argmax registers ended 369 um apart behind one gate copy, with a clock
+# slew of 266 ps at the typical corner, over sign-off's 150 ps (layout c13).
+# After the repair, a net whose farthest register lies beyond gated_reach
+# from its gate gets one buffer at the centre of its registers, inside the
+# lane region where it stands in its box.
+set gated_reach [expr {100 * $dbu}]
+set gated_buffer sg13g2_buf_4
+set buffered 0
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set gate ""
+  set sinks {}
+  set repeated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      if {[is_repeater [$iterm getInst]]} {
+        set repeated 1
+      }
+      lappend sinks $iterm
+    }
+  }
+  if {$repeated || $gate eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set farthest 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$farthest <= $gated_reach} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gated_buffer] "clkbuf_gated_[$gate getId]"]
+  set below [odb::dbNet_create $block "clknet_gated_[$gate getId]"]
+  $below setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  if {[in_box $buffer $lane_box]} {
+    $lanes addInst $buffer
+  }
+  [$buffer findITerm A] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $below
+  }
+  [$buffer findITerm X] connect $below
+  incr buffered
+  puts [format "cts: %s drives %d registers up to %.0f um away, through a buffer at their centre" \
+    [plain_name $gate] [llength $sinks] [um $farthest]]
+}
+puts "cts: $buffered gated nets without a tree buffered"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
