@@ -12,7 +12,7 @@ import tomllib
 from pathlib import Path
 
 RELEASES = {
-    "current": {"signoff/passaic_mfr.toml": 8.695, "signoff/passaic_mfr_125.toml": 8.0},
+    "current": {"signoff/passaic_mfr_compact.toml": 8.695, "signoff/passaic_mfr_compact_125.toml": 8.0},
 }
 
 

@@ -8,7 +8,7 @@ mkdir -p "$work/signoff"
 cp "$here"/design*.json "$work/"
 cp "$here"/signoff/*.toml "$work/signoff/"
 sed -i 's/"period_ns": 8.0, "target_ns": 8.0/"period_ns": 8.695, "target_ns": 8.695/' "$work/design_125.json"
-sed -i '0,/CORE_PERIOD = "8.0"/s//CORE_PERIOD = "8.695"/' "$work/signoff/passaic_mfr_125.toml"
+sed -i '0,/CORE_PERIOD = "8.0"/s//CORE_PERIOD = "8.695"/' "$work/signoff/passaic_mfr_compact_125.toml"
 if python3 "$here/scripts/check_grades.py" --root "$work" > "$work/out.txt"; then
   cat "$work/out.txt"
   echo "grade check passed a 125 MHz configuration at 8.695 ns"
