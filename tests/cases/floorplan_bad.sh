@@ -1,7 +1,8 @@
 #!/bin/sh
 # The floorplan check must reject this small layout, which breaks every
 # target it holds, and two copies of the placed layout with a spare flop
-# wired wrong: exit 0 only when the check fails on each.
+# wired wrong, checked under the compact layout's settings: exit 0 only when
+# the check fails on each.
 here=$(dirname "$0")
 check="python3 $here/../../scripts/check_floorplan.py"
 if $check "$here/floorplan_bad.def" --floorplan-def "$here/floorplan_bad.def"; then
@@ -11,7 +12,7 @@ fi
 echo "floorplan check rejected the bad layout"
 
 # spare flops
-placed=${1:-$here/../../build/passaic_mfr/place.def}
+placed=${1:-$here/../../build/passaic_mfr_compact/place.def}
 if [ ! -f "$placed" ]; then
   echo "floorplan_bad: no placed layout at $placed"
   exit 1
@@ -41,7 +42,8 @@ fi
 
 wrong=0
 for copy in scd_on_chain clk_off_tie; do
-  if $check "$work/$copy.def" --floorplan-def "$(dirname "$placed")/scan.def" > "$work/$copy.txt"; then
+  if $check "$work/$copy.def" --floorplan-def "$(dirname "$placed")/scan.def" \
+      --settings "$here/../../flow/settings_compact.tcl" > "$work/$copy.txt"; then
     cat "$work/$copy.txt"
     echo "floorplan check passed $copy"
     wrong=1

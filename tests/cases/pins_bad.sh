@@ -1,7 +1,7 @@
 #!/bin/sh
 # The floorplan check must hold every pin to the pin placement file. This moves
 # one pin of a placed layout by one track and exits 0 only when the check
-# fails on that pin alone.
+# fails on that pin alone, under the compact layout's settings.
 set -e
 here=$(dirname "$0")
 placed=${1:?usage: pins_bad.sh PLACED.def}
@@ -16,7 +16,8 @@ if cmp -s "$placed" "$work/moved.def"; then
   exit 1
 fi
 if python3 "$here/../../scripts/check_floorplan.py" "$work/moved.def" \
-    --floorplan-def "$(dirname "$placed")/scan.def" > "$work/out.txt"; then
+    --floorplan-def "$(dirname "$placed")/scan.def" \
+    --settings "$here/../../flow/settings_compact.tcl" > "$work/out.txt"; then
   cat "$work/out.txt"
   echo "floorplan check passed a layout with a moved pin"
   exit 1
