@@ -11,6 +11,13 @@ two speed grades, 115 MHz and 125 MHz. The positions of the pins and of the
 monitor keep-out are listed in section Positions. The pins are those of
 release 1.0 and stay in place when the block is rebuilt (section Pins).
 
+The current hand-off is release 1.6.1's: the compact layout (section Compact
+derivative) laid out again from sources whose TAP takes an MBIST request
+only from a scan begun after the core reset (section Resets). Release 1.5's
+hand-off for the larger slot, release 1.4's layout with its metal-only ECO,
+is built at commit 6392f23 (release notes, section Rebuilding a release);
+the sections on it describe that release.
+
 Upstream stage
 ==============
 
@@ -303,9 +310,10 @@ done.
 Hand-off
 ========
 
-``make handoff`` writes the hand-off into ``build/passaic_mfr/handoff`` from
-the layout of release 1.5, the metal-only ECO in
-``build/passaic_mfr/mbist_eco/final``, and reads every view back. It fails
+At commit 6392f23 ``make handoff`` writes release 1.5's hand-off into
+``build/passaic_mfr/handoff`` from the metal-only ECO in
+``build/passaic_mfr/mbist_eco/final``; the current commit writes the compact
+layout's (section Hand-off of the derivative). Each reads every view back. It fails
 when a report of either grade's whole sign-off run of the ECO or of the
 MBIST window's drop run is missing, when either whole run did not pass, or
 when any of the runs judged another layout. Sources that changed after the
@@ -411,9 +419,9 @@ Release 1.5's metal-only ECO
 ----------------------------
 
 Release 1.5 is made by the stage above on release 1.4's routed database,
-which make still builds unchanged (``make mbist-eco``). The RTL change is
-``eco/mbist_status.patch``, which make applies to a copy of the sources in
-``build/passaic_mfr/mbist_eco/src``. The netlist change was derived from
+which make builds at commit 6392f23 (``make mbist-eco``). The RTL change is
+``eco/mbist_status.patch``, which make applied there to a copy of the
+sources in ``build/passaic_mfr/mbist_eco/src``; ``rtl/`` now holds it. The netlist change was derived from
 release 1.4's final netlist before the patch was written, and the patch
 follows it (specification, section MBIST):
 
@@ -457,11 +465,13 @@ the distances to the nearest spare left unused; ``make handoff`` writes them
 again as ``spares.rst``. Cluster ``spare_x4_y1`` has no inverter left, so
 the largest distance to a free inverter grew from 187.3 to 241.9 um.
 
-Compact derivative (release 1.6)
-================================
+Compact derivative (releases 1.6 and 1.6.1)
+===========================================
 
 Release 1.6 is a second layout of the block for a chip whose slot is
-smaller: release 1.5's function (the MBIST pass register without core
+smaller, and release 1.6.1 is the same outline laid out again from the
+mended sources (section Resets) with the same pins, taps and tiles. Both
+hold release 1.5's function (the MBIST pass register without core
 reset) in an outline of 1,942.08 x 1,387.26 um (2,694,170 um2, at most
 2,700,000 um2), 15% less than release 1.4's, at aspect 1.4
 (specification, section Compact derivative). It is a new base-mask design
@@ -479,7 +489,7 @@ west and east pins                  Metal3, at mid-height                   the 
 south pins                          Metal4, in the second slot's window     the same, 70.56 um further west
 supply taps                         TopMetal2, 3 north and 2 south a rail   the same, at the same shares of the
                                                                             width
-spare clusters, flip-flops          45, 32 (479 spares left after the ECO)  28, 23 (303 spares)
+spare clusters, flip-flops          45, 32 (479 spares left after the ECO)  28, 21 (301 spares; 1.6: 28, 23, 303)
 ==================================  ======================================  ======================================
 
 What does not change: the ports, their names, directions, sides, layers,
@@ -499,25 +509,26 @@ Supply and power
 VDD and VSS each enter at five TopMetal2 pins, as in release 1.5, at 20, 50
 and 80% of the width on the north edge and 30 and 70% on the south edge,
 each VSS pin 5% of the width further east. The chip grid must connect to
-all ten. Sign-off drew at the typical corner on the derivative's layout
-(run r31, the release run):
+all ten. Sign-off drew at the typical corner on release 1.6.1's layout
+(run r36, its release run; release 1.6's of run r31 in brackets):
 
-==========================  ==============  ==============
-Window                      115 MHz grade   125 MHz grade
-==========================  ==============  ==============
-workload's peak             38.82 mW        42.20 mW
-MBIST                       not run         40.50 mW
-==========================  ==============  ==============
+==========================  ================  ================
+Window                      115 MHz grade     125 MHz grade
+==========================  ================  ================
+workload's peak             38.53 (38.82) mW  41.89 (42.20) mW
+MBIST                       not run           40.82 (40.50) mW
+==========================  ================  ================
 
-The project's drop check gave 0.60% on VDD and 0.61% on VSS at 1.25 times
-the 125 MHz workload power (0.48% and 0.49% at the workload's power), and
-the worst electromigration ratio was 0.468 in the workload window and
-0.460 in the MBIST window, against 0.6 at 1.25 times the current.
+The project's drop check gave 0.54% on VDD and 0.59% on VSS at 1.25 times
+the 125 MHz workload power (0.44% and 0.48% at the workload's power;
+release 1.6: 0.60% and 0.61%), and the worst electromigration ratio, 1.25
+times the current over the LEF's DC limit, was 0.410 in the workload window
+and 0.432 in the MBIST window, against 0.6 (release 1.6: 0.468 and 0.460).
 
 Hand-off of the derivative
 --------------------------
 
-``make handoff`` also writes the derivative's views into
+``make handoff`` writes the derivative's views into
 ``build/passaic_mfr_compact/handoff`` from its layout in
 ``build/passaic_mfr_compact/final``, and reads each back: the same files as
 release 1.5's (section Hand-off), from the derivative's whole sign-off runs

@@ -128,6 +128,63 @@ Changes
 * ``make signoff`` builds and signs off the compact layout at both grades
   with the own checks, beside the deep-bank derivative's RTL-level checks;
   CI places the compact layout alone.
+* The clock tree holds the registers in their places from the gate copies'
+  legalization through both tree builds, and gate copies within 10 um of
+  the lane region join it. Two rows above the lane region, under the north
+  tile gaps' partial blockages, are full of registers, and cells set down
+  there were pushed up to 385 um across the region, which left two argmax
+  registers with a clock slew of 266 ps at sign-off (run r35, layout c13).
+  Two guards after the repair (registers moved far go back, far gated nets
+  without a tree get a buffer) acted on no cell of the final layout.
+
+Results
+-------
+
+Release 1.6.1 is commit e7340bc. Release run r36 cloned it and ran ``make
+signoff`` with an empty build folder: the compact layout came out equal to
+layout c15 of run r35 (final DEF ``621da354f38e...``), both configurations
+gave ``SIGNOFF PASS`` with every goal and the record, the own checks passed
+on the layout, the deep-bank derivative's RTL lane passed, and ``make
+handoff`` read back the hand-off (``make signoff`` in 1 h 50 min 5 s,
+``make handoff`` in 18 s).
+
+================================  ==========================  ====================  ====================
+Figure of the layout              Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+die area                          2,700,000 um2 at most       2,694,170 um2         2,694,170 um2
+workload power (typical)          43.2 and 47.0 mW at most    38.53 mW              41.89 mW
+MBIST window power (typical)      none                        not run               40.82 mW
+cell area                         504,672 um2 at most         499,746 um2           499,746 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.110 ns             +0.415 ns
+hold slack, fast corner           at least 0                  +0.081 ns             +0.081 ns
+snapshots per second              61,000 at 125 MHz           56,157                61,035
+lines and branches covered        90%                         100%, 100%            100%, 99.73%
+mutants caught                    85% all, 70% control        28/30, 18/20          28/30, 18/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+================================  ==========================  ====================  ====================
+Further figure                    Limit                       release 1.6 (r31)     release 1.6.1 (r36)
+================================  ==========================  ====================  ====================
+clock latency, skew (sign-off)    under 3.0 ns, 0.6 ns        1.721, 0.288 ns       1.829, 0.434 ns
+own clock check, insertion, skew  under 3.0 ns, 0.6 ns        1.978, 0.393 ns       2.196, 0.515 ns
+worst clock slew (typical)        150 ps                      not given             79.5 ps
+port skew, func / shift (slow)    2% of the period            0.094 / 0.182 ns      0.148 / 0.269 ns
+utilization (finished)            61.0 +- 1% at the           63.28% (61.02%)       63.32% (61.03%)
+                                  floorplan
+drop at 1.25 x peak, 125 MHz      2% per rail                 0.60% VDD, 0.61% VSS  0.54% VDD, 0.59% VSS
+electromigration, workload and    0.6 at 1.25 x current       0.468, 0.460          0.410, 0.432
+MBIST windows
+spares                            200 / 300 um reach          28 clusters, 23       28 clusters, 21
+                                                              flip-flops            flip-flops, 301 cells
+global routing overflow           none                        211                   29
+================================  ==========================  ====================  ====================
+
+The electromigration figures are 1.25 times the current over the LEF's DC
+limit; the own check prints them over 0.6 of that limit (0.684 and 0.720,
+at most 1). The timed sweep of the core reset was not run on release
+1.6.1's netlist; the status reset test ran on its final netlist without
+timing.
 
 Release 1.7, first step (in progress)
 =====================================
