@@ -23,7 +23,8 @@ which e7340bc mends.
    readback passed
    handoff exit 0 after 18 s
 
-The clone has no locked limits beside it, so sign-off's lock check had
+``runs/r36_signoff_excerpt.txt`` holds the verdict line of every check of
+both runs. The clone has no locked limits beside it, so sign-off's lock check had
 nothing to compare there (N/A); it passed in run r35's runs in the working
 tree, which hold the same configurations. The record check passed at both
 grades against the figures that run r35 wrote (commit bde767f): the 115 MHz
