@@ -519,7 +519,7 @@ found the following.
        does not fit in the five-hour release run.
      - medium
      - The sweep stays outside ``make signoff``
-       (``make compact-status-timed``), with both corners side by side.
+       (``make status-timed``), with both corners side by side.
      - the sweep's record on the derivative's netlist at 8.0 ns, slow and
        fast, with its window, run count, time per run and cores
 

@@ -1,4 +1,4 @@
-"""Turn the patched copy's design description into the deep-bank derivative's.
+"""Turn the source copy's design description into the deep-bank derivative's.
 
 usage: python3 scripts/deep_design.py DESIGN_JSON...
 

@@ -2692,7 +2692,10 @@ module tb_passaic_mfr #(
 
   // power-up with trst_n never asserted. the request flop cannot be reached from the ports,
   // so while rst_n is low the TAP is reset by TMS, MBIST_CTRL is written with the value and
-  // tck is stopped. the core then sees a request that powered up with that value.
+  // tck is stopped. The TAP takes no write whose Capture-DR came while rst_n was low, so the
+  // request stays 0 with either value, and the run checks that no MBIST run starts either
+  // way; a request that is high when rst_n is released is the workload run's reset during a
+  // run.
   task automatic test_powerup();
     int deposit = -1;
     if (!$value$plusargs("deposit=%d", deposit) || deposit < 0 || deposit > 1) begin
