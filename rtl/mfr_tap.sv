@@ -42,6 +42,7 @@ module mfr_tap
   logic [DR_W-1:0] dr_capture;
   logic [DR_W-1:0] dr_shifted;
   logic request_update;
+  logic request_set;
   logic core_reset_tck_n;
   logic dr_captured;
 
@@ -158,20 +159,25 @@ module mfr_tap
   // MBIST request
   assign request_update = update_dr && instruction == MBIST_CTRL && dr_captured;
 
-  // IEEE 1149.1 loads update registers on the falling edge of tck
+  // IEEE 1149.1 loads update registers on the falling edge of tck. request_set
+  // marks a load of 1 at that edge, so that the copy below is cleared at the
+  // next rising edge whatever the core reset does in between
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request <= 1'b0;
+      request_set <= 1'b0;
     end else if (test_logic_reset) begin
       mbist_request <= 1'b0;
-    end else if (request_update) begin
-      mbist_request <= dr_shift[0];
+      request_set <= 1'b0;
+    end else begin
+      if (request_update) mbist_request <= dr_shift[0];
+      request_set <= request_update && dr_shift[0];
     end
   end
 
   // result copy
   // the pass bits are copied only on the rising edge of the synchronized done,
-  // and only trst_n or a new request clears the copy. a status read during a
+  // and only trst_n or a load of 1 into the request clears the copy. a status read during a
   // core reset still shows the fail bits of the last run
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -185,7 +191,7 @@ module mfr_tap
     if (!trst_n) begin
       done_copy <= 1'b0;
       pass_copy <= '0;
-    end else if (request_update && dr_shift[0]) begin
+    end else if (request_set) begin
       done_copy <= 1'b0;
       pass_copy <= '0;
     end else if (done_sync && !done_seen) begin

@@ -2437,6 +2437,61 @@ module tb_passaic_mfr #(
     join
   endtask
 
+  // rst_n falling near the falling edge of tck in the Update-DR of a write of 1, well
+  // after the last core reset and after a run that reached done with every pass bit.
+  // Falling after that edge and before the next rising one, the reset finds the request
+  // loaded: the copy of the last run is cleared at the rising edge, MBIST_CTRL reads 1,
+  // and as the reset cleared the arm no run starts until a write of 0 and one of 1.
+  // Falling before that edge, the reset cuts the write: the copy and the request stay.
+  localparam realtime UPDATE_RESET_OFFSETS_NS[4] = '{-3.0, 2.0, 12.5, 23.0};
+
+  task automatic reset_at_request_update(input realtime offset_ns);
+    logic [STATUS_WIDTH-1:0] status;
+    logic [31:0] captured;
+    bit loaded = offset_ns > 0.0;
+    string what = $sformatf("with rst_n %0.1f ns from the falling edge of tck in Update-DR of a write of 1", offset_ns);
+
+    mbist_run(-1);
+    wait_quiet();
+    tap_instruction(IR_MBIST_CTRL);
+    fork
+      tap_data(1, 32'h1, captured);
+      begin
+        wait (tap_state == UPDATE_DR);
+        if (loaded) begin
+          @(negedge tck);
+          #(offset_ns);
+          if (tck !== 1'b0 || tap_state != UPDATE_DR) fail($sformatf("rst_n not placed before the next rising edge of tck %s", what));
+        end else begin
+          #(TCK_PERIOD_NS / 2.0 + offset_ns);
+          if (tck !== 1'b1 || tap_state != UPDATE_DR) fail($sformatf("rst_n not placed before the falling edge of tck %s", what));
+        end
+        tready_forbidden = 1'b0;
+        rst_n = 1'b0;
+        stream_accept_pending = 1'b0;
+        traffic.core_reset_model();
+        #(5 * clk_period_ns);
+        mfr_fault_pkg::clear_bist_counts();
+        rst_n = 1'b1;
+        check_ready_after_reset();
+      end
+    join
+    tap_instruction(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (loaded && status !== '0) fail($sformatf("MBIST status %b %s", status, what));
+    if (!loaded && status !== {ALL_PASS, 1'b1}) fail($sformatf("MBIST status %b, not the last run's, %s", status, what));
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, {31'b0, loaded}, captured);
+    if (captured[0] !== loaded) fail($sformatf("MBIST_CTRL reads %b %s", captured[0], what));
+    check_no_run(what);
+    if (loaded) begin
+      mbist_request(1'b0);
+      check_no_run($sformatf("after a write of 0 %s", what));
+    end
+    mbist_run(-1);
+    reload_and_probe();
+  endtask
+
   task automatic test_tap();
     logic [31:0] captured;
     logic [STATUS_WIDTH-1:0] status;
@@ -2553,6 +2608,10 @@ module tb_passaic_mfr #(
     request_with_tck_stopped(TLR, 1'b0, "Test-Logic-Reset reached through TMS during the run");
     tap_idle_from_reset();
     wait_quiet();
+
+    // rst_n just before, and 2 to 23 ns after, the falling edge of tck in Update-DR
+    setup_traffic(49'h400_0000_0000);
+    foreach (UPDATE_RESET_OFFSETS_NS[index]) reset_at_request_update(UPDATE_RESET_OFFSETS_NS[index]);
   endtask
 
   // table loaded only after all 6,144 words in ascending order
@@ -2851,7 +2910,7 @@ module tb_passaic_mfr #(
       "malformed": return 85 * SNAPSHOT_CYCLES + 60000;
       "resets": return 75 * SNAPSHOT_CYCLES + 120000;
       "mbist": return 45 * SNAPSHOT_CYCLES + 110 * MARCH_CYCLES + 200000;
-      "tap": return 10 * SNAPSHOT_CYCLES + 3 * MARCH_CYCLES + 60000;
+      "tap": return 14 * SNAPSHOT_CYCLES + 10 * MARCH_CYCLES + 80000;
       "cases": return 35 * SNAPSHOT_CYCLES + 60000;
       "table": return 20 * SNAPSHOT_CYCLES + 3 * MARCH_CYCLES + 100000;
       "powerup": return 15 * SNAPSHOT_CYCLES + 2 * MARCH_CYCLES + 40000 + ($test$plusargs("walk") ? walk_budget() : 0);

@@ -130,6 +130,10 @@ rm -rf "$status_old"
 # the bench's resets of the TAP by TMS, on the RTL and on a TAP without the capture flag
 expect 0 "bench TAP resets by TMS fail without the capture flag" sh $cases/tap_walk_bad.sh
 
+# the bench's core resets at the Update-DR of a write of 1, on the RTL and on a TAP
+# that clears the result copy from the update term
+expect 0 "bench resets after the update edge fail with the copy cleared from the update term" sh $cases/update_reset_bad.sh
+
 # worst paths from sign-off's timing reports
 expect 1 "worst_paths without timing reports" python3 scripts/worst_paths.py $cases
 
