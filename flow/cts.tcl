@@ -279,17 +279,51 @@ while {[llength $nets] > 0} {
 puts "cts: $inside cells of other gated branches inside the lane region's box join it"
 detailed_placement
 
+# The trunks are built with the region lifted as well. With it in place, the
+# tree builder's legalization pushed a trunk buffer that drives one of lane
+# 2's gate copies to the region's edge, 324 um from the gate, and that one
+# buf_1 wire put the branch 0.36 ns late (layout c17). Trunk cells that stand
+# inside the region's box join it afterwards, as the gated branches' do.
+set lane_members [$lanes getRegionInsts]
+odb::dbRegion_destroy $lanes
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -max_skew $max_skew -clk_nets {clk tck}
 unset_dont_use $clock_dont_use
-
-# The registers were held FIRM from the gates' legalization to here: the tree
-# builder legalizes the buffers it adds, and it had moved two sequencer
-# registers 348 um from the two full rows above the lane region, across the
-# region (layout c15).
-dict for {name place} $register_places {
-  [$block findInst $name] setPlacementStatus PLACED
+set lanes [odb::dbRegion_create $block lanes]
+odb::dbBox_create $lanes {*}$lane_box
+foreach inst $lane_members {
+  $lanes addInst $inst
 }
+set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm tck] getNet]]
+set inside 0
+while {[llength $nets] > 0} {
+  set below {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+        continue
+      }
+      if {[$inst getRegion] eq "NULL" && [in_box $inst $lane_box]} {
+        $lanes addInst $inst
+        incr inside
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend below [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $below
+}
+puts "cts: $inside trunk cells inside the lane region's box join it"
+detailed_placement
+
+# The registers are held FIRM from the gates' legalization until the timing
+# repair below has been legalized: the tree builder legalizes the buffers it
+# adds, and it had moved two sequencer registers 348 um from the two full rows
+# above the lane region, across the region (layout c15).
 
 # macros onto leaf nets of their capture registers
 proc sink_count {net} {
@@ -613,9 +647,45 @@ set_propagated_clock [all_clocks]
 # of it once the routed wires were extracted.
 set hold_margin $cts_hold_margin
 estimate_parasitics -placement
+
+# The cells of the built trees are held too while the repair is legalized,
+# with the registers: the buffers that the repair put into the two full rows
+# above the lane region had the legalizer push two tree buffers there 228 um
+# out of the rows, one of them the only driver of a lane's gate copy, and the
+# clock skew grew from 0.5 to 0.9 ns (layout c16). A cell whose size the
+# repair changes is legalized with the rest.
+# Cells that were FIRM before, the spares, stay so.
+set held {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {[[$inst getMaster] isBlock] || !($status eq "PLACED" || ($status eq "FIRM" && [dict exists $register_places [$inst getName]]))} {
+    continue
+  }
+  set tree_cell [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set tree_cell 1
+    }
+  }
+  if {$tree_cell} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst [[$inst getMaster] getName]
+  }
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+set resized 0
+foreach {inst master} $held {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "cts: [expr {[llength $held] / 2}] registers and tree cells held through the repair's legalization, $resized of them resized"
 detailed_placement
+foreach {inst master} $held {
+  $inst setPlacementStatus PLACED
+}
 
 # registers back in their places
 # A register that the repair has moved further than register_reach from its
