@@ -277,9 +277,10 @@ IDCODE. The procedure does not need ``trst_n``:
    TAP is then in Test-Logic-Reset with BYPASS selected and the request
    cleared. A pulse on ``trst_n`` may be used instead where the board drives
    it.
-#. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR, with ``rst_n`` high
-   since before the scan's Capture-DR. This starts the run and clears the
-   TAP's done and pass copies.
+#. Load ``MBIST_CTRL`` (4'h8) and write 1 in Update-DR, in a scan whose
+   Capture-DR edge is the third rising ``tck`` edge after the release of
+   ``rst_n`` or later, with ``rst_n`` high until its Update-DR. This starts
+   the run and clears the TAP's done and pass copies.
 #. Load ``MBIST_STATUS`` (4'h9) and read it until bit 0 (done) is 1. A run
    takes about 0.18 ms at 115 MHz and 0.16 ms at 125 MHz.
 #. Read the pass bits, bit 1 + m for macro m. A 1 means that the macro
@@ -292,7 +293,7 @@ IDCODE. The procedure does not need ``trst_n``:
 The pass bits are valid only after the done of the run requested in step 2.
 Without ``trst_n`` the done and pass copies are undefined until a request is
 written as 1, so a status read before step 2 can show passing macros that no
-run tested. The request must be written as 0, for at least two ``clk``
+run tested. The request must be written as 0, for at least four ``clk``
 cycles, before the next run is
 requested. A core reset during a run ends it, and the run does not start
 again while the request stays at 1. The request is then written as 0 and the

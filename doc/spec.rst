@@ -749,9 +749,8 @@ Edge   Action after the core reset is released
 =====  =====================================================================
 
 A later low sets ``armed`` two edges after the first stage takes it. A 0
-written between two 1s must last at least two ``clk`` cycles, or no ``clk``
-edge may take it. The handshake, the exit count and the bounds of section
-MBIST are unchanged.
+written between two 1s must last at least four ``clk`` cycles. The
+handshake, the exit count and the bounds of section MBIST are unchanged.
 
 One arm flip-flop behind a request synchronizer that resets to 1 would
 implement the same rule. It was not used because a synchronizer reset to 1
