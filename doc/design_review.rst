@@ -642,6 +642,23 @@ again from the mended sources.
        resets it through TMS with the table loaded and five snapshots in
        flight; ``tests/cases/tap_walk_bad.sh``, on which that run fails
        with BIST accesses and lost results on a TAP without the flag
+   * - T2
+     - A core reset that falls after the falling edge of ``tck`` in the
+       Update-DR of a write of 1 to ``MBIST_CTRL`` and before the next
+       rising edge clears the capture flag at once. The request keeps the
+       1 it was loaded with, but the copies' clear at that rising edge,
+       taken from the same update term, is lost: ``MBIST_STATUS`` reads the
+       done and pass bits of the last run, and no run starts, since the
+       reset cleared the arm.
+     - high
+     - A flag loaded beside the request on the falling edge, set by a load
+       of 1, clears the copies at the next rising edge (specification,
+       section TAP).
+     - the testbench's tap run, which places the reset 3 ns before and 2,
+       12.5 and 23 ns after that falling edge, each after a run to done;
+       ``tests/cases/update_reset_bad.sh``, on which that run fails with the
+       last run's status on a TAP that clears the copies from the update
+       term
 
 Known weaknesses
 ================

@@ -545,10 +545,12 @@ Reset       Minimum length                                         Reason
   any core reset.
 * The TAP keeps its state. The request stays as it was, and the done and pass
   copies keep their values or, when the reset meets the done crossing, take
-  done with the run's pass bits. A data scan that the reset cuts, or whose
-  Capture-DR comes within two rising ``tck`` edges of its release, leaves the
-  request as it was at its Update-DR (section TAP). The table at the end of this section gives
-  ``MBIST_STATUS`` for each point of a run.
+  done with the run's pass bits. A data scan that the reset cuts before the
+  falling edge of ``tck`` in its Update-DR, or whose Capture-DR comes within
+  two rising ``tck`` edges of its release, leaves the request as it was
+  (section TAP). A 1 loaded at that falling edge clears the copies at the
+  next rising edge, even with ``rst_n`` low by then. The table at the end of
+  this section gives ``MBIST_STATUS`` for each point of a run.
 
 After ``rst_n`` the core must see the MBIST request low before a 1 starts a
 run. The core takes its first sample of the request at the third ``clk``

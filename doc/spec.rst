@@ -784,8 +784,11 @@ Update-DR of a scan whose Capture-DR came after the core reset. A flag in
 reset synchronizer of its own, clocked by ``tck``, so it is 0 while ``rst_n``
 is low and for two rising ``tck`` edges after its release, and the Update-DR
 of a reset through TMS finds it 0. Every scan that a host makes passes
-Capture-DR before its Update-DR. A scan that a core reset cuts, or whose
-Capture-DR comes within those two edges, leaves the request as it was. The
+Capture-DR before its Update-DR. A scan that a core reset cuts before the
+falling edge of ``tck`` in its Update-DR, or whose Capture-DR comes within
+those two edges, leaves the request as it was. A 1 loaded at that falling
+edge sets a flag beside the request, which clears the done and pass copies
+at the next rising edge whatever ``rst_n`` does in between. The
 flag is first read two rising edges after it is set, in Update-DR, so a
 release of ``rst_n`` close to a ``tck`` edge has settled before it counts.
 
