@@ -407,9 +407,10 @@ loaded only at the Update-DR of a scan whose Capture-DR came after the core
 reset was released: ``rst_n`` clears a flag in the TAP through a two-flop
 reset synchronizer clocked by ``tck``, and Capture-DR sets it. A reset
 through TMS writes nothing and starts no run, from whatever state the TAP
-powered up in. A scan made while ``rst_n`` is low, cut by a core reset, or
-whose Capture-DR comes within two rising ``tck`` edges of the release of
-``rst_n`` leaves the request as it was.
+powered up in. A scan made while ``rst_n`` is low, cut by a core reset
+before the falling edge of ``tck`` in its Update-DR, or whose Capture-DR
+comes within two rising ``tck`` edges of the release of ``rst_n`` leaves the
+request as it was.
 
 The core's own pass bits have no reset and are unknown after power-up until a
 run clears them as it starts. No port shows them in that time. They reach
