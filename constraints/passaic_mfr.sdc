@@ -89,6 +89,15 @@ set_input_delay {*}$core -min 0.0 [get_ports m_axis_tready]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max $core_share $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
+# scan_en changes only in shift, where it has 60% of the 40 ns shift period.
+# The layout form times it at the functional period with no input budget, as
+# close as a period of 8 ns comes: with 40% of that period outside, its
+# 18-buffer chain to the clock gates' copies at the far banks missed by
+# 4.5 ns after the clock tree, and the timing repair spent itself there
+# (layout c18).
+if {$mode eq "layout"} {
+    set_input_delay {*}$core -max 0.0 [get_ports scan_en]
+}
 set_output_delay {*}$core -max $core_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
