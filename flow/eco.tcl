@@ -50,11 +50,15 @@ set setup_margin 0.3
 set hold_margin $eco_hold_margin
 global_route -start_incremental
 
-# slew with a margin
+# slew and capacitance with a margin
 # A weak gate driving an SRAM address 190 um away met the macro's 0.595 ns
-# limit here and missed it by 0.03 ns in sign-off's extraction.
+# limit here and missed it by 0.03 ns in sign-off's extraction. A buf_1
+# driving the copies of four collar gates over about 1.6 mm of wire met the
+# 300 fF limit on this nominal extraction and carried 325.6 fF at sign-off's
+# slow corner, whose capacitance is 12% higher (layout c18).
 set slew_margin 15
-repair_design -slew_margin $slew_margin
+set cap_margin 15
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # a buffer halfway along each macro input net that stays near its limit
 set macro_slew_limit [expr {0.5952 * (100 - $slew_margin) / 100.0}]

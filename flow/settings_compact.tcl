@@ -78,7 +78,8 @@ set route_hold_margin 0.1
 # The closing ECO's margin is measured on this layout (scripts/hold_margin.py,
 # make hold-margin): the largest swing, over the hold-critical register pairs,
 # of the launch-to-capture skew at the fast corner against the slow corner's
-# skew scaled by the corners' ratio (+0.031 ns), and the largest loss of hold
-# slack from the ECO's nominal extraction to the fast corner's parasitics
-# (+0.020 ns), so 0.06 ns (run c11).
-set eco_hold_margin 0.06
+# skew scaled by the corners' ratio, and the largest loss of hold slack from
+# the ECO's nominal extraction to the fast corner's parasitics: 0.045 + 0.018
+# ns on layout c18, so 0.07 ns, which also covers c22's 0.032 + 0.020 ns
+# (0.06 ns on c11).
+set eco_hold_margin 0.07
