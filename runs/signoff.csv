@@ -51,21 +51,21 @@ passaic_mfr_compact,bench_mbist_start_ns,59928
 passaic_mfr_compact,bench_peak_end_ns,984630
 passaic_mfr_compact,bench_peak_start_ns,76455
 passaic_mfr_compact,bench_snapshot_cycles,2048
-passaic_mfr_compact,cell_area_um2,499746
+passaic_mfr_compact,cell_area_um2,502729
 passaic_mfr_compact,core_area_um2,2.55197e+06
 passaic_mfr_compact,die_area_um2,2.69417e+06
-passaic_mfr_compact,excepted_endpoints,7946
+passaic_mfr_compact,excepted_endpoints,7952
 passaic_mfr_compact,exceptions,12
-passaic_mfr_compact,hold_slack_ns,0.080974
+passaic_mfr_compact,hold_slack_ns,0.099937
 passaic_mfr_compact,idle_latency_margin_cycles,20
 passaic_mfr_compact,max_delays_ns,8.695
 passaic_mfr_compact,period_ns,8.695
-passaic_mfr_compact,power_mw,38.5317
-passaic_mfr_compact,setup_slack_ns,1.11015
+passaic_mfr_compact,power_mw,38.6394
+passaic_mfr_compact,setup_slack_ns,1.02154
 passaic_mfr_compact,snapshot_work_cycles,12288
-passaic_mfr_compact,synth_cells,23687
-passaic_mfr_compact,timed_endpoints,41226
-passaic_mfr_compact,wire_length_um,2.05999e+06
+passaic_mfr_compact,synth_cells,23671
+passaic_mfr_compact,timed_endpoints,41224
+passaic_mfr_compact,wire_length_um,2.1101e+06
 passaic_mfr_compact_125,bench_lanes,6
 passaic_mfr_compact_125,bench_latency_cycles,2068
 passaic_mfr_compact_125,bench_mbist_end_ns,218252
@@ -73,22 +73,22 @@ passaic_mfr_compact_125,bench_mbist_start_ns,55328
 passaic_mfr_compact_125,bench_peak_end_ns,905960
 passaic_mfr_compact_125,bench_peak_start_ns,70376
 passaic_mfr_compact_125,bench_snapshot_cycles,2048
-passaic_mfr_compact_125,cell_area_um2,499746
+passaic_mfr_compact_125,cell_area_um2,502729
 passaic_mfr_compact_125,core_area_um2,2.55197e+06
 passaic_mfr_compact_125,die_area_um2,2.69417e+06
-passaic_mfr_compact_125,excepted_endpoints,7946
+passaic_mfr_compact_125,excepted_endpoints,7952
 passaic_mfr_compact_125,exceptions,12
-passaic_mfr_compact_125,hold_slack_ns,0.080974
+passaic_mfr_compact_125,hold_slack_ns,0.099937
 passaic_mfr_compact_125,idle_latency_margin_cycles,20
 passaic_mfr_compact_125,max_delays_ns,8
 passaic_mfr_compact_125,period_ns,8
-passaic_mfr_compact_125,power_mw,41.8852
-passaic_mfr_compact_125,setup_slack_ns,0.415146
+passaic_mfr_compact_125,power_mw,42.0025
+passaic_mfr_compact_125,setup_slack_ns,0.326545
 passaic_mfr_compact_125,snapshot_work_cycles,12288
 passaic_mfr_compact_125,snapshots_per_second,61035.2
-passaic_mfr_compact_125,synth_cells,23687
-passaic_mfr_compact_125,timed_endpoints,41226
-passaic_mfr_compact_125,wire_length_um,2.05999e+06
+passaic_mfr_compact_125,synth_cells,23671
+passaic_mfr_compact_125,timed_endpoints,41224
+passaic_mfr_compact_125,wire_length_um,2.1101e+06
 passaic_mfr_eco,bench_lanes,6
 passaic_mfr_eco,bench_latency_cycles,2068
 passaic_mfr_eco,bench_mbist_end_ns,237091
