@@ -11,9 +11,10 @@ two speed grades, 115 MHz and 125 MHz. The positions of the pins and of the
 monitor keep-out are listed in section Positions. The pins are those of
 release 1.0 and stay in place when the block is rebuilt (section Pins).
 
-The current hand-off is release 1.6.1's: the compact layout (section Compact
+The current hand-off is release 1.6.2's: the compact layout (section Compact
 derivative) laid out again from sources whose TAP takes an MBIST request
-only from a scan begun after the core reset (section Resets). Release 1.5's
+only from a scan begun after the core reset and clears the status copies on
+every load of 1 into the request (section Resets). Release 1.5's
 hand-off for the larger slot, release 1.4's layout with its metal-only ECO,
 is built at commit 6392f23 (release notes, section Rebuilding a release);
 the sections on it describe that release.
@@ -466,12 +467,12 @@ the distances to the nearest spare left unused; ``make handoff`` writes them
 again as ``spares.rst``. Cluster ``spare_x4_y1`` has no inverter left, so
 the largest distance to a free inverter grew from 187.3 to 241.9 um.
 
-Compact derivative (releases 1.6 and 1.6.1)
-===========================================
+Compact derivative (releases 1.6 to 1.6.2)
+==========================================
 
 Release 1.6 is a second layout of the block for a chip whose slot is
-smaller, and release 1.6.1 is the same outline laid out again from the
-mended sources (section Resets) with the same pins, taps and tiles. Both
+smaller, and releases 1.6.1 and 1.6.2 are the same outline laid out again
+from the mended sources (section Resets) with the same pins, taps and tiles. Both
 hold release 1.5's function (the MBIST pass register without core
 reset) in an outline of 1,942.08 x 1,387.26 um (2,694,170 um2, at most
 2,700,000 um2), 15% less than release 1.4's, at aspect 1.4
@@ -510,21 +511,21 @@ Supply and power
 VDD and VSS each enter at five TopMetal2 pins, as in release 1.5, at 20, 50
 and 80% of the width on the north edge and 30 and 70% on the south edge,
 each VSS pin 5% of the width further east. The chip grid must connect to
-all ten. Sign-off drew at the typical corner on release 1.6.1's layout
-(run r36, its release run; release 1.6's of run r31 in brackets):
+all ten. Sign-off drew at the typical corner on release 1.6.2's layout
+(run r37; release 1.6.1's of run r36 in brackets):
 
 ==========================  ================  ================
 Window                      115 MHz grade     125 MHz grade
 ==========================  ================  ================
-workload's peak             38.53 (38.82) mW  41.89 (42.20) mW
-MBIST                       not run           40.82 (40.50) mW
+workload's peak             38.64 (38.53) mW  42.00 (41.89) mW
+MBIST                       not run           40.61 (40.82) mW
 ==========================  ================  ================
 
-The project's drop check gave 0.54% on VDD and 0.59% on VSS at 1.25 times
-the 125 MHz workload power (0.44% and 0.48% at the workload's power;
-release 1.6: 0.60% and 0.61%), and the worst electromigration ratio, 1.25
-times the current over the LEF's DC limit, was 0.410 in the workload window
-and 0.432 in the MBIST window, against 0.6 (release 1.6: 0.468 and 0.460).
+The project's drop check gave 0.55% on VDD and 0.59% on VSS at 1.25 times
+the 125 MHz workload power (0.44% and 0.47% at the workload's power;
+release 1.6.1: 0.54% and 0.59%), and the worst electromigration ratio, 1.25
+times the current over the LEF's DC limit, was 0.266 in the workload window
+and 0.218 in the MBIST window, against 0.6 (release 1.6.1: 0.410 and 0.432).
 
 Hand-off of the derivative
 --------------------------

@@ -11,8 +11,8 @@ off from that commit.
 Rebuilding a release
 ====================
 
-Each release is one commit. Release 1.6 is 613bbe2 (local tag
-``release-1.6``, run r31), 1.5 is 7a37e8e (run r28), 1.4 is 3db71a9 (run
+Each release is one commit. Release 1.6.1 is e7340bc (run r36), 1.6 is
+613bbe2 (local tag ``release-1.6``, run r31), 1.5 is 7a37e8e (run r28), 1.4 is 3db71a9 (run
 r25), 1.3 is 976b15f (run r19), 1.2 is 8b7fd1c (run r16), 1.1 is 37fc3f6
 (run r14) and 1.0 is 697f27b (run r11).
 
@@ -95,6 +95,87 @@ hold for its layouts:
   TMS high, in ``mfr_tap_fsm``).
 - Known weaknesses are listed in ``doc/design_review.rst``, section Known
   weaknesses.
+
+Release 1.6.2
+=============
+
+Release 1.6.2 mends the TAP of release 1.6.1 (design review, row T2) and
+lays out the compact derivative again. A core reset that fell after the
+falling edge of ``tck`` in the Update-DR of a write of 1 to ``MBIST_CTRL``,
+and before the next rising edge, left the request at 1 but lost the clear
+of the done and pass copies, so ``MBIST_STATUS`` read the last run's done
+and pass bits as the answer to the new request. Function, pins, outline
+and limits are otherwise release 1.6.1's.
+
+Changes
+-------
+
+* The TAP loads a flag with the request on the falling edge of ``tck``, set
+  by a load of 1, and that flag clears the copies at the next rising edge
+  (specification, section TAP; interface specification, sections TAP and
+  Resets). The deep-bank derivative's copy of the sources takes the same
+  TAP.
+* The testbench's tap run places a core reset 3 ns before and 2, 12.5 and
+  23 ns after that falling edge, each after a run to done, and
+  ``tests/cases/update_reset_bad.sh`` shows it failing on a TAP that clears
+  the copies from the update term.
+* The clock tree holds the registers and the cells of the built trees in
+  their places until the repair after the tree is legalized, and builds the
+  trunks with the lane region lifted; trunk cells inside the region's box
+  join it afterwards. The repair's legalization had pushed two trunk
+  buffers 228 um out of the two full rows above the lane region, and the
+  tree builder's own had left a trunk buffer 324 um from the lane gate copy
+  it drives (run r37, layouts c16 and c17).
+* The layout form of the constraints times ``scan_en`` at the functional
+  period with no input budget; sign-off's modes are unchanged. With 40% of
+  the period outside, the chain from ``scan_en`` to the banks' read-gate
+  copies dominated the tree stage's repair, which then kept 4,000 um2 of
+  slew buffers and broke the cell-area goal (run r37, layout c18).
+* The closing ECO repairs capacitance with a 15% margin, as it does slew,
+  and hold with 0.07 ns (the margin measured on layout c18).
+
+Results
+-------
+
+Run r37 built layout c22 from the sources and flow of release 1.6.2 and
+signed it off whole at both grades with ``--record`` (``SIGNOFF PASS``) and
+with the own checks. Its release run is r38.
+
+================================  ==========================  ====================  ====================
+Figure of the layout              Limit                       115 MHz               125 MHz
+================================  ==========================  ====================  ====================
+die area                          2,700,000 um2 at most       2,694,170 um2         2,694,170 um2
+workload power (typical)          43.2 and 47.0 mW at most    38.64 mW              42.00 mW
+MBIST window power (typical)      none                        not run               40.61 mW
+cell area                         504,672 um2 at most         502,729 um2           502,729 um2
+setup slack, slow corner, 5% OCV  at least 0 at the period    +1.022 ns             +0.327 ns
+hold slack, fast corner           at least 0                  +0.100 ns             +0.100 ns
+snapshots per second              61,000 at 125 MHz           56,157                61,035
+lines and branches covered        90%                         100%, 100%            100%, 99.73%
+mutants caught                    85% all, 70% control        28/30, 18/20          28/30, 18/20
+sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
+================================  ==========================  ====================  ====================
+
+================================  ==========================  ====================  ====================
+Further figure                    Limit                       release 1.6.1 (r36)   release 1.6.2 (r37)
+================================  ==========================  ====================  ====================
+clock latency, skew (sign-off)    under 3.0 ns, 0.6 ns        1.829, 0.434 ns       1.702, 0.222 ns
+own clock check, insertion, skew  under 3.0 ns, 0.6 ns        2.196, 0.515 ns       1.889, 0.357 ns
+worst clock slew (typical)        150 ps                      79.5 ps               63.8 ps
+port skew, func / shift (slow)    2% of the period            0.148 / 0.269 ns      0.107 / 0.115 ns
+utilization (finished)            61.0 +- 1% at the           63.32% (61.03%)       63.43% (61.04%)
+                                  floorplan
+drop at 1.25 x peak, 125 MHz      2% per rail                 0.54% VDD, 0.59% VSS  0.55% VDD, 0.59% VSS
+electromigration, workload and    0.6 at 1.25 x current       0.410, 0.432          0.266, 0.218
+MBIST windows
+spares                            200 / 300 um reach          28 clusters, 21       28 clusters, 21
+                                                              flip-flops, 301 cells flip-flops, 301 cells
+global routing overflow           none                        29                    100
+================================  ==========================  ====================  ====================
+
+The electromigration figures are 1.25 times the current over the LEF's DC
+limit. The timed sweep of the core reset was not run on release 1.6.2's
+netlist; the status reset test ran on its final netlist without timing.
 
 Release 1.6.1
 =============
