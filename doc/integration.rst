@@ -512,7 +512,8 @@ VDD and VSS each enter at five TopMetal2 pins, as in release 1.5, at 20, 50
 and 80% of the width on the north edge and 30 and 70% on the south edge,
 each VSS pin 5% of the width further east. The chip grid must connect to
 all ten. Sign-off drew at the typical corner on release 1.6.2's layout
-(run r37; release 1.6.1's of run r36 in brackets):
+(run r38, its release run, with run r37's figures; release 1.6.1's of run
+r36 in brackets):
 
 ==========================  ================  ================
 Window                      115 MHz grade     125 MHz grade

@@ -137,9 +137,13 @@ Changes
 Results
 -------
 
-Run r37 built layout c22 from the sources and flow of release 1.6.2 and
-signed it off whole at both grades with ``--record`` (``SIGNOFF PASS``) and
-with the own checks. Its release run is r38.
+Release 1.6.2 is commit 961376c. Release run r38 cloned it and ran ``make
+signoff`` with an empty build folder: the compact layout came out equal to
+layout c22 of run r37 (final DEF ``0ebd281d7a89...``), both configurations
+gave ``SIGNOFF PASS`` with every goal and the record, the own checks passed
+on the layout, the deep-bank derivative's RTL lane passed, and ``make
+handoff`` read back the hand-off (``make signoff`` in 1 h 50 min 35 s,
+``make handoff`` in 17 s).
 
 ================================  ==========================  ====================  ====================
 Figure of the layout              Limit                       115 MHz               125 MHz
@@ -152,12 +156,12 @@ setup slack, slow corner, 5% OCV  at least 0 at the period    +1.022 ns         
 hold slack, fast corner           at least 0                  +0.100 ns             +0.100 ns
 snapshots per second              61,000 at 125 MHz           56,157                61,035
 lines and branches covered        90%                         100%, 100%            100%, 99.73%
-mutants caught                    85% all, 70% control        28/30, 18/20          28/30, 18/20
+mutants caught                    85% all, 70% control        28/30, 18/20          28/30, 17/20
 sign-off verdict                  SIGNOFF PASS                SIGNOFF PASS          SIGNOFF PASS
 ================================  ==========================  ====================  ====================
 
 ================================  ==========================  ====================  ====================
-Further figure                    Limit                       release 1.6.1 (r36)   release 1.6.2 (r37)
+Further figure                    Limit                       release 1.6.1 (r36)   release 1.6.2 (r38)
 ================================  ==========================  ====================  ====================
 clock latency, skew (sign-off)    under 3.0 ns, 0.6 ns        1.829, 0.434 ns       1.702, 0.222 ns
 own clock check, insertion, skew  under 3.0 ns, 0.6 ns        2.196, 0.515 ns       1.889, 0.357 ns

@@ -46,6 +46,7 @@ r34  9e51e6f  make signoff, PASS    +0.360   0    +0.095  n/a       0    498,911
 r35  3d3dd6c  whole sign-off, PASS  +0.415   0    +0.081  29        0    499,746  r35_layout_1_6_1.rst
 r36  e7340bc  release, clean, PASS  +0.415   0    +0.081  29        0    499,746  r36_release_1_6_1.rst
 r37  a79625d  whole sign-off, PASS  +0.327   0    +0.100  100       0    502,729  r37_layout_1_6_2.rst
+r38  961376c  release, clean, PASS  +0.327   0    +0.100  100       0    502,729  r38_release_1_6_2.rst
 ===  =======  ====================  =======  ===  ======  ========  ===  =======  =======================
 
 The synthesis slack of r01 is the synthesis tool's own figure with ideal clocks
@@ -63,4 +64,4 @@ of r31. Row r33 is the deep-bank derivative's RTL step (release 1.7): its area i
 the trial synthesis's standard-cell area at 8.695 ns, with 1,000,536 um2 of
 macros. Row r34 gives the compact derivative's 125 MHz figures. Rows r35
 and r36 are release 1.6.1's compact layout, built from the mended sources
-(layout c15), at 125 MHz, and r37 is release 1.6.2's (layout c22).
+(layout c15), at 125 MHz, and r37 and r38 are release 1.6.2's (layout c22).
